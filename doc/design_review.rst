@@ -1,0 +1,210 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements, and the cases below were found.
+Each fix is now part of Grouped-convolution engine specification. A case counts
+as covered once a test or run for it exists, and as planned while the covering
+script is still to be written. Changes to the architecture are reviewed the
+same way and added here.
+
+Bench runs are named as the testbench names them. Sign-off checks are named as
+the ``signoff`` command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - case
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - DR-1
+     - high
+     - Standard shuffle at g = 2, destination 0. Lanes 0 and 1 carry channels 0
+       and 1 of source 0, which belong to different groups after the shuffle,
+       so the reduction tree adds the wrong inputs. Channel 0 of sources 0 and 1
+       never meet. g = 4 and g = 8 fail the same way, and only g = 16 works.
+     - A gather lane permutation between partition in and staging rotates back
+       by 2j and moves lane 2s+b to lane 8b+s. It is selected per layer, and the
+       top sends 2j with the layer control. The gather stays within 6 cycles.
+     - bench runs widths and workload, RTL assertion on the gather latency
+     - covered
+   * - DR-2
+     - high
+     - Both banks of a partition are busy during a chain, so the next tile
+       cannot load meanwhile. A chain started while result-out still drains
+       bank X overwrites unsent results, from word 4 at g = 2. A weight bank
+       holds only about five layers of g = 16.
+     - Tile load and unload are phases of their own, with their times stated.
+       A layer waits until result-out and tile-in have finished and until its
+       weights and parameters have landed.
+     - bench runs backpressure and longchain
+     - covered
+   * - DR-3
+     - high
+     - 54% counted as cells and taps over the core less the macros needs 8,700
+       to 9,800 um2 of core, which at 3:2 is lower than the 84 um banks. The
+       first cut of 140 x 96 um gave only 28 to 34%.
+     - Utilization is counted as OpenROAD and sign-off count it (cells, taps
+       and macros over the core). The first cut is 135 x 90 um, and the final
+       outline comes from trial synthesis.
+     - CI floorplan check of the placed partition's utilization (planned)
+     - planned
+   * - DR-4
+     - high
+     - A chain from the top's share (phase 0) into partition 4 (phase 2). A
+       DLLx1 on phase 0 opens at 1.25 ns and passes the new bit, which the
+       partition samples at 5 ns. One bit per pattern is lost on 24 of the 32
+       chains, and static timing is clean.
+     - The partition segment comes first and the top's share last, so chains
+       cross only from phase c to the next phase 0, with a DLLx1 on the
+       launching phase. Any crossing to a later phase takes a DHLx1 on the
+       receiving phase.
+     - scan shift simulation on the final netlist, staggered phases in time
+       order, all chains (planned)
+     - planned
+   * - DR-5
+     - high
+     - The tester changes scan_en 4 ns after phase 0. Falling, it drops the last
+       shift pulse of columns 2 and 3. Rising at 14 ns, columns 2 and 3 shift
+       before the top takes their captured bit. No constraint sees it, since
+       scan_en is a constant in the test modes.
+     - scan_en is retimed in the divider to change just after the phase-3 edge,
+       and the capture select follows it. The internal scan-enable network has
+       a budget of 2.0 ns at the slow corner.
+     - scan-enable timing script (planned), scan shift simulation through
+       shift, capture and shift (planned)
+     - planned
+   * - DR-6
+     - medium
+     - Sign-off power takes SRAM power from the fakeram Liberty, about 3 mW a
+       macro at 1.06 GHz. A partition's macros then show 8.9 mW instead of
+       13 mW, and a 2.4% pass could be 3.7% at 1.25 times the real peak.
+     - The macro_mw setting of sign-off power raises each 256x128 macro to
+       5 mW and each 256x64 macro to 3 mW. The power window lies inside a g = 2
+       layer of the sustained workload.
+     - sign-off power and ir at both levels, IR script for both modes at 1.25
+       times (planned)
+     - planned
+   * - DR-7
+     - medium
+     - The requantizer width was open. Eight lanes of 24 by 16-bit multiply
+       come to about 12,000 cells, half the partition, and a 32-bit scale would
+       add as much again.
+     - The requantizer is fixed at 8 lanes with a 24-bit accumulator from the
+       bias, a 16-bit scale, a per-channel shift, rounding to nearest with ties
+       away from zero, and a clamp. Cells are counted per unit at trial
+       synthesis.
+     - bench run requant, sign-off size
+     - covered
+   * - DR-8
+     - medium
+     - Boundary registers sit on both sides of each partition port. With the
+       partition's flops clocked 85 ps after the top's, each of about 2,400
+       top-to-partition bits needs about 40 ps of hold delay. That is about
+       525 um2 of buffers against about 200 um2 allowed at the top.
+     - The top's clock tree is balanced to each partition's insertion delay at
+       each corner, within about 20 ps between a partition's port registers and
+       the top registers beside them.
+     - flat timing (planned), hold-buffer script at both levels (planned)
+     - planned
+   * - DR-9
+     - medium
+     - In shift and capture, ports held to 4 ns against test_clk (2.5 ns) leave
+       -1.5 ns on about 400 port paths.
+     - Functional ports and scan_en are timed against scan_ph0 in the test
+       modes, scan_in and scan_out against their chain's phase.
+     - sign-off timing in shift and capture at the top
+     - covered
+   * - DR-10
+     - medium
+     - The APB block stays on apb_clk, which the test constraints do not
+       define, so its flops are unclocked and cannot shift. In func the
+       divider's flops on test_clk were unclocked.
+     - A clock mux puts the APB block on scan_ph0 in the test modes, and
+       test_clk is defined in all modes. Clock-domain crossings are bounded
+       with set_max_delay and set_false_path -hold.
+     - sign-off constrained and crossings in all modes at the top
+     - covered
+   * - DR-11
+     - medium
+     - core_rst_n falls just after an edge with tile_in_valid and tile_in_ready
+       high. Synchronous-reset scan flops keep ready high until the next edge,
+       so the DMA counts a beat that the cleared input register loses.
+     - Reset synchronizers of non-scan flops with asynchronous reset. Each
+       handshake output is gated by the asynchronously asserted reset, bounded
+       with set_max_delay.
+     - bench runs core_reset and apb_reset
+     - covered
+
+Second review
+=============
+
+A second review of the revised plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - case
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - A
+     - high
+     - Functional mode depended on the scan-enable retiming register, which
+       test_clk may never clock. After power-up with test_clk stopped, the
+       internal scan enable was unknown in func.
+     - The retimed scan enable is ANDed with test_mode.
+     - all bench runs except workload, which keep test_clk stopped from
+       power-up
+     - covered
+   * - B
+     - high
+     - Weight loads and the sequencer's weight fetches collide on the
+       single-port weight bank.
+     - A 4-entry weight-write FIFO in each partition drains when the sequencer
+       does not read. Credits returned to the top gate weight_load_ready.
+     - bench run longchain
+     - covered
+   * - C
+     - high
+     - A short last block needs weights faster than the bank gives them. At
+       P = 49 and g = 16 the last block has one pixel, so each slot lasts one
+       cycle but needs two weight-bank reads.
+     - The last 8+r pixels are split into two blocks of at least 4. A layer
+       with P = 1 has one idle cycle after each vector.
+     - bench runs widths and short
+     - covered
+   * - D
+     - high
+     - A weight load can overwrite the weights of a layer that is still
+       running.
+     - A LOAD command waits until no dispatched, unfinished layer uses a word
+       of its range.
+     - bench run longchain
+     - covered
+   * - E
+     - medium
+     - The tester cannot tell which test_clk edge is phase 0.
+     - The divider's counter is held at 0 while test_mode is low, and the
+       scan_phase0 output toggles on each phase-0 pulse. The scan port timing
+       is specified against it.
+     - scan shift simulation (planned)
+     - planned
+   * - F
+     - high
+     - Scan enable can reach column 3 before its last shift edge, because the
+       retiming register and column 3's flops are clocked from the same
+       test_clk edge and column 3's clock passes a gate and a mux first.
+     - Not built yet, since the margin depends on the built clock tree. The
+       scan-enable timing script will check hold from the retiming register to each scan-enable pin
+       of column 3 against phase 3, at both corners with OCV, and setup within
+       the 2.0 ns budget.
+     - scan-enable timing script (planned)
+     - planned

@@ -1,0 +1,35 @@
+# Partition (group bank): sign-off configuration
+include = "signoff/group_bank.limits.toml"
+design = "designs/group_bank.json"
+patience = 4
+
+[files]
+synth = "build/group_bank/1_synth.v"
+odb = "build/group_bank/final.odb"
+gds = "build/group_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/group_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/group_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/group_bank/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and chains are stitched at placement"
