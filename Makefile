@@ -35,3 +35,8 @@ check-floorplan-%: build/%/6_place.odb
 # CI: the README's test command
 ci test:
 	bash scripts/ci.sh
+
+# Layout pictures for the run records
+runs/%.png: build/%.odb scripts/layout_png.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_png.tcl

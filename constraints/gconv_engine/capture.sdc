@@ -1,0 +1,58 @@
+# Top, scan capture on phase 0
+
+# Clocks
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+# In capture every gate of the divider passes the test_clk pulse at count 0,
+# so all four phases rise together, one test_clk pulse wide, every 10 ns.
+create_generated_clock -name scan_ph0 -source [get_ports test_clk] -edges {1 2 9} \
+  [get_pins {u_scan_clock_divider/gen_phase\[0\].u_phase_gate/u_icg/GCLK}]
+# Phase 1, with phase 0
+create_generated_clock -name scan_ph1 -source [get_ports test_clk] -edges {1 2 9} \
+  [get_pins {u_scan_clock_divider/gen_phase\[1\].u_phase_gate/u_icg/GCLK}]
+# Phase 2, with phase 0
+create_generated_clock -name scan_ph2 -source [get_ports test_clk] -edges {1 2 9} \
+  [get_pins {u_scan_clock_divider/gen_phase\[2\].u_phase_gate/u_icg/GCLK}]
+# Phase 3, with phase 0
+create_generated_clock -name scan_ph3 -source [get_ports test_clk] -edges {1 2 9} \
+  [get_pins {u_scan_clock_divider/gen_phase\[3\].u_phase_gate/u_icg/GCLK}]
+
+# test_clk itself ends at the gate outputs, where the phases start; beyond
+# them only the phase clocks exist.
+set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
+  [get_pins {u_scan_clock_divider/gen_phase*.u_phase_gate/u_icg/GCLK}]
+
+# Mode
+# test_mode high: every register captures on its phase clock.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en low for the capture pulse.
+set_case_analysis 0 [get_ports scan_en]
+# The retiming register passes scan_en on just after a phase-3 edge and holds
+# it through the capture, so the internal scan enable is low too.
+set_case_analysis 0 [get_pins u_scan_clock_divider/u_scan_enable_gate/u_and/Y]
+
+source constraints/gconv_engine/common.sdc
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set phase0 [at_mean_arrival scan_ph0]
+
+# Functional ports, test controls and scan outputs on phase 0
+set functional_inputs [get_ports {core_clk core_rst_n apb_clk apb_rst_n apb_psel apb_penable apb_pwrite
+  apb_paddr[*] apb_pwdata[*] tile_in_valid tile_in_data[*] result_out_ready weight_load_valid
+  weight_load_data[*] test_mode scan_en}]
+set_input_delay {*}$phase0 -max 4000 $functional_inputs
+set_input_delay {*}$phase0 -min 0 $functional_inputs
+set_output_delay {*}$phase0 -max 4000 [all_outputs]
+set_output_delay {*}$phase0 -min 0 [all_outputs]
+
+# Scan inputs
+# Chain i starts in partition i div 4, on that column's phase (i div 8).
+foreach phase {0 1 2 3} {
+  set chains {}
+  for {set chain [expr {8 * $phase}]} {$chain < 8 * $phase + 8} {incr chain} {
+    lappend chains "scan_in\[$chain\]"
+  }
+  set clock [at_mean_arrival scan_ph$phase]
+  set_input_delay {*}$clock -max 4000 [get_ports $chains]
+  set_input_delay {*}$clock -min 0 [get_ports $chains]
+}

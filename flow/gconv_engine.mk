@@ -1,0 +1,90 @@
+# Top level: ORFS synthesis, then our own OpenROAD stages
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+GCONV_BUILD := build/gconv_engine
+GCONV_FLOW := flow/gconv_engine
+GCONV_STAMPS := $(GCONV_BUILD)/stamps
+GCONV_VIEWS := build/group_bank/views
+GCONV_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(GCONV_FLOW)/config.mk)
+
+# Synthesis
+GCONV_ORFS_WORK := $(CURDIR)/$(GCONV_BUILD)/orfs
+GCONV_ORFS_NETLIST := $(GCONV_ORFS_WORK)/results/asap7/gconv_engine/base/1_2_yosys.v
+GCONV_ORFS_REPORTS := $(GCONV_ORFS_WORK)/reports/asap7/gconv_engine/base
+GCONV_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+GCONV_SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(GCONV_FLOW)/config.mk $(GCONV_FLOW)/synth_keep.tcl
+
+# OpenROAD stages
+GCONV_OPENROAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GCONV_BUILD=$(GCONV_BUILD) \
+	GCONV_VIEWS=$(GCONV_VIEWS) GCONV_VT="$(GCONV_VT)" \
+	openroad -exit -no_init -threads $(THREADS)
+GCONV_COMMON := $(GCONV_FLOW)/setup.tcl
+GCONV_SDC := $(wildcard constraints/gconv_engine/*.sdc)
+GCONV_PARTITION_LEF = $(wildcard $(GCONV_VIEWS)/*.lef)
+GCONV_PARTITION_SLOW = $(wildcard $(GCONV_VIEWS)/*slow*.lib)
+
+.PHONY: gconv_engine-synth gconv_engine-floorplan gconv_engine-pdn gconv_engine-taps \
+	gconv_engine-scan gconv_engine-place gconv_engine-clean FORCE
+
+gconv_engine-synth: $(GCONV_BUILD)/1_synth.v
+gconv_engine-floorplan: $(GCONV_BUILD)/2_floorplan.odb
+gconv_engine-pdn: $(GCONV_BUILD)/3_pdn.odb
+gconv_engine-taps: $(GCONV_BUILD)/4_taps.odb
+gconv_engine-scan: $(GCONV_BUILD)/5_scan.odb
+gconv_engine-place: $(GCONV_BUILD)/6_place.odb
+
+# Stamps
+# A stamp changes only with the content of its stage's inputs, so a fresh
+# checkout or a touched file alone redoes nothing.
+FORCE:
+
+$(GCONV_STAMPS)/synth: FORCE
+	@scripts/stamp $@ $(GCONV_SYNTH_INPUTS)
+
+$(GCONV_STAMPS)/floorplan: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/floorplan.tcl $(GCONV_PARTITION_LEF)
+
+$(GCONV_STAMPS)/pdn: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/pdn.tcl
+
+$(GCONV_STAMPS)/taps: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/taps.tcl
+
+$(GCONV_STAMPS)/scan: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/scan_swap.tcl
+
+$(GCONV_STAMPS)/place: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/place.tcl $(GCONV_SDC) $(GCONV_PARTITION_SLOW)
+
+# The ORFS work area is cleared first, so that its own timestamps can't keep
+# an old netlist after a content change.
+$(GCONV_BUILD)/1_synth.v: $(GCONV_STAMPS)/synth
+	rm -rf $(GCONV_ORFS_WORK)
+	mkdir -p $(GCONV_BUILD)/logs $(GCONV_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(GCONV_FLOW)/config.mk \
+		WORK_HOME=$(GCONV_ORFS_WORK) NUM_CORES=$(THREADS) \
+		DONT_USE_CELLS="$(GCONV_DONT_USE)" $(GCONV_ORFS_NETLIST) \
+		> $(GCONV_BUILD)/logs/1_synth.log 2>&1
+	cp $(GCONV_ORFS_REPORTS)/synth_stat.txt $(GCONV_BUILD)/reports/synth_stat.txt
+	cp $(GCONV_ORFS_NETLIST) $@
+
+$(GCONV_BUILD)/2_floorplan.odb: $(GCONV_BUILD)/1_synth.v $(GCONV_STAMPS)/floorplan
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/floorplan.tcl > $(GCONV_BUILD)/logs/2_floorplan.log 2>&1
+
+$(GCONV_BUILD)/3_pdn.odb: $(GCONV_BUILD)/2_floorplan.odb $(GCONV_STAMPS)/pdn
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/pdn.tcl > $(GCONV_BUILD)/logs/3_pdn.log 2>&1
+
+$(GCONV_BUILD)/4_taps.odb: $(GCONV_BUILD)/3_pdn.odb $(GCONV_STAMPS)/taps
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/taps.tcl > $(GCONV_BUILD)/logs/4_taps.log 2>&1
+
+$(GCONV_BUILD)/5_scan.odb: $(GCONV_BUILD)/4_taps.odb $(GCONV_STAMPS)/scan
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/scan_swap.tcl > $(GCONV_BUILD)/logs/5_scan.log 2>&1
+
+$(GCONV_BUILD)/6_place.odb: $(GCONV_BUILD)/5_scan.odb $(GCONV_STAMPS)/place
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/place.tcl > $(GCONV_BUILD)/logs/6_place.log 2>&1
+
+gconv_engine-clean:
+	rm -rf $(GCONV_BUILD)
