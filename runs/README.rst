@@ -1,0 +1,20 @@
+Run records
+===========
+
+Each row is a run that decided something. WNS and TNS are setup at SS 0.63 V
+100 C with 5% OCV and 30 ps of uncertainty, hold is the worst hold slack at FF,
+and area is the standard-cell area. A dash means that the stage did not produce
+the figure. Each record beside this file gives the tool's lines and the
+decision taken.
+
+====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
+run   record                                level         stage       WNS    TNS       hold    overflow  DRC    area (um2)  commit
+====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
+01    01_partition_trial_synthesis          group_bank    synthesis   \-     \-        \-      \-        \-     7,020       6171158
+02    02_partition_placement                group_bank    placement   +0.3   0         0.0     \-        \-     8,380       6171158
+03    03_partition_booth_trial              group_bank    placement   +5.8   0         \-      \-        \-     \-          6171158
+04    04_top_trial_synthesis_and_placement  gconv_engine  placement   -0.87  -1.50     \-      \-        \-     \-          c2bec2a
+====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
+
+WNS, TNS and hold are in ps. Placement figures use ideal clocks. Figures that
+rest on the fakerams' typical-only model are estimates.
