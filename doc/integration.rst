@@ -95,8 +95,9 @@ specification, section Test ports describes.
 Pins and power
 ==============
 
-The block is a rectangle of about 2:1, with a first cut of 590 x 295 um. The
-figure follows from the trial synthesis; see the run records.
+The block is a rectangle of 761.62 x 343.98 um (2.23:1), set from the
+partition's outline in the top's trial placement (run records, top trial
+synthesis and placement).
 
 All DMA pins are on the north edge in the DMA's order. Tile-in and result-out
 data are interleaved byte by byte from bit 0 at the west end, and the

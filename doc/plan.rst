@@ -648,7 +648,11 @@ synthesized area by this rule. The core area is the cell and tap area plus the
 macro area, divided by 0.54, at a width to height ratio of about 3:2. The height
 stays above the 84 um activation banks plus the south strip. If the cell area
 comes in so low that both cannot hold, the height is kept and the ratio gives
-way. The figure follows from the trial synthesis; see the run records.
+way. The trial synthesis gave 7,020 um2 of cells, and with the scan flops, port
+buffers, 1% for repair and the taps the partition's core is 178.42 x 117.72 um
+(die 180.58 x 119.88 um, ratio 1.52). The placed partition measured 53.8%
+(run records, partition placement). The rows and the banks' top edge sit on the
+row and M4 track grids, so the core height moves in steps of 2.16 um.
 
 All signal ports sit on the spine edge (south in the partition's
 orientation) on M5. The three 128-bit buses (load_data, read_data and
@@ -664,15 +668,22 @@ between the top's register and the partition's port register is shared between
 the top's wire and the partition's path from pin to register. The top keeps
 the wire and buffer delay that the trial placement measures from its register
 to the pin, and the partition's input and output budgets are the rest of the
-cycle less uncertainty. The figure follows from the trial synthesis; see the
-run records.
+cycle less uncertainty. The top's register takes about 55 ps from clock to
+output at SS, and up to 100 um of spine wire with one or two repeaters brings
+its share to 150 to 250 ps. We give the partition 0.55 of the period (519 ps)
+as its input and output budget, from the mean clock arrival, with 0 as the
+minimum. The top then keeps about twice its estimated need, and the partition
+keeps 394 ps after uncertainty for a pin-to-register path that measured at most
+170 ps on the way in and 283 ps on the way out.
 
 Top
 ---
 
-The top is a rectangle of about 2:1 with a first cut of 590 x 295 um. The
-partitions sit in two rows of four on either side of an east-west spine, with
-12 um channels between neighbours. Partition p sits in column p div 2, counted
+The top is a rectangle of about 2:1. The first cut of 590 x 295 um assumed the
+planned partition, and with the partition's real 180.58 x 119.88 um the top is
+761.62 x 343.98 um (2.23:1). The partitions sit in two rows of four on either
+side of an east-west spine of 99.9 um, with channels of 11.66 um between
+neighbours (a column pitch of 192.24 um). Partition p sits in column p div 2, counted
 from the west, and in the upper row if p is even. The upper row is placed R0 and
 the lower row mirrored (MX), so the port edges of both rows face the spine.
 Column c runs on phase c in shift.
@@ -685,6 +696,10 @@ partitions' ports, with the byte-lane muxes and their repeaters between them.
 The DMA pins are on the north edge. Tile-in and result-out data are interleaved
 byte by byte from bit 0 at the west end (tile_in_data[7:0], result_out_data[7:0],
 tile_in_data[15:8] and so on), and the weight-load group follows east of them.
+The pins are packed at a pitch of 0.512 um at the west end of the edge, above
+partition 0, so that the stream registers sit together at the west end of the
+spine. Spread over the whole edge, the 128-bit capture enables of tile-in and
+result-out spanned the spine, and the trial placement missed by 527 ps.
 The DMA buses run from the north pins over the upper row on M6 and M7 to the
 stream registers in the spine. The APB, test, clock and reset pins are on the
 west edge.
