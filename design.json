@@ -84,7 +84,9 @@
       "+test=requant",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=dispatch",
+      "+test=scan_clocks"
     ]
   },
   "spec": "doc/plan.rst",

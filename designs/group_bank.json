@@ -67,7 +67,9 @@
       "+test=requant",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=dispatch",
+      "+test=scan_clocks"
     ],
     "instance": "dut.u_bank0"
   },

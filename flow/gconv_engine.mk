@@ -1,6 +1,7 @@
 # Top level: ORFS synthesis, then our own OpenROAD stages
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 GCONV_BUILD := build/gconv_engine
@@ -20,14 +21,24 @@ GCONV_SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(GCONV_FLOW)/config.mk $(GCO
 # OpenROAD stages
 GCONV_OPENROAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GCONV_BUILD=$(GCONV_BUILD) \
 	GCONV_VIEWS=$(GCONV_VIEWS) GCONV_VT="$(GCONV_VT)" \
+	GCONV_THREADS=$(THREADS) GCONV_ROUTE_THREADS=$(ROUTE_THREADS) \
 	openroad -exit -no_init -threads $(THREADS)
 GCONV_COMMON := $(GCONV_FLOW)/setup.tcl
 GCONV_SDC := $(wildcard constraints/gconv_engine/*.sdc)
 GCONV_PARTITION_LEF = $(wildcard $(GCONV_VIEWS)/*.lef)
 GCONV_PARTITION_SLOW = $(wildcard $(GCONV_VIEWS)/*slow*.lib)
+GCONV_PARTITION_VIEWS = $(wildcard $(GCONV_VIEWS)/*.lib) $(GCONV_PARTITION_LEF)
+
+# Stage report at one corner and mode: stage, corner, mode, parasitics
+define gconv_report
+	GCONV_STAGE=$(1) GCONV_CORNER=$(2) GCONV_MODE=$(3) GCONV_PARASITICS=$(4) \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/report.tcl > $(GCONV_BUILD)/logs/$(1)_$(3)_$(2).log 2>&1
+endef
 
 .PHONY: gconv_engine-synth gconv_engine-floorplan gconv_engine-pdn gconv_engine-taps \
-	gconv_engine-scan gconv_engine-place gconv_engine-clean FORCE
+	gconv_engine-scan gconv_engine-place gconv_engine-stitch gconv_engine-cts \
+	gconv_engine-route gconv_engine-finish gconv_engine-gds gconv_engine-eco \
+	gconv_engine-clean FORCE
 
 gconv_engine-synth: $(GCONV_BUILD)/1_synth.v
 gconv_engine-floorplan: $(GCONV_BUILD)/2_floorplan.odb
@@ -35,6 +46,12 @@ gconv_engine-pdn: $(GCONV_BUILD)/3_pdn.odb
 gconv_engine-taps: $(GCONV_BUILD)/4_taps.odb
 gconv_engine-scan: $(GCONV_BUILD)/5_scan.odb
 gconv_engine-place: $(GCONV_BUILD)/6_place.odb
+gconv_engine-stitch: $(GCONV_BUILD)/7_stitch.odb
+gconv_engine-cts: $(GCONV_BUILD)/8_cts.odb
+gconv_engine-route: $(GCONV_BUILD)/9_route.odb
+gconv_engine-eco: $(GCONV_BUILD)/10_eco.odb
+gconv_engine-finish: $(GCONV_BUILD)/final.odb
+gconv_engine-gds: $(GCONV_BUILD)/final.gds
 
 # Stamps
 # A stamp changes only with the content of its stage's inputs, so a fresh
@@ -58,6 +75,26 @@ $(GCONV_STAMPS)/scan: FORCE
 
 $(GCONV_STAMPS)/place: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/place.tcl $(GCONV_SDC) $(GCONV_PARTITION_SLOW)
+
+$(GCONV_STAMPS)/cts: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/cts.tcl $(GCONV_FLOW)/clock_report.tcl \
+		$(GCONV_FLOW)/cts_test_modes.tcl \
+		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+
+$(GCONV_STAMPS)/route: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl
+
+$(GCONV_STAMPS)/eco: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl
+
+$(GCONV_STAMPS)/finish: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl
+
+$(GCONV_STAMPS)/gds: FORCE
+	@scripts/stamp $@ $(GCONV_FLOW)/gds.sh build/group_bank/final.gds
+
+$(GCONV_STAMPS)/stitch: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/stitch.tcl build/group_bank/reports/scan_summary.txt
 
 # The ORFS work area is cleared first, so that its own timestamps can't keep
 # an old netlist after a content change.
@@ -85,6 +122,32 @@ $(GCONV_BUILD)/5_scan.odb: $(GCONV_BUILD)/4_taps.odb $(GCONV_STAMPS)/scan
 
 $(GCONV_BUILD)/6_place.odb: $(GCONV_BUILD)/5_scan.odb $(GCONV_STAMPS)/place
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/place.tcl > $(GCONV_BUILD)/logs/6_place.log 2>&1
+
+$(GCONV_BUILD)/7_stitch.odb: $(GCONV_BUILD)/6_place.odb $(GCONV_STAMPS)/stitch
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/stitch.tcl > $(GCONV_BUILD)/logs/7_stitch.log 2>&1
+
+$(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/cts.tcl > $(GCONV_BUILD)/logs/8_cts.log 2>&1
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/cts_test_modes.tcl > $(GCONV_BUILD)/logs/8_cts_test_modes.log 2>&1
+	$(call gconv_report,8_cts,slow,func,placement)
+	$(call gconv_report,8_cts,fast,func,placement)
+	$(call gconv_report,8_cts,slow,shift,placement)
+	$(call gconv_report,8_cts,fast,shift,placement)
+
+$(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/route
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/route.tcl > $(GCONV_BUILD)/logs/9_route.log 2>&1
+
+# The ECO stage works on the routed database and runs only when asked for;
+# finish takes its result when it is newer than the routed database.
+$(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
+
+$(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/9_route.odb $(wildcard $(GCONV_BUILD)/10_eco.odb) $(GCONV_STAMPS)/finish
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
+
+$(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds
+	$(GCONV_FLOW)/gds.sh $(GCONV_BUILD) $(FLOW_HOME)/platforms/asap7 $(GCONV_VIEWS) \
+		build/group_bank/final.gds > $(GCONV_BUILD)/logs/final_gds.log 2>&1
 
 gconv_engine-clean:
 	rm -rf $(GCONV_BUILD)

@@ -50,3 +50,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power at the functional peak, in the first layer (g = 2) of the workload run
+[power]
+workload = "test=workload"
+from_ns = 5593.9
+to_ns = 5876.8
+macro_mw.fakeram_256x128 = 2.0

@@ -35,6 +35,7 @@ module gconv_engine_tb;
   localparam real TEST_HALF_NS = 1.25;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int RESET_ACCESS_WAIT_LIMIT = 2;
+  localparam int ANSWER_WAIT_MIN = 2;
 
   // Ports
   logic core_clk = 1'b0;
@@ -172,10 +173,20 @@ module gconv_engine_tb;
     end
   end
 
-  // test_clk runs only in the workload run, with test_mode low
+  // test_clk runs in the workload run with test_mode low, and in the scan_clocks run while it enters
+  // and leaves test mode. It stops low.
+  bit test_clock_run = 1'b0;
+
   initial begin : test_clock
     if ($test$plusargs("test=workload"))
-      forever #TEST_HALF_NS test_clk = ~test_clk;
+      test_clock_run = 1'b1;
+    forever begin
+      wait (test_clock_run);
+      #TEST_HALF_NS;
+      test_clk = 1'b1;
+      #TEST_HALF_NS;
+      test_clk = 1'b0;
+    end
   end
 
   // Stream state
@@ -210,6 +221,7 @@ module gconv_engine_tb;
   logic [63:0] weight_held = 64'd0;
   logic [127:0] result_held = 128'd0;
   bit quiet_reported = 1'b0;
+  longint tile_ready_first_cycle = -1;
 
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -227,6 +239,8 @@ module gconv_engine_tb;
       end
       if (!core_rst_n && (tile_in_ready || weight_load_ready || result_out_valid))
         fail("handshake output high while core_rst_n is low");
+      if (tile_in_ready && tile_ready_first_cycle < 0)
+        tile_ready_first_cycle = core_cycles;
 
       // valid/ready rules
       if (tile_stalled && (!tile_in_valid || tile_in_data !== tile_held))
@@ -361,6 +375,21 @@ module gconv_engine_tb;
 
   // APB3 master
   int last_apb_waits = 0;
+  int answer_waits_min = APB_WAIT_LIMIT;
+  int answer_waits_max = 0;
+
+  // An answer from the core crosses the acknowledge synchronizer, so pready cannot follow the
+  // request within one APB cycle. Accesses cut short by a core reset end with PSLVERR.
+  function automatic void check_answer_waits(bit error, int waits, logic [11:0] address);
+    if (error)
+      return;
+    if (waits < answer_waits_min)
+      answer_waits_min = waits;
+    if (waits > answer_waits_max)
+      answer_waits_max = waits;
+    if (waits < ANSWER_WAIT_MIN)
+      fail($sformatf("access to %h answered after %0d wait states, before the core's answer could cross", address, waits));
+  endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
@@ -389,6 +418,7 @@ module gconv_engine_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     last_apb_waits = waits;
+    check_answer_waits(error, waits, address);
     @(posedge apb_clk);
     #APB_DRIVE_NS;
     apb_psel = 1'b0;
@@ -423,6 +453,7 @@ module gconv_engine_tb;
       end
       read_data[index] = apb_prdata;
       error[index] = apb_pslverr;
+      check_answer_waits(error[index], waits, address[index]);
       @(posedge apb_clk);
       #APB_DRIVE_NS;
     end
@@ -1286,6 +1317,247 @@ module gconv_engine_tb;
       fail($sformatf("after the overflow test STATUS is %h", status));
   endtask
 
+  // STATUS.busy counts a command that waits in the queue. Two TILE_INs queued together leave
+  // the tile-in engine idle for the cycle in which the second one is dispatched, so busy must
+  // cover the span from the first tile_in_ready to the last beat with the same lead and tail as
+  // a single TILE_IN does.
+  task automatic busy_accounting_check();
+    logic [31:0] single_busy;
+    logic [31:0] double_busy;
+    longint single_span;
+    longint double_span;
+    bit error;
+
+    // One TILE_IN with its beats waiting
+    stream_clear();
+    for (int i = 0; i < 8; i++)
+      tile_beats[i] = random_word();
+    tile_total = 8;
+    clear_counters();
+    tile_ready_first_cycle = -1;
+    push_command(tile_in_command(0, 1), error);
+    wait_idle(1'b1, "single TILE_IN");
+    apb_read(ADDRESS_PERF_BUSY, single_busy);
+    single_span = tile_last_cycle - tile_ready_first_cycle + 1;
+
+    // Two TILE_INs queued before any beat arrives
+    stream_clear();
+    for (int i = 0; i < 16; i++)
+      tile_beats[i] = random_word();
+    clear_counters();
+    tile_ready_first_cycle = -1;
+    push_command(tile_in_command(0, 1), error);
+    push_command(tile_in_command(1, 1), error);
+    tile_total = 16;
+    wait_idle(1'b1, "queued TILE_INs");
+    apb_read(ADDRESS_PERF_BUSY, double_busy);
+    double_span = tile_last_cycle - tile_ready_first_cycle + 1;
+
+    $display("busy accounting: single TILE_IN busy %0d over a %0d-cycle span, two queued busy %0d over %0d",
+             single_busy, single_span, double_busy, double_span);
+    if (single_span < 8 || longint'(single_busy) < single_span)
+      fail($sformatf("single TILE_IN: PERF_BUSY_CYCLES %0d below its %0d-cycle beat span", single_busy, single_span));
+    if (longint'(double_busy) - double_span != longint'(single_busy) - single_span)
+      fail($sformatf("queued TILE_INs: PERF_BUSY_CYCLES %0d over a %0d-cycle span, but a single TILE_IN gives %0d over %0d",
+                     double_busy, double_span, single_busy, single_span));
+  endtask
+
+  // LOAD against a running g = 4 layer (words W to W+23)
+  task automatic overlap_check();
+    localparam int BASE = 64;
+    logic [31:0] status;
+    bit error;
+    int ranges [2][3] = '{'{3, BASE + 24, 8}, '{5, BASE - 8, 8}};
+
+    stream_clear();
+    push_command(layer_command(1, 1, 0, BASE, 256), error);
+    for (int tries = 0; ; tries++) begin
+      read_status(status);
+      if (status[1] && status[12:8] == 5'd0)
+        break;
+      if (tries > 20)
+        fatal($sformatf("g = 4 layer: STATUS %h never shows it running", status));
+    end
+
+    // Ranges just outside the layer's words load while it runs
+    foreach (ranges[r]) begin
+      for (int i = 0; i < ranges[r][2]; i++)
+        weight_beats[weight_total + i] = 64'(random_word());
+      weight_total += ranges[r][2];
+      push_command(load_command(ranges[r][0], ranges[r][1], ranges[r][2]), error);
+      for (int tries = 0; ; tries++) begin
+        read_status(status);
+        if ((status[12:8] == 5'd0 && !status[2]) || tries > 40)
+          break;
+      end
+      if (!status[1] || weight_sent != weight_total)
+        fail($sformatf("LOAD of words %0d to %0d beside a running g = 4 layer at %0d waited for the layer (STATUS %h, %0d of %0d beats)",
+                       ranges[r][1], ranges[r][1] + ranges[r][2] - 1, BASE, status, weight_sent, weight_total));
+    end
+
+    // Words 20 to 23 belong to the layer, so this LOAD waits
+    for (int i = 0; i < 4; i++)
+      weight_beats[weight_total + i] = 64'(random_word());
+    weight_total += 4;
+    push_command(load_command(3, BASE + 20, 4), error);
+    read_status(status);
+    if (!status[1] || status[2] || status[12:8] != 5'd1 || weight_sent != weight_total - 4)
+      fail($sformatf("LOAD of words 20 to 23 of a running g = 4 layer did not wait (STATUS %h, %0d beats taken)",
+                     status, weight_sent - (weight_total - 4)));
+    wait_idle(1'b1, "overlap");
+  endtask
+
+  // Weight image for the credit check: scale 1, shift 0, bias by partition and channel
+  localparam int IMAGE_BASE = 160;
+  localparam int IMAGE_WORDS = 20;
+  localparam int HOLD_ADDRESS = 250;
+  localparam logic [63:0] OLD_WEIGHTS = 64'h0101_0101_0101_0101;
+
+  function automatic logic [63:0] parameter_word(int bias);
+    return {19'd0, 5'd0, 16'd1, 24'(bias)};
+  endfunction
+
+  function automatic int image_bias(int partition, int channel);
+    return 16 * partition + channel - 60;
+  endfunction
+
+  function automatic logic [63:0] new_image_word(int partition, int word);
+    return word < 16 ? parameter_word(image_bias(partition, word)) : 64'd0;
+  endfunction
+
+  function automatic logic [63:0] old_image_word(int partition, int word);
+    return word < 16 ? parameter_word(image_bias(partition, word) + 7) : OLD_WEIGHTS;
+  endfunction
+
+  // Partition p's weight bank is read without a break while a layer prepares, so a LOAD to p
+  // queued right behind that layer must stop at its four credits. A fifth beat would overrun the
+  // partition's write FIFO and lose a word of the image, which the final layer then shows.
+  task automatic credit_check();
+    logic [31:0] status;
+    bit error;
+    int next;
+
+    // Old image everywhere, and a tile of ones
+    stream_clear();
+    for (int p = 0; p < 8; p++)
+      for (int w = 0; w < IMAGE_WORDS; w++)
+        weight_beats[p * IMAGE_WORDS + w] = old_image_word(p, w);
+    weight_total = 8 * IMAGE_WORDS;
+    for (int i = 0; i < 64; i++)
+      tile_beats[i] = {16{8'h01}};
+    tile_total = 64;
+    for (int p = 0; p < 8; p++)
+      push_command(load_command(p, IMAGE_BASE, IMAGE_WORDS), error);
+    push_command(tile_in_command(0, 8), error);
+    wait_idle(1'b1, "old image");
+
+    // New image into partition p behind a P = 1, g = 16 layer held by a one-word LOAD
+    for (int p = 0; p < 8; p++) begin
+      stream_clear();
+      weight_beats[0] = 64'(random_word());
+      for (int w = 0; w < IMAGE_WORDS; w++)
+        weight_beats[1 + w] = new_image_word(p, w);
+      push_command(load_command(p, HOLD_ADDRESS, 1), error);
+      push_command(layer_command(3, 0, 0, 0, 1), error);
+      push_command(load_command(p, IMAGE_BASE, IMAGE_WORDS), error);
+      read_status(status);
+      if (status[12:8] != 5'd2 || !status[2])
+        fail($sformatf("partition %0d: STATUS %h, expected the layer and LOAD queued behind the held LOAD", p, status));
+      weight_total = 1 + IMAGE_WORDS;
+      wait_idle(1'b1, $sformatf("image of partition %0d under layer preparation", p));
+    end
+
+    // Rewrite of the last set word that leaves its old value four FIFO entries back
+    stream_clear();
+    next = 0;
+    for (int p = 0; p < 8; p++) begin
+      weight_beats[next] = OLD_WEIGHTS;
+      for (int w = 0; w < 3; w++)
+        weight_beats[next + 1 + w] = new_image_word(p, IMAGE_WORDS - 3 + w);
+      next += 4;
+    end
+    weight_total = next;
+    for (int p = 0; p < 8; p++) begin
+      push_command(load_command(p, IMAGE_BASE + IMAGE_WORDS - 1, 1), error);
+      push_command(load_command(p, IMAGE_BASE + IMAGE_WORDS - 3, 3), error);
+    end
+    wait_idle(1'b1, "set word rewrite");
+
+    // g = 2 layer on the new image: every output byte is its bias
+    stream_clear();
+    for (int i = 0; i < 64; i++)
+      for (int o = 0; o < 16; o++)
+        result_beats[i][8 * o +: 8] = 8'(image_bias(i % 8, o));
+    result_total = 64;
+    push_command(layer_command(0, 0, 0, IMAGE_BASE, 8), error);
+    push_command(result_out_command(1, 8), error);
+    wait_idle(1'b1, "image layer");
+    $display("credit check: %0d result beats of the image layer checked", result_received);
+  endtask
+
+  task automatic dispatch_run();
+    busy_accounting_check();
+    overlap_check();
+    credit_check();
+  endtask
+
+  // Test mode: scan_phase0 must toggle just after the first test_clk edge with test_mode high and
+  // then after every fourth edge, in shift and in capture. The netlist shifts its chains while
+  // scan_en is high, so nothing but scan_phase0 is judged until both domains have been reset.
+  localparam int SCAN_EDGES = 64;
+
+  task automatic scan_clocks_run();
+    logic expected_toggle;
+    logic previous;
+    int wrong_edges;
+
+    monitors_on = 1'b0;
+    $assertoff;
+
+    // The divider clears its count on test_clk edges with test_mode low
+    test_clock_run = 1'b1;
+    repeat (4) @(negedge test_clk);
+    #(TEST_HALF_NS / 2.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #0.1;
+    previous = scan_phase0;
+    if (previous !== 1'b0)
+      fail($sformatf("scan_phase0 %b as test_mode rises, expected 0", previous));
+
+    wrong_edges = 0;
+    for (int edge_index = 0; edge_index < SCAN_EDGES; edge_index++) begin
+      @(posedge test_clk);
+      #(TEST_HALF_NS / 2.0);
+      expected_toggle = edge_index % 4 == 0;
+      if ((scan_phase0 !== previous) !== expected_toggle) begin
+        wrong_edges++;
+        if (wrong_edges <= 4)
+          fail($sformatf("test_clk edge %0d in %s: scan_phase0 %b -> %b, expected %s", edge_index,
+                         scan_en ? "shift" : "capture", previous, scan_phase0, expected_toggle ? "a toggle" : "no change"));
+      end
+      previous = scan_phase0;
+      if (edge_index == SCAN_EDGES / 2 - 1)
+        scan_en = 1'b0;
+    end
+    $display("scan clocks: %0d test_clk edges checked, %0d wrong", SCAN_EDGES, wrong_edges);
+
+    // Leave test mode, then reset both domains and run a case
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #0.1;
+    if (scan_phase0 !== 1'b0)
+      fail("scan_phase0 not low after test_mode fell");
+    repeat (4) @(posedge test_clk);
+    test_clock_run = 1'b0;
+    #(2.0 * TEST_HALF_NS);
+    power_up();
+    tile_gap_pct = 10;
+    weight_gap_pct = 10;
+    result_ready_pct = 80;
+    run_case("short");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1333,10 +1605,15 @@ module gconv_engine_tb;
       end
       "apb":
         apb_run();
+      "dispatch":
+        dispatch_run();
+      "scan_clocks":
+        scan_clocks_run();
       default:
         fatal($sformatf("unknown run %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
+    $display("APB answers after %0d to %0d wait states", answer_waits_min, answer_waits_max);
     if (failures == 0)
       $display("BENCH PASS");
     else begin

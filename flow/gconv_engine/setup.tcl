@@ -35,3 +35,34 @@ proc read_slow_corner {} {
   }
   read_liberty [lindex [glob $views/group_bank*slow*.lib] 0]
 }
+
+# Fast corner, FF 0.77 V 0 C
+set fast_libs {}
+foreach tag $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_FF_nldm_*.lib*]
+  }
+}
+
+# Slow and fast together, for the repairs after the clock tree
+proc read_both_corners {} {
+  global slow_libs fast_libs views
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner slow [lindex [glob $views/group_bank*slow*.lib] 0]
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_liberty -corner fast [lindex [glob $views/group_bank*fast*.lib] 0]
+}
+
+# One corner alone, as sign-off times it
+proc read_one_corner {corner} {
+  global slow_libs fast_libs views
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
+  read_liberty [lindex [glob $views/group_bank*${corner}*.lib] 0]
+}

@@ -1,0 +1,505 @@
+# Top clock trees: core and APB trees, column clocks balanced to the partitions
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+read_db $build/7_stitch.odb
+read_both_corners
+read_sdc constraints/gconv_engine/func.sdc
+source $platform/setRC.tcl
+# Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
+# average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+proc micron {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc lib_master {name} {
+  global db primary_tag
+  return [$db findMaster ${name}_ASAP7_75t_$primary_tag]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# New buffer at a place in um; its input stays open
+proc add_buffer {cell name x y} {
+  global block
+  set buffer [odb::dbInst_create $block [lib_master $cell] $name]
+  $buffer setLocation [micron $x] [micron $y]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Buffer in front of the given loads of a net
+proc split_net {net loads cell name x y} {
+  set buffer [add_buffer $cell $name $x $y]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  return $output
+}
+
+proc sink_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Chain of buffers from a net to a point, at most a pitch apart, ending in
+# one buffer at the point; returns the last buffer's output net
+proc run_to {net from to cell name {pitch 100.0}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $pitch)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set buffer [add_buffer $cell ${name}_$step $x $y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Delay buffers between a net's driver and all its loads
+proc add_delay {net count name x y} {
+  set loads [sink_iterms $net]
+  set first_input {}
+  set tail $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [add_buffer BUFx2 ${name}_$index $x $y]
+    [$buffer findITerm A] connect $tail
+    set tail [[$buffer findITerm Y] getNet]
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $tail
+  }
+  return $tail
+}
+
+proc pin_of {iterm} {
+  set inst [$iterm getInst]
+  return [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [pin_of $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc update_estimate {} {
+  estimate_parasitics -placement
+}
+
+# Spine
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "group_bank"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  dict set partitions $index $inst
+}
+set spine_bottom [expr {[[[dict get $partitions 1] getBBox] yMax] / double($dbu)}]
+set spine_top [expr {[[[dict get $partitions 0] getBBox] yMin] / double($dbu)}]
+set spine_y [expr {($spine_bottom + $spine_top) / 2.0}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# The scan clock gates are dont_touch from placement; the port buffer below
+# must take over their clock pins.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# Clock ports
+# One strong buffer at each clock port drives the short run to the muxes and
+# the divider.
+foreach port {core_clk apb_clk test_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  split_net $net [sink_iterms $net] BUFx12f ${port}_port_buffer \
+    [expr {[$box xMax] / double($dbu) + 1.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Core tree trunk
+# A binary tree along the spine: sixteen strips of equal width, each fed over
+# the same number of buffers and about the same wire, so the strips start
+# together. The tool's own tree then serves each strip.
+set core_mux [find_inst u_clock_mux_core/u_mux]
+set core_net [[$core_mux findITerm Y] getNet]
+set core_sinks [sink_iterms $core_net]
+set strip_count 16
+set strip_width [expr {($core_right - $core_left) / $strip_count}]
+
+set strip_sinks {}
+foreach iterm $core_sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  set strip [expr {min($strip_count - 1, max(0, int(($x - $core_left) / $strip_width)))}]
+  dict lappend strip_sinks $strip $iterm
+}
+
+lassign [inst_centre $core_mux] mux_x mux_y
+set root_net [split_net $core_net $core_sinks BUFx16f core_clock_root $mux_x $mux_y]
+foreach iterm $core_sinks {
+  $iterm disconnect
+}
+
+set leaf_nets {}
+proc build_node {parent_net parent_xy first last level} {
+  global strip_sinks strip_width core_left spine_y leaf_nets
+  set centre [expr {$core_left + ($first + $last + 1) / 2.0 * $strip_width}]
+  set name core_clock_l${level}_${first}
+  set net [run_to $parent_net $parent_xy [list $centre $spine_y] BUFx12f $name]
+  if {$first == $last} {
+    foreach iterm [dict get $strip_sinks $first] {
+      $iterm connect $net
+    }
+    lappend leaf_nets [$net getName]
+    return
+  }
+  set middle [expr {($first + $last) / 2}]
+  foreach range [list [list $first $middle] [list [expr {$middle + 1}] $last]] {
+    lassign $range from to
+    set has_sinks 0
+    for {set strip $from} {$strip <= $to} {incr strip} {
+      if {[dict exists $strip_sinks $strip]} {
+        set has_sinks 1
+      }
+    }
+    if {$has_sinks} {
+      build_node $net [list $centre $spine_y] $from $to [expr {$level + 1}]
+    }
+  }
+}
+build_node $root_net [list $mux_x $mux_y] 0 [expr {$strip_count - 1}] 0
+
+# Column clocks
+# Each column mux feeds its two partitions' clk pins from one buffer between
+# them, and its lockup latches from a separate branch. Both are padded below.
+set column_splits {}
+set latch_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set mux [find_inst "gen_column\\\[$column\\\].u_clock_mux/u_mux"]
+  set column_net [[$mux findITerm Y] getNet]
+  set loads [sink_iterms $column_net]
+  set macro_pins {}
+  set latch_pins {}
+  foreach iterm $loads {
+    $iterm disconnect
+    if {[[[$iterm getInst] getMaster] getName] eq "group_bank"} {
+      lappend macro_pins $iterm
+    } else {
+      lappend latch_pins $iterm
+    }
+  }
+  set upper [dict get $partitions [expr {2 * $column}]]
+  set pin_box [[$upper findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  lassign [inst_centre $mux] x y
+  set column_root [split_net $column_net {} BUFx16f column_clock_${column}_root $x $y]
+  set trunk [run_to $column_root [list $x $y] [list $pin_x $spine_y] BUFx12f column_clock_${column}_trunk]
+  set split [split_net $trunk {} BUFx12f column_clock_${column}_split $pin_x $spine_y]
+  foreach iterm $macro_pins {
+    $iterm connect $split
+  }
+  dict set column_splits $column $split
+  if {[llength $latch_pins]} {
+    set latch_net [split_net $trunk {} BUFx4 column_clock_${column}_latch $pin_x $spine_y]
+    foreach iterm $latch_pins {
+      $iterm connect $latch_net
+    }
+    dict set latch_nets $column $latch_net
+  }
+}
+
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# Strip trees and the APB tree
+detailed_placement
+update_estimate
+set apb_mux [find_inst u_clock_mux_apb/u_mux]
+set apb_net [[$apb_mux findITerm Y] getNet]
+set tree_nets [concat $leaf_nets [list [$apb_net getName]]]
+clock_tree_synthesis -clk_nets $tree_nets \
+  -root_buf BUFx12f_ASAP7_75t_$primary_tag \
+  -buf_list [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/func.sdc
+detailed_placement
+update_estimate
+report_clock_arrivals slow
+
+# Padding
+# Early branches get BUFx2 delay cells in front of one load until their
+# sinks reach the target, at the slow corner.
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [sink_iterms $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [$master getName]]} {
+      lappend sinks $iterm
+    } else {
+      lappend sinks {*}[clock_sinks_below [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+set pad_index 0
+proc pad_load {load sinks target offset name} {
+  global pad_index
+  set step 22.0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set arrival [expr {[mean_arrival $sinks] + $offset}]
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    if {$count <= 0} {
+      break
+    }
+    set net [$load getNet]
+    lassign [inst_centre [$load getInst]] x y
+    set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
+    incr pad_index
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    set tail [[$buffer findITerm Y] getNet]
+    for {set index 1} {$index < $count} {incr index} {
+      set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
+      incr pad_index
+      [$buffer findITerm A] connect $tail
+      set tail [[$buffer findITerm Y] getNet]
+    }
+    $load connect $tail
+    update_estimate
+    set new_arrival [expr {[mean_arrival $sinks] + $offset}]
+    set step [expr {max(10.0, ($new_arrival - $arrival) / $count)}]
+  }
+  return [expr {[mean_arrival $sinks] + $offset}]
+}
+
+# Leaf buffers: each to the latest leaf
+# The strip trees spread their sinks by up to 60 ps, which costs the port
+# paths beside early leaves. Every buffer that drives registers gets delay
+# cells at its input, two passes of the whole set at once.
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [sink_iterms $net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc leaf_buffers {net} {
+  set leaves {}
+  if {[llength [register_pins $net]]} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend leaves $driver
+  }
+  foreach iterm [sink_iterms $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[leaf_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $leaves
+}
+
+proc pad_front {inst count name} {
+  global pad_index
+  set load [$inst findITerm A]
+  set net [$load getNet]
+  lassign [inst_centre $inst] x y
+  $load disconnect
+  set tail $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
+    incr pad_index
+    [$buffer findITerm A] connect $tail
+    set tail [[$buffer findITerm Y] getNet]
+  }
+  $load connect $tail
+}
+
+set leaves {}
+foreach net_name $leaf_nets {
+  lappend leaves {*}[leaf_buffers [$block findNet $net_name]]
+}
+# The first pass takes 30 ps a cell and rounds down, so that no leaf passes
+# the target; the second uses each leaf's own measured step.
+set means {}
+foreach leaf $leaves {
+  dict set means $leaf [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set counts {}
+set added 0
+dict for {leaf mean} $means {
+  set count [expr {int(floor(($latest - $mean) / 30.0))}]
+  dict set counts $leaf $count
+  if {$count > 0} {
+    pad_front $leaf $count leaf
+    incr added $count
+  }
+}
+update_estimate
+puts [format "leaf padding: %d leaves to %.1f ps, first pass %d delay cells" [llength $leaves] $latest $added]
+set added 0
+dict for {leaf mean} $means {
+  set count [dict get $counts $leaf]
+  set now [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
+  set step [expr {$count > 0 ? max(10.0, ($now - $mean) / $count) : 22.0}]
+  set more [expr {int(round(($latest - $now) / $step))}]
+  if {$more > 0} {
+    pad_front $leaf $more leaf
+    incr added $more
+  }
+}
+update_estimate
+set spread {}
+foreach leaf $leaves {
+  lappend spread [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
+}
+puts [format "leaf padding: second pass %d delay cells, leaves now %.1f to %.1f ps" $added \
+  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Core register mean per column
+set core_by_column {}
+foreach iterm [clock_sinks_below $root_net] {
+  lassign [inst_centre [$iterm getInst]] x y
+  set column [expr {min(3, int(($x - $core_left) / ($core_right - $core_left) * 4))}]
+  dict lappend core_by_column $column $iterm
+}
+
+# The farthest column can be late even unpadded: the whole core tree then
+# waits for it at its root.
+set insertion [partition_insertion slow]
+set lateness 0.0
+for {set column 0} {$column < 4} {incr column} {
+  set target [mean_arrival [dict get $core_by_column $column]]
+  set arrival [expr {[mean_arrival [sink_iterms [dict get $column_splits $column]]] + $insertion}]
+  set lateness [expr {max($lateness, $arrival - $target)}]
+}
+if {$lateness > 5.0} {
+  set root_sinks [clock_sinks_below $root_net]
+  set root_buffer [[$root_net getFirstOutput] getInst]
+  pad_load [$root_buffer findITerm A] $root_sinks [expr {[mean_arrival $root_sinks] + $lateness}] 0.0 core_root
+}
+
+# Partitions: clk pin plus the view's insertion delay on the column's core
+# registers, and the lockup latches on them too
+for {set column 0} {$column < 4} {incr column} {
+  set target [mean_arrival [dict get $core_by_column $column]]
+  set split [dict get $column_splits $column]
+  set split_buffer [[$split getFirstOutput] getInst]
+  set macro_pins [sink_iterms $split]
+  set arrival [pad_load [$split_buffer findITerm A] $macro_pins $target $insertion column_$column]
+  puts [format "column %d: core registers %.1f ps, partition pins plus view %.1f ps" $column $target $arrival]
+  if {[dict exists $latch_nets $column]} {
+    set latch_net [dict get $latch_nets $column]
+    set latch_buffer [[$latch_net getFirstOutput] getInst]
+    set arrival [pad_load [$latch_buffer findITerm A] [sink_iterms $latch_net] $target 0.0 latch_$column]
+    puts [format "column %d: lockup latches %.1f ps" $column $arrival]
+  }
+}
+
+# APB tree to the core tree's depth behind its mux, which both share in the
+# test modes through scan_ph0
+set core_depth [expr {[mean_arrival [clock_sinks_below $root_net]] - \
+  [get_property [pin_of [$core_mux findITerm Y]] arrival_max_rise]}]
+set apb_root [[[[$apb_net getFirstOutput] getInst] findITerm Y] getNet]
+set apb_sinks [clock_sinks_below $apb_net]
+set apb_offset [expr {-[get_property [pin_of [$apb_mux findITerm Y]] arrival_max_rise]}]
+# In the test modes scan_ph0 reaches the APB mux later than the core mux
+# (the APB block sits 85 um further west), so the APB tree is that much
+# shorter. test_clk carries the same arrival to both muxes' phase inputs here.
+set phase_skew [expr {[get_property [pin_of [$apb_mux findITerm B1]] arrival_max_rise] - \
+  [get_property [pin_of [$core_mux findITerm B1]] arrival_max_rise]}]
+set arrival [pad_load [lindex [sink_iterms $apb_net] 0] $apb_sinks [expr {$core_depth - $phase_skew}] $apb_offset apb]
+puts [format "apb tree %.1f ps behind its mux, core tree %.1f ps, scan_ph0 %.1f ps later at the APB mux" \
+  $arrival $core_depth $phase_skew]
+
+# The phase-0 marker flop sits on the clock gate's output directly; it gets
+# the mux and the core tree's depth, as every other phase-0 register sees.
+set phase_gate [find_inst "u_scan_clock_divider/gen_phase\\\[0\\\].u_phase_gate/u_icg"]
+set marker [find_inst "u_scan_clock_divider/phase0_toggle\$_SDFF_PN0_"]
+set mux_delay [expr {[get_property [pin_of [$core_mux findITerm Y]] arrival_max_rise] - \
+  [get_property [pin_of [$core_mux findITerm A1]] arrival_max_rise]}]
+set marker_offset [expr {-[get_property [pin_of [$phase_gate findITerm GCLK]] arrival_max_rise]}]
+set arrival [pad_load [$marker findITerm CLK] [list [$marker findITerm CLK]] \
+  [expr {$core_depth + $mux_delay}] $marker_offset marker]
+puts [format "phase-0 marker %.1f ps behind its clock gate" $arrival]
+
+detailed_placement
+update_estimate
+report_clock_arrivals slow
+
+# Timing repair at both corners
+# The clock tree is final, so every path now sees its real latency.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# Setup repair may use SLVT: the tree's derated latency costs the port paths
+# about 70 ps that placement did not see. The share is held to the limit in
+# the stage report. Hold buffers stay out of SLVT.
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+repair_timing -setup -repair_tns 100
+detailed_placement
+update_estimate
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
+update_estimate
+
+# Reports
+set summary $reports/8_cts.rpt
+report_tns -max > $summary
+report_wns -max >> $summary
+report_worst_slack -max >> $summary
+report_worst_slack -min >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $summary
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $summary
+report_design_area >> $summary
+
+write_db $build/8_cts_func.odb

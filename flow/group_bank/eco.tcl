@@ -1,0 +1,127 @@
+# Group bank timing ECO on the routed database
+
+source flow/group_bank/platform.tcl
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+read_db $build/9_route.odb
+read_corner_liberty {slow fast}
+set ::clock_tree_built 1
+read_sdc constraints/group_bank/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_project_dont_use
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# Parasitics
+# Sign-off's extraction of the last final database is used when it is newer
+# than the routed one; otherwise the stage's own extraction, written by a
+# session of its own so that this database keeps the router's patches.
+set spef_folder build/signoff/group_bank/parasitics
+set signoff_spef [expr {[file exists $spef_folder/SS.spef] && [file exists $spef_folder/FF.spef]
+    && [file mtime $spef_folder/SS.spef] > [file mtime $build/9_route.odb]}]
+foreach {corner process} {slow SS fast FF} {
+    set spef [expr {$signoff_spef ? "$spef_folder/$process.spef" : "$build/eco/route.spef"}]
+    read_spef -corner $corner $spef
+}
+puts "parasitics: [expr {$signoff_spef ? {sign-off extraction} : {own extraction}}]"
+
+proc slack_ps {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+set report [open $reports/eco.txt w]
+puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min]]
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
+
+if {[slack_ps max] >= 0.0 && [slack_ps min] >= 0.0} {
+    puts $report "no violation: the routed database passes unchanged"
+    close $report
+    write_db $build/10_eco.odb
+    exit
+}
+
+# Snapshot of placement and connectivity
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+set connected {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connected [$net getName] [net_pins $net]
+    }
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Wires of every net whose pins changed or moved are removed and routed anew
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $report "nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Decap and fill back ahead of routing, as in the route stage
+# The placer matches each gap's threshold implant, so every flavour is offered.
+set fill_masters {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fill_masters
+global_connect
+
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -verbose 1
+
+estimate_parasitics -global_routing
+puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+close $report
+puts [exec cat $reports/eco.txt]
+
+write_db $build/10_eco.odb
