@@ -20,8 +20,11 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The design is not signed off. Both levels are placed at full size. Clock
-trees, routing, GDS and a full sign-off run are still open.
+The design is not signed off. Both levels are placed at full size. The
+partition is routed to GDS and its full sign-off run ends SIGNOFF FAIL on the
+items in `signoff/pending` (four hold misses of up to 5.3 ps, slew on scan
+links, scan_out buffers, the rtl check, power and IR not run). The top has its
+scan chains and clock tree and stopped at global route with setup at -77.4 ps.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -35,11 +38,11 @@ trees, routing, GDS and a full sign-off run are still open.
 | partition cells (planned) | 24,000 | 57,847 at synthesis | 01 | 6171158 |
 | top cells (planned) | 16,000 | 31,753 at synthesis | 04 | c2bec2a |
 | SLVT share | at most 28% a level | 25.2% partition, 22.7% top (placed) | 02, 04 | c2bec2a |
-| setup and hold in three modes, signed off | met | not run yet | | |
-| skew within core_clk and each phase | at most 100 ps | not run yet (no clock tree) | | |
-| hold buffers | under 10% of cell area | not run yet | | |
+| setup and hold in three modes, signed off | met | partition: setup +7.7 ps, hold -5.3 ps at FF; top: not routed | partition sign-off run | 78dd7af |
+| skew within core_clk and each phase | at most 100 ps | partition 31 ps (SS); flat across levels not run on final netlists | partition clock tree | 78dd7af |
+| hold buffers | under 10% of cell area | 1.01% partition, 2.59% top (own script) | clock tree | 78dd7af |
 | static IR drop | 3% at 1.25x peak | not run yet | | |
-| scan chains | within 2%, under 1,500 cycles | about 1,483 cycles estimated from flop counts | 01 | 6171158 |
+| scan chains | within 2%, under 1,500 cycles | 1,482 to 1,483 cycles, 0.07%; shift simulation passes on both stitched netlists | stitch | 78dd7af |
 
 The planned cell counts were missed by a factor of two: the requantizer's
 eight 24 x 16-bit lanes alone take 32,758 cells. The lane count stays at 16,
