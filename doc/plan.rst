@@ -351,7 +351,11 @@ Tile swap
 When a layer has written its last word, its destination bank becomes the next
 layer's source. The top starts the pending layer once all partitions report
 layer_done. It pulses layer_start with the layer's fields, and each partition
-prepares the layer. It reads the 16 parameter words into its parameter
+prepares the layer. layer_start and the fields pass two registers at the top,
+one in the swap control and a second one for each partition, because a single
+cycle from the control cluster at the west end did not reach the east column
+(setup -77.4 ps at global route). layer_source_bank keeps a single register,
+since result-out switches it only one cycle ahead of its first bank read. It reads the 16 parameter words into its parameter
 registers and the two words of slot 0's set into staging, then raises
 layer_ready. When all eight partitions are ready, the schedule generator issues
 the first read. Preparation reads take priority over the weight-write FIFO.
@@ -821,12 +825,12 @@ whose depth the designers set to meet the clock.
    * - last write to layer_done at the top's swap control
      - about 2
    * - layer_start to the partition
-     - about 2
+     - about 3
    * - preparation (16 parameter reads, two weight reads, read latency)
      - about 20
    * - layer_ready back to the top and the first read issue
      - about 3
 
-The fixed steps come to about 34 cycles from issue to issue, so the arithmetic
-pipeline may take about D = 30 cycles within the limit. The sustained workload
+The fixed steps come to about 35 cycles from issue to issue, so the arithmetic
+pipeline may take about D = 29 cycles within the limit. The sustained workload
 of the testbench measures the gap through the APB performance counters.

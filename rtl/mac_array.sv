@@ -35,7 +35,7 @@ module mac_array #(
   logic signed [15:0] product [LANES];
   logic signed [16:0] pair_sum [PAIRS];
   logic signed [17:0] quad_sum [QUADS];
-  logic signed [19:0] group_sum [PAIRS];
+  logic signed [19:0] group_total [PAIRS];
   logic signed [19:0] group_next [PAIRS];
   logic signed [23:0] bias_value [PAIRS];
 
@@ -78,6 +78,11 @@ module mac_array #(
   // Group sums
   // Lanes beyond LANES/g are unused at width g and take the width-2 sum.
   for (genvar lane = 0; lane < PAIRS; lane++) begin : gen_group
+    // Each lane stores only the bits that its widest sum can reach. Repeated
+    // sign bits would be equal registers, which synthesis merges.
+    localparam int WIDTH = lane == 0 ? 20 : lane < QUADS / 2 ? 19 : lane < QUADS ? 18 : 17;
+
+    logic signed [WIDTH-1:0] group_sum;
     logic signed [19:0] quad_term;
     logic signed [19:0] octet_term;
     logic signed [19:0] full_term;
@@ -115,8 +120,10 @@ module mac_array #(
     end
 
     always_ff @(posedge clk) begin
-      group_sum[lane] <= group_next[lane];
+      group_sum <= WIDTH'(group_next[lane]);
     end
+
+    assign group_total[lane] = 20'(group_sum);
   end
 
   // Accumulator from the bias
@@ -124,7 +131,7 @@ module mac_array #(
     assign bias_value[lane] = bias[lane];
 
     always_ff @(posedge clk) begin
-      accumulator[lane] <= bias_value[lane] + 24'(group_sum[lane]);
+      accumulator[lane] <= bias_value[lane] + 24'(group_total[lane]);
     end
   end
 

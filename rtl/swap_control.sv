@@ -55,6 +55,12 @@ module swap_control (
   logic        start;
   logic        gap_armed;
   logic [31:0] gap_count;
+  logic [7:0]       early_start;
+  logic [7:0][1:0]  early_group_width;
+  logic [7:0][8:0]  early_pixel_count;
+  logic [7:0][7:0]  early_weight_base;
+  logic [7:0]       early_permutation;
+  logic [7:0][3:0]  early_rotate;
 
   // partition status inputs
   always_ff @(posedge clk) begin
@@ -125,11 +131,11 @@ module swap_control (
   // partition layer ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      layer_start <= 8'd0;
+      early_start <= 8'd0;
       layer_prepare <= 1'b0;
       layer_source_bank <= 8'd0;
     end else begin
-      layer_start <= {8{start}};
+      early_start <= {8{start}};
       layer_prepare <= start;
       if (start) begin
         layer_source_bank <= {8{pending_source_bank}};
@@ -142,12 +148,31 @@ module swap_control (
   for (genvar part = 0; part < 8; part++) begin : gen_layer_port
     always_ff @(posedge clk) begin
       if (start) begin
-        layer_group_width[part] <= pending_group_code;
-        layer_pixel_count[part] <= pending_pixel_count;
-        layer_weight_base[part] <= pending_weight_base;
-        layer_permutation[part] <= pending_permutation;
-        layer_rotate[part] <= pending_permutation ? 4'(2 * part) : 4'd0;
+        early_group_width[part] <= pending_group_code;
+        early_pixel_count[part] <= pending_pixel_count;
+        early_weight_base[part] <= pending_weight_base;
+        early_permutation[part] <= pending_permutation;
+        early_rotate[part] <= pending_permutation ? 4'(2 * part) : 4'd0;
       end
+    end
+
+    // The first stage stays with the control cluster at the west end, so this second stage
+    // takes the run along the spine to the far columns. layer_source_bank keeps one stage,
+    // since result-out switches it only one cycle ahead of its first read.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        layer_start[part] <= 1'b0;
+      end else begin
+        layer_start[part] <= early_start[part];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      layer_group_width[part] <= early_group_width[part];
+      layer_pixel_count[part] <= early_pixel_count[part];
+      layer_weight_base[part] <= early_weight_base[part];
+      layer_permutation[part] <= early_permutation[part];
+      layer_rotate[part] <= early_rotate[part];
     end
   end
 
