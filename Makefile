@@ -6,12 +6,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases cases-check model-test signoff signoff-function
+.PHONY: all ci test cases cases-check model-test signoff signoff-function own-checks \
+	four-state scan-shift
 
 all: gconv_engine-place
 
 include flow/group_bank.mk
 include flow/gconv_engine.mk
+include flow/checks.mk
 
 # Reference model and bench cases
 model-test:
@@ -40,3 +42,40 @@ ci test:
 runs/%.png: build/%.odb scripts/layout_png.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_png.tcl
+
+# Own simulations on the final netlists
+four-state:
+	@status=0; for level in group_bank gconv_engine; do \
+		bash scripts/four_state_reset.sh $$level final || status=1; \
+	done; exit $$status
+
+scan-shift:
+	@status=0; for level in group_bank gconv_engine; do \
+		python3 scripts/scan_shift_sim.py $$level || status=1; \
+	done; exit $$status
+
+# The project's own checks of what signoff does not measure. Each one runs,
+# whatever the others gave, and the target fails if any failed.
+OWN_CHECKS = check-floorplan-group_bank check-floorplan-gconv_engine \
+	check-slvt-group_bank check-slvt-gconv_engine \
+	check-hold-group_bank check-hold-gconv_engine \
+	check-chains-group_bank check-chains-gconv_engine \
+	check-skew-group_bank check-skew-gconv_engine \
+	check-scan-enable flat-timing ir-shift-group_bank ir-shift-gconv_engine \
+	four-state scan-shift test-checks
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
+	done; exit $$status
+
+# Every level from a clean checkout to GDS, then sign-off and the own checks.
+# The top reads the partition's final views, so the levels are built in turn.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory group_bank-gds group_bank-final-views || status=1; \
+	$(MAKE) --no-print-directory gconv_engine-gds || status=1; \
+	signoff run signoff/group_bank.toml -j 8 || status=1; \
+	signoff run signoff/gconv_engine.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

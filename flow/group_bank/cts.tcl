@@ -15,13 +15,39 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
 
+# Scan-out buffers
+# buffer_ports left scan_out alone, since case analysis holds it at zero, and
+# insert_buffer crashes on a port's net, so each gate gets its output buffer
+# by odb, at the pin.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$bterm getNet]
+    set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $dbu}]
+    $buffer setPlacementStatus PLACED
+}
+
 # Mode-held nets
 # repair_design skips nets that case analysis holds constant, but sign-off
 # checks their slew and load too. scan_en reaches all 5,219 SE pins, so its
 # tree is built here with the mode pins released, and they are held again after.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+bar_slvt
+repair_design -slew_margin 15
+free_slvt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -152,7 +178,9 @@ proc cell_area {} {
 # from this block alone to flat timing at the top.
 repair_timing -setup
 set before_hold [cell_area]
+bar_slvt
 repair_timing -hold -hold_margin 10
+free_slvt
 set after_hold [cell_area]
 detailed_placement
 check_placement
@@ -192,6 +220,7 @@ puts $report [format "cell area %.1f um2 before hold repair, %.1f um2 after" $be
 puts $report [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_setup_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/cts_electrical.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_hold_fast.txt
 puts [exec cat $summary]
 

@@ -68,7 +68,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
+bar_slvt
 repair_timing -hold -hold_margin 5
+free_slvt
 detailed_placement
 check_placement
 

@@ -54,9 +54,13 @@ estimate_parasitics -global_routing
 route_summary "global route"
 
 # Repair against the global routes
-repair_design
+bar_slvt
+repair_design -slew_margin 15
+free_slvt
 repair_timing -setup -skip_last_gasp
+bar_slvt
 repair_timing -hold -hold_margin 10
+free_slvt
 global_route -start_incremental
 detailed_placement
 tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose}
@@ -68,6 +72,7 @@ estimate_parasitics -global_routing
 route_summary "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/groute_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/groute_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/groute_electrical.txt
 
 # Gate
 # Detailed routing takes most of the flow's time, so it starts only from a

@@ -56,3 +56,14 @@ proc read_corner_liberty {corners} {
 proc set_project_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 }
+
+# SLVT is kept for setup repair. Slew and hold buffers take the other flavours,
+# so that the level stays under the specification's SLVT share.
+proc bar_slvt {} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+
+proc free_slvt {} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_project_dont_use
+}
