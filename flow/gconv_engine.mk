@@ -37,7 +37,7 @@ endef
 
 .PHONY: gconv_engine-synth gconv_engine-floorplan gconv_engine-pdn gconv_engine-taps \
 	gconv_engine-scan gconv_engine-place gconv_engine-stitch gconv_engine-cts \
-	gconv_engine-route gconv_engine-finish gconv_engine-gds gconv_engine-eco \
+	gconv_engine-groute gconv_engine-route gconv_engine-finish gconv_engine-gds gconv_engine-eco \
 	gconv_engine-clean FORCE
 
 gconv_engine-synth: $(GCONV_BUILD)/1_synth.v
@@ -48,6 +48,7 @@ gconv_engine-scan: $(GCONV_BUILD)/5_scan.odb
 gconv_engine-place: $(GCONV_BUILD)/6_place.odb
 gconv_engine-stitch: $(GCONV_BUILD)/7_stitch.odb
 gconv_engine-cts: $(GCONV_BUILD)/8_cts.odb
+gconv_engine-groute: $(GCONV_BUILD)/9_groute.odb
 gconv_engine-route: $(GCONV_BUILD)/9_route.odb
 gconv_engine-eco: $(GCONV_BUILD)/10_eco.odb
 gconv_engine-finish: $(GCONV_BUILD)/final.odb
@@ -81,11 +82,13 @@ $(GCONV_STAMPS)/cts: FORCE
 		$(GCONV_FLOW)/cts_test_modes.tcl \
 		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
+$(GCONV_STAMPS)/groute: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/global_route.tcl $(GCONV_SDC)
 $(GCONV_STAMPS)/route: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl
 
 $(GCONV_STAMPS)/eco: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC)
 
 $(GCONV_STAMPS)/finish: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl
@@ -134,17 +137,21 @@ $(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
 	$(call gconv_report,8_cts,slow,shift,placement)
 	$(call gconv_report,8_cts,fast,shift,placement)
 
-$(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/route
+# Detailed routing starts from a global route with no overflow and setup
+# within 25 ps, which the global-route stage checks before it writes.
+$(GCONV_BUILD)/9_groute.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/groute
+	$(GCONV_OPENROAD) $(GCONV_FLOW)/global_route.tcl > $(GCONV_BUILD)/logs/9_groute.log 2>&1
+$(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/route.tcl > $(GCONV_BUILD)/logs/9_route.log 2>&1
 
-# The ECO stage works on the routed database and runs only when asked for;
-# finish takes its result when it is newer than the routed database.
+# Timing ECO on the routed database, from its own extraction. Without a
+# violation it passes the database on unchanged.
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
+	EXTRACT_DB=$< EXTRACT_SPEF=$(GCONV_BUILD)/eco/route.spef \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract.log 2>&1
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
-
-$(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/9_route.odb $(wildcard $(GCONV_BUILD)/10_eco.odb) $(GCONV_STAMPS)/finish
+$(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/finish
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
-
 $(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds
 	$(GCONV_FLOW)/gds.sh $(GCONV_BUILD) $(FLOW_HOME)/platforms/asap7 $(GCONV_VIEWS) \
 		build/group_bank/final.gds > $(GCONV_BUILD)/logs/final_gds.log 2>&1

@@ -74,6 +74,13 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
+# Held request fields
+# Write, address and data are launched with the request, and the core takes
+# them only at the second edge after the one at which the synchronizer's first
+# stage may first see the request, so two core periods bound them.
+set held_fields [get_cells {u_apb_core_bridge/core_write$_DFFE_PP_ u_apb_core_bridge/core_address[*]$_DFFE_PP_ u_apb_core_bridge/core_write_data[*]$_DFFE_PP_}]
+set_max_delay 1886 -ignore_clock_latency -from $held_fields -to [get_clocks core_clk]
+
 # Core to APB
 # The acknowledge passes a two-flop synchronizer, and the held answer is taken
 # only after it. Bounded by one APB period, with no hold check.

@@ -1,15 +1,11 @@
 # Top finish: fill, supplies, final database, DEF and netlist
 source [file dirname [info script]]/setup.tcl
 
-set routed $build/9_route.odb
-if {[file exists $build/10_eco.odb] && [file mtime $build/10_eco.odb] > [file mtime $routed]} {
-  set routed $build/10_eco.odb
-}
-read_db $routed
+read_db $build/10_eco.odb
 
-# Fill every row gap; decap cells stay out, since added after routing they
-# can break spacing to the wires.
-# Each flavour's rows need their own fillers.
+# Decap and fill went in ahead of detailed routing. Any gap left takes a
+# filler; decap cells stay out, since added after routing they can break
+# spacing to the wires. Each flavour's rows need their own fillers.
 set fillers {}
 foreach tag $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
@@ -22,4 +18,4 @@ global_connect
 # router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v

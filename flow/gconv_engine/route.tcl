@@ -1,79 +1,30 @@
-# Top routing: global route with repair, then detailed route
+# Top detailed route
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/8_cts.odb
-read_both_corners
-set ::clock_tree_built 1
-read_sdc constraints/gconv_engine/func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+read_db $build/9_groute.odb
 set reports $build/reports
-set block [ord::get_db_block]
-
-# Layers
-# Signals and clocks stay on M2 to M7; M8 and M9 carry the supply alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# Global route
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/9_route_congestion.rpt -verbose
-write_guides $build/9_route.guide
-estimate_parasitics -global_routing
-report_tns -max > $reports/9_route_global.rpt
-report_worst_slack -max >> $reports/9_route_global.rpt
-report_worst_slack -min >> $reports/9_route_global.rpt
-
-# Repair on global-route parasitics
-# Incremental global routing stops inside the setup repair with a wrapped edge
-# usage (GRT-0229, usage 65529), so the design is routed again in full after
-# the repairs; a full global route takes 15 s here.
-# A full reroute moves long nets, so the repair is repeated on the new
-# routes, at most three rounds, until setup is within 25 ps.
-for {set round 1} {$round <= 3} {incr round} {
-  repair_design
-  # Setup repair may use SLVT logic cells, as at the tree; hold buffers may not.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-  repair_timing -setup -repair_tns 100
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  check_placement
-  global_connect
-  global_route -congestion_iterations 50 -congestion_report_file $reports/9_route_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
-  set round_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $round_slack \
-    [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  if {$round_slack > -25.0} break
-}
-report_tns -max >> $reports/9_route_global.rpt
-report_worst_slack -max >> $reports/9_route_global.rpt
-report_worst_slack -min >> $reports/9_route_global.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/9_route_global.rpt
-write_db $build/9_groute.odb
-write_guides $build/9_groute.guide
-
-# Detailed routing starts only on nearly met timing; global_route above has
-# already stopped the run on any overflow.
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "before detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < -25.0 || $hold_slack < -10.0} {
-  error "timing too far off for detailed routing"
-}
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this is a check only.
 check_antennas -report_file $reports/9_route_antennas.rpt
 
+# Decap and fill
+# Decap cells go in ahead of routing, so the router sees their M1. Gaps
+# narrower than DECAPx1 take plain fillers. Each flavour's rows need their own.
+set fill_masters {}
+foreach flavor $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
+global_connect
+
 # Detailed route, the one step that runs on eight threads
 set_thread_count $::env(GCONV_ROUTE_THREADS)
 detailed_route \
   -output_drc $reports/9_route_drc.rpt \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -verbose 1
 set_thread_count $::env(GCONV_THREADS)

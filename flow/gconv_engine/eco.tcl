@@ -1,0 +1,125 @@
+# Top timing ECO on the routed database
+
+source [file dirname [info script]]/setup.tcl
+set reports $build/reports
+
+read_db $build/9_route.odb
+read_both_corners
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Parasitics
+# The stage's own extraction, written by a session of its own so that this
+# database keeps the router's patches.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco/route.spef
+}
+
+proc slack_ps {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+set report [open $reports/eco.txt w]
+puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min]]
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
+
+if {[slack_ps max] >= 0.0 && [slack_ps min] >= 0.0} {
+    puts $report "no violation: the routed database passes unchanged"
+    close $report
+    write_db $build/10_eco.odb
+    exit
+}
+
+# Snapshot of placement and connectivity
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+set connected {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connected [$net getName] [net_pins $net]
+    }
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+# Setup repair may use SLVT logic cells, as at global route; hold buffers may not.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+repair_timing -setup -skip_last_gasp
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Wires of every net whose pins changed or moved are removed and routed anew
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $report "nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Decap and fill back ahead of routing, as in the route stage
+# The placer matches each gap's threshold implant, so every flavour is offered.
+set fill_masters {}
+foreach flavor $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fill_masters
+global_connect
+
+set_thread_count $::env(GCONV_ROUTE_THREADS)
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -verbose 1
+set_thread_count $::env(GCONV_THREADS)
+
+estimate_parasitics -global_routing
+puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+close $report
+puts [exec cat $reports/eco.txt]
+
+write_db $build/10_eco.odb
