@@ -1,6 +1,6 @@
 # Project checks beside signoff: SLVT share, hold buffers, scan chains, flat skew,
-# scan-enable timing and flat timing. Every run keeps going through its modes and
-# corners and fails at the end if any of them failed.
+# scan-enable timing, flat timing and the IR drop in scan shift. Every run keeps
+# going through its modes and corners and fails at the end if any of them failed.
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_THREADS := 2
@@ -15,7 +15,7 @@ CHECKS_HOLD := $(addprefix check-hold-,$(CHECKS_LEVELS))
 CHECKS_CHAINS := $(addprefix check-chains-,$(CHECKS_LEVELS))
 
 .PHONY: $(CHECKS_SLVT) $(CHECKS_HOLD) $(CHECKS_CHAINS) $(addprefix check-skew-,$(CHECKS_LEVELS)) \
-	check-scan-enable flat-timing test-checks
+	check-scan-enable flat-timing ir-shift-group_bank ir-shift-gconv_engine test-checks
 
 # Database checks, on the level's latest stage
 # Static patterns, since make runs no implicit rule for a phony target.
@@ -51,6 +51,18 @@ flat-timing:
 	@status=0; for mode in func shift capture; do for corner in $(CHECKS_CORNERS); do \
 		MODE=$$mode CORNER=$$corner $(CHECKS_STA) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
+
+# IR drop in scan shift
+# The top gives each partition the power of the partition's own run, so that
+# run comes first, and the top goes ahead whatever the partition's verdict.
+ir-shift-group_bank:
+	LEVEL=group_bank $(CHECKS_OPENROAD) scripts/ir_shift.tcl
+
+ir-shift-gconv_engine:
+	@status=0; \
+	LEVEL=group_bank $(CHECKS_OPENROAD) scripts/ir_shift.tcl || status=1; \
+	LEVEL=gconv_engine $(CHECKS_OPENROAD) scripts/ir_shift.tcl || status=1; \
+	exit $$status
 
 # Each check must fail on its planted fault
 test-checks:

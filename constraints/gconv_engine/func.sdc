@@ -55,6 +55,11 @@ set_input_delay {*}$test -min 0 $test_inputs
 set_output_delay {*}$test -max 4000 $test_outputs
 set_output_delay {*}$test -min 0 $test_outputs
 
+# scan_en is held low in this mode, so scan_in reaches only scan inputs that
+# the scan multiplexers do not select. Its paths into the partitions' chains
+# would otherwise take hold buffers against core_clk (-587 ps at u_bank1).
+set_false_path -from [get_ports {scan_in[*]}]
+
 # Core reset
 # core_rst_n is asynchronous: it clears the reset synchronizers at once and,
 # through them, the handshake outputs. One core period bounds every path from

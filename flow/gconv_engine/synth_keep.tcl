@@ -15,3 +15,9 @@ foreach line [split [tee -q -s result.string dump t:group_bank] "\n"] {
 foreach name [dict keys $parameters] {
   setparam -unset $name t:group_bank
 }
+
+# Layer port registers, one set per partition
+# The eight copies hold equal values, and synthesis would merge them into one
+# register that drives all eight partitions from the control cluster, which
+# missed setup by 82 ps at column 3.
+setattr -set keep 1 {*swap_control*/c:$driver$layer_*}
