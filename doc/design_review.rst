@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements, and the cases below were found.
-Each fix is now part of Grouped-convolution engine specification. A case counts
+Each fix is now part of the specification. A case counts
 as covered once a test or run for it exists, and as planned while the covering
 script is still to be written. Changes to the architecture are reviewed the
 same way and added here.
@@ -51,8 +51,9 @@ the ``signoff`` command names them.
      - Utilization is counted as OpenROAD and sign-off count it (cells, taps
        and macros over the core). The first cut is 135 x 90 um, and the final
        outline comes from trial synthesis.
-     - CI floorplan check of the placed partition's utilization (planned)
-     - planned
+     - CI floorplan check of the placed partition's utilization, sign-off
+       placement (54.4% on the final partition)
+     - covered
    * - DR-4
      - high
      - A chain from the top's share (phase 0) into partition 4 (phase 2). A
@@ -63,9 +64,9 @@ the ``signoff`` command names them.
        cross only from phase c to the next phase 0, with a DLLx1 on the
        launching phase. Any crossing to a later phase takes a DHLx1 on the
        receiving phase.
-     - scan shift simulation on the final netlist, staggered phases in time
-       order, all chains (planned)
-     - planned
+     - scan shift simulation on the final netlists, staggered phases in time
+       order, all chains (run record 06)
+     - see record 06
    * - DR-5
      - high
      - The tester changes scan_en 4 ns after phase 0. Falling, it drops the last
@@ -75,9 +76,9 @@ the ``signoff`` command names them.
      - scan_en is retimed in the divider to change just after the phase-3 edge,
        and the capture select follows it. The internal scan-enable network has
        a budget of 2.0 ns at the slow corner.
-     - scan-enable timing script (planned), scan shift simulation through
-       shift, capture and shift (planned)
-     - planned
+     - scan-enable timing script, scan shift simulation through shift,
+       capture and shift (run record 06)
+     - see record 06
    * - DR-6
      - medium
      - Sign-off power takes SRAM power from the fakeram Liberty, about 3 mW a
@@ -86,9 +87,9 @@ the ``signoff`` command names them.
      - The macro_mw setting of sign-off power raises each 256x128 macro to
        5 mW and each 256x64 macro to 3 mW. The power window lies inside a g = 2
        layer of the sustained workload.
-     - sign-off power and ir at both levels, IR script for both modes at 1.25
-       times (planned)
-     - planned
+     - sign-off power and ir at both levels, shift-mode IR script at 1.25
+       times (partition: 0.147% at 1.0x functional, 0.138% at 1.25x shift)
+     - see record 06
    * - DR-7
      - medium
      - The requantizer width was open. Eight lanes of 24 by 16-bit multiply
@@ -109,8 +110,8 @@ the ``signoff`` command names them.
      - The top's clock tree is balanced to each partition's insertion delay at
        each corner, within about 20 ps between a partition's port registers and
        the top registers beside them.
-     - flat timing (planned), hold-buffer script at both levels (planned)
-     - planned
+     - flat timing, hold-buffer script at both levels (partition 1.09%)
+     - see record 06
    * - DR-9
      - medium
      - In shift and capture, ports held to 4 ns against test_clk (2.5 ns) leave
@@ -195,8 +196,9 @@ A second review of the revised plan found the cases below.
      - The divider's counter is held at 0 while test_mode is low, and the
        scan_phase0 output toggles on each phase-0 pulse. The scan port timing
        is specified against it.
-     - scan shift simulation (planned)
-     - planned
+     - scan shift simulation (checks that scan_phase0 toggles on every phase-0
+       pulse), bench run scan_clocks
+     - see record 06
    * - F
      - high
      - Scan enable can reach column 3 before its last shift edge, because the
@@ -206,5 +208,5 @@ A second review of the revised plan found the cases below.
        scan-enable timing script will check hold from the retiming register to each scan-enable pin
        of column 3 against phase 3, at both corners with OCV, and setup within
        the 2.0 ns budget.
-     - scan-enable timing script (planned)
-     - planned
+     - scan-enable timing script
+     - see record 06

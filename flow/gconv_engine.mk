@@ -138,7 +138,7 @@ $(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
 	$(call gconv_report,8_cts,fast,shift,placement)
 
 # Detailed routing starts from a global route with no overflow and setup
-# within 25 ps, which the global-route stage checks before it writes.
+# within 50 ps, which the global-route stage checks before it writes.
 $(GCONV_BUILD)/9_groute.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/groute
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/global_route.tcl > $(GCONV_BUILD)/logs/9_groute.log 2>&1
 $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route

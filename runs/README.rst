@@ -14,6 +14,7 @@ run   record                                level         stage       WNS    TNS
 02    02_partition_placement                group_bank    placement   +0.3   0         0.0     \-        \-     8,380       6171158
 03    03_partition_booth_trial              group_bank    placement   +5.8   0         \-      \-        \-     \-          6171158
 04    04_top_trial_synthesis_and_placement  gconv_engine  placement   -0.87  -1.50     \-      \-        \-     \-          c2bec2a
+05    05_partition_first_full_pass          group_bank    final       +5.7   0         +4.2    0         0      7,832       38531a0
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Figures that

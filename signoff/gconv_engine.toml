@@ -82,7 +82,8 @@ reason = "answer held by the core side until the request falls; the APB side tak
 # The workload's window lies inside the first layer of the chain (g = 2), as
 # the bench prints it. The fakeram Liberty gives each macro about 2.9 mW at the
 # workload's clock (1.345 pJ a clock edge), so the 256x128 banks get the rest
-# of the specification's 5 mW and the 256x64 bank its 3 mW. Supplies are fed at
+# of the specification's 5 mW. The 256x64 bank's Liberty power already reaches
+# its 3 mW, and sign-off takes no zero addition. Supplies are fed at
 # the bump sites on the M9 straps, 50 um apart on each rail.
 [power]
 workload = "test=workload"

@@ -52,6 +52,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Power at the functional peak, in the first layer (g = 2) of the workload run
+# Each 256x128 bank gets the rest of the specification's 5 mW on top of its
+# Liberty power. The 256x64 bank's Liberty power already reaches its 3 mW
+# (the three banks took 13.12 mW in the partition's sign-off run).
 [power]
 workload = "test=workload"
 from_ns = 5593.9
