@@ -57,8 +57,10 @@ set_output_delay {*}$test -min 0 $test_outputs
 
 # scan_en is held low in this mode, so scan_in reaches only scan inputs that
 # the scan multiplexers do not select. Its paths into the partitions' chains
-# would otherwise take hold buffers against core_clk (-587 ps at u_bank1).
-set_false_path -from [get_ports {scan_in[*]}]
+# are bounded by one shift period, as in the test modes, with no hold check,
+# which would otherwise take hold buffers against core_clk (-587 ps at u_bank1).
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Core reset
 # core_rst_n is asynchronous: it clears the reset synchronizers at once and,
