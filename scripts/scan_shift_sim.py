@@ -61,7 +61,7 @@ def write_cell_models(build):
 # Netlist of a database, written once per database
 def netlist_of(source, work):
     if source.suffix == ".v":
-        return source
+        return separate_names(source, work)
     netlist = work / f"{source.parent.name}_{source.stem}.v"
     if not netlist.exists() or netlist.stat().st_mtime < source.stat().st_mtime:
         script = work / f"{netlist.stem}.tcl"
@@ -69,7 +69,32 @@ def netlist_of(source, work):
         if run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                work / f"{netlist.stem}.log") != 0:
             fail(f"openroad could not write the netlist of {source}")
-    return netlist
+    return separate_names(netlist, work)
+
+
+# Icarus refuses a net that has an instance's name in the same module, which
+# the top's own clock tree gives its buffers and their output nets. Such nets
+# get a suffix in a copy of the netlist.
+def separate_names(netlist, work):
+    text = netlist.read_text()
+    instance_names = {name for master, name in INSTANCE.findall(text)
+                      if master not in ("module", "input", "output", "wire", "inout")}
+    wire_names = set(re.findall(r"^\s*wire\s+([A-Za-z_][\w$]*)\s*;", text, re.M))
+    clashes = instance_names & wire_names
+    if not clashes:
+        return netlist
+
+    def rename(match):
+        name = match.group(2)
+        return f"{match.group(1)}{name}_net{match.group(3)}" if name in clashes else match.group(0)
+
+    text = re.sub(r"^(\s*wire\s+)([A-Za-z_][\w$]*)(\s*;)", rename, text, flags=re.M)
+    text = re.sub(r"(\(\s*)([A-Za-z_][\w$]*)(\s*\))", rename, text)
+    text = re.sub(r"(=\s*)([A-Za-z_][\w$]*)(\s*;)", rename, text)
+    copy = work / f"{netlist.parent.name}_{netlist.stem}_sim.v"
+    copy.write_text(text)
+    print(f"{len(clashes)} nets renamed where they shared an instance's name")
+    return copy
 
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)

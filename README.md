@@ -20,29 +20,32 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The design is not signed off. Both levels are placed at full size. The
-partition is routed to GDS and its full sign-off run ends SIGNOFF FAIL on the
-items in `signoff/pending` (four hold misses of up to 5.3 ps, slew on scan
-links, scan_out buffers, the rtl check, power and IR not run). The top has its
-scan chains and clock tree and stopped at global route with setup at -77.4 ps.
+The design is not signed off. Both levels are routed to GDS and both have had
+a full sign-off run. The partition's run ends SIGNOFF OPEN: one SI pin is
+9.6 ps over the slew limit and its record row is not written yet. The top's
+run ends SIGNOFF FAIL on hold at the partitions' inputs (up to -201 ps, the top
+tree balanced to the partitions' fast-corner latency), setup on the tile-in
+load select and a scan link (-40 ps and -93 ps), slew, clock-tree nets that
+share their buffers' names, and partition scan-out arcs that the views leave
+out. Every miss stands in `signoff/pending` (run records 05 and 06).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| gather rate, standard shuffle | 100% | 100.00% | bench workload | 67c44bd |
-| bubbles per tile swap | at most 64 cycles | 39 | bench workload | 67c44bd |
+| gather rate, standard shuffle | 100% | 100.00% | bench workload | 6d2d36c |
+| bubbles per tile swap | at most 64 cycles | 40 | bench workload | 6d2d36c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
-| partition setup at SS, placed | WNS no worse than -47 ps at placement | +0.3 ps (ideal clocks) | 02 | 6171158 |
-| top setup at SS, placed | WNS no worse than -47 ps at placement | -0.87 ps (ideal clocks) | 04 | c2bec2a |
-| crossbar traversal from partition 7 | meets 943 ps | +97.5 ps slack | 04 | c2bec2a |
-| partition utilization | 54% | 53.8% | 02 | 6171158 |
-| partition cells (planned) | 24,000 | 57,847 at synthesis | 01 | 6171158 |
-| top cells (planned) | 16,000 | 31,753 at synthesis | 04 | c2bec2a |
-| SLVT share | at most 28% a level | 25.2% partition, 22.7% top (placed) | 02, 04 | c2bec2a |
-| setup and hold in three modes, signed off | met | partition: setup +7.7 ps, hold -5.3 ps at FF; top: not routed | partition sign-off run | 78dd7af |
-| skew within core_clk and each phase | at most 100 ps | partition 31 ps (SS); flat across levels not run on final netlists | partition clock tree | 78dd7af |
-| hold buffers | under 10% of cell area | 1.01% partition, 2.59% top (own script) | clock tree | 78dd7af |
-| static IR drop | 3% at 1.25x peak | not run yet | | |
-| scan chains | within 2%, under 1,500 cycles | 1,482 to 1,483 cycles, 0.07%; shift simulation passes on both stitched netlists | stitch | 78dd7af |
+| partition setup and hold, signed off | met in three modes | setup +5.7 ps (SS), hold +4.2 ps (FF) | 05 | 6a42d75 |
+| top setup and hold, signed off | met in three modes | setup -93 ps, hold -201 ps (func, SS) | 06 | c17dbfd |
+| partition utilization | 54% | 54.4% (sign-off) | 05 | 6a42d75 |
+| partition cells (planned) | 24,000 | 57,689 at synthesis | 05 | 6a42d75 |
+| top cells (planned) | 16,000 | 31,925 at synthesis | 06 | c17dbfd |
+| SLVT share | at most 28% a level | 27.2% partition, 21.9% top (own script) | 05, 06 | c17dbfd |
+| skew within core_clk and each phase | at most 100 ps | partition 23.6 to 29.4 ps; flat across the levels 349.5 ps (core_clk, SS) | 05, 06 | c17dbfd |
+| hold buffers | under 10% of cell area | 1.09% partition, 3.14% top (own script) | 05, 06 | c17dbfd |
+| static IR drop, 1.25x functional peak | 3% (0.75% partition, 2.25% top) | partition 0.184%; top not measured | 05, 06 | c17dbfd |
+| static IR drop, 1.25x shift | 3% (0.75% partition, 2.25% top) | partition 0.138%, top 1.507% | 05, 06 | c17dbfd |
+| scan chains | within 2%, under 1,500 cycles | 1,487 to 1,488 cycles, 0.07% | 06 | c17dbfd |
+| scan shift simulation, final netlists | every chain | partition PASS; top not finished in this pass | 05, 06 | c17dbfd |
 
 The planned cell counts were missed by a factor of two: the requantizer's
 eight 24 x 16-bit lanes alone take 32,758 cells. The lane count stays at 16,
@@ -51,12 +54,19 @@ specification's `cells`) still holds for both levels.
 
 ## Open items
 
-Every miss stands in `signoff/pending` or `tb/pending` with its figure. In
-short: the clock trees, routing, GDS and the full sign-off of both levels,
-the scan stitching and the scan shift simulation, the project's own scripts
-for skew, hold-buffer area, IR drop in shift, flat timing and the scan-enable
-window, and the second review's case of the scan-enable hold race (planned
-as a timing script).
+Every miss stands in `signoff/pending` with its figure. The main ones are the
+top's hold at the partitions' inputs, which needs the top's tree balanced to
+each corner's partition latency and the ECO stage's hold repair (stopped in
+this pass to reach sign-off, record 06), the top's clock-tree nets named as
+their buffers, which stop the power, IR and gate-level checks, and the
+tile-in load select across the spine.
+
+## RTL freeze
+
+The RTL is frozen at commit 6d2d36c. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. Record 06 gives one
+candidate: the tile-in beat's partition select reaches the load registers of
+the far columns in one cycle (-40.1 ps at global route).
 
 ## Tools
 
@@ -80,7 +90,16 @@ an illegal macro or an unconnected supply), runs `signoff run --early` on the
 placed partition and on the top's synthesized netlist, and holds the placed
 partition to its floorplan targets. It ends with a line `N passed, M failed`.
 
-Other targets: `make group_bank-place`, `make gconv_engine-place` (and every
+`make signoff` builds the partition to GDS and its final views, then the top
+to GDS, runs `signoff run` on both levels and then `make own-checks`, the
+project's own scripts for what sign-off does not measure: floorplan targets,
+SLVT share, hold-buffer area, chain balance and length, skew flat across the
+levels, the scan-enable window, flat timing in every mode and corner, IR drop
+in scan shift at 1.25 times, the four-state reset simulation, the scan shift
+simulation through every chain, and `test-checks`, which shows each script
+failing on a bad input. It takes hours and runs outside CI.
+
+Other targets: `make group_bank-gds`, `make gconv_engine-gds` (and every
 stage before them by name), `make cases`, `make model-test`. Every result
 is built under `build/`, and a stage reruns only when the content of its
 inputs changes.
