@@ -104,3 +104,25 @@ The misses have four causes.
 * Two paths cross the spine in one cycle: the tile-in beat's partition
   select into the far load registers, and the scan link from a lockup latch
   into the swap control.
+
+Own checks
+----------
+
+======================================  ==========================================
+check (final databases)                 result
+======================================  ==========================================
+SLVT share                              21.9% (limit 28%), PASS
+hold buffers                            3.14% of cell area, PASS
+chains                                  32 of 1,487 to 1,488 cycles, 0.07%, PASS
+floorplan targets                       53 of 53 at the top, 30 of 30 partition
+IR drop at 1.25x shift                  1.507% (VSS, share 2.25%), PASS
+four-state reset, top                   PASS on a copy with the tree's nets renamed
+four-state reset, partition             PASS
+scan shift, partition                   4 chains, shift, capture and shift, PASS
+skew flat across the levels             core_clk 349.5 ps (SS), 196.9 ps (FF), FAIL
+scan-enable window                      4,175 ps at SS (budget 2,000 ps), FAIL
+flat timing, func at SS                 setup -167 ps, hold -222 ps, FAIL
+======================================  ==========================================
+
+The paths behind the scan-enable figure and the flat timing misses have not
+been read yet in this pass.

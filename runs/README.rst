@@ -15,6 +15,7 @@ run   record                                level         stage       WNS    TNS
 03    03_partition_booth_trial              group_bank    placement   +5.8   0         \-      \-        \-     \-          6171158
 04    04_top_trial_synthesis_and_placement  gconv_engine  placement   -0.87  -1.50     \-      \-        \-     \-          c2bec2a
 05    05_partition_first_full_pass          group_bank    final       +5.7   0         +4.2    0         0      7,832       38531a0
+06    06_top_first_full_pass                gconv_engine  final       -93.2  -404.3    -117.1  0         0      5,247       c17dbfd
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Figures that
