@@ -66,7 +66,7 @@ the ``signoff`` command names them.
        receiving phase.
      - scan shift simulation on the final netlists, staggered phases in time
        order, all chains (run record 06)
-     - see record 06
+     - covered (record 06)
    * - DR-5
      - high
      - The tester changes scan_en 4 ns after phase 0. Falling, it drops the last
@@ -78,7 +78,7 @@ the ``signoff`` command names them.
        a budget of 2.0 ns at the slow corner.
      - scan-enable timing script, scan shift simulation through shift,
        capture and shift (run record 06)
-     - see record 06
+     - open: the script reads 4,175 ps against 2,000 ps (record 06)
    * - DR-6
      - medium
      - Sign-off power takes SRAM power from the fakeram Liberty, about 3 mW a
@@ -89,7 +89,7 @@ the ``signoff`` command names them.
        layer of the sustained workload.
      - sign-off power and ir at both levels, shift-mode IR script at 1.25
        times (partition: 0.147% at 1.0x functional, 0.138% at 1.25x shift)
-     - see record 06
+     - open: the top's power stops on the netlist (record 06)
    * - DR-7
      - medium
      - The requantizer width was open. Eight lanes of 24 by 16-bit multiply
@@ -111,7 +111,7 @@ the ``signoff`` command names them.
        each corner, within about 20 ps between a partition's port registers and
        the top registers beside them.
      - flat timing, hold-buffer script at both levels (partition 1.09%)
-     - see record 06
+     - open: hold at the partitions' inputs misses by up to 201 ps (record 06)
    * - DR-9
      - medium
      - In shift and capture, ports held to 4 ns against test_clk (2.5 ns) leave
@@ -198,15 +198,15 @@ A second review of the revised plan found the cases below.
        is specified against it.
      - scan shift simulation (checks that scan_phase0 toggles on every phase-0
        pulse), bench run scan_clocks
-     - see record 06
+     - covered (record 06)
    * - F
      - high
      - Scan enable can reach column 3 before its last shift edge, because the
        retiming register and column 3's flops are clocked from the same
        test_clk edge and column 3's clock passes a gate and a mux first.
-     - Not built yet, since the margin depends on the built clock tree. The
-       scan-enable timing script will check hold from the retiming register to each scan-enable pin
-       of column 3 against phase 3, at both corners with OCV, and setup within
-       the 2.0 ns budget.
+     - No change to the logic. The scan-enable timing script checks hold from
+       the retiming register to each scan-enable pin of column 3 against phase
+       3, at both corners with OCV, and setup within the 2.0 ns budget. On the
+       final netlists hold is met by 1,568.8 ps at SS and 1,127.6 ps at FF.
      - scan-enable timing script
-     - see record 06
+     - open: the script reads 4,175 ps against 2,000 ps (record 06)

@@ -119,10 +119,17 @@ IR drop at 1.25x shift                  1.507% (VSS, share 2.25%), PASS
 four-state reset, top                   PASS on a copy with the tree's nets renamed
 four-state reset, partition             PASS
 scan shift, partition                   4 chains, shift, capture and shift, PASS
+scan shift, top                         32 chains of 1,487 to 1,488, staggered phases, PASS
 skew flat across the levels             core_clk 349.5 ps (SS), 196.9 ps (FF), FAIL
 scan-enable window                      4,175 ps at SS (budget 2,000 ps), FAIL
 flat timing, func at SS                 setup -167 ps, hold -222 ps, FAIL
+flat timing, func at FF                 hold -138 ps, FAIL
+flat timing, shift at SS                hold -227 ps, FAIL
 ======================================  ==========================================
+
+The top's scan shift simulation ran with ``--shift 1500`` (shift cycles on
+each side of the capture, above the longest chain of 1,488) to halve its
+time, on the final netlist copy with the tree's nets renamed.
 
 The paths behind the scan-enable figure and the flat timing misses have not
 been read yet in this pass.

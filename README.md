@@ -45,7 +45,7 @@ out. Every miss stands in `signoff/pending` (run records 05 and 06).
 | static IR drop, 1.25x functional peak | 3% (0.75% partition, 2.25% top) | partition 0.184%; top not measured | 05, 06 | c17dbfd |
 | static IR drop, 1.25x shift | 3% (0.75% partition, 2.25% top) | partition 0.138%, top 1.507% | 05, 06 | c17dbfd |
 | scan chains | within 2%, under 1,500 cycles | 1,487 to 1,488 cycles, 0.07% | 06 | c17dbfd |
-| scan shift simulation, final netlists | every chain | partition PASS; top not finished in this pass | 05, 06 | c17dbfd |
+| scan shift simulation, final netlists | every chain | PASS at both levels (top: 32 chains, 2,691 s) | 05, 06 | c17dbfd |
 
 The planned cell counts were missed by a factor of two: the requantizer's
 eight 24 x 16-bit lanes alone take 32,758 cells. The lane count stays at 16,
