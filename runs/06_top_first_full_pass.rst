@@ -69,7 +69,11 @@ The top's final database is therefore the routed one without an ECO.
 Sign-off
 --------
 
-``signoff run signoff/gconv_engine.toml -j 8`` on that database:
+``signoff run signoff/gconv_engine.toml -j 8`` on that database. When this pass
+landed, the run had reported every check but drc, gatesim, equiv, rtl,
+structure, crossings, levels and record, and was in drc after 75 minutes.
+lock, size, design, placement, corners, grid, lvs, clocks, exceptions, sdc,
+macros, coverage, bench (16 runs), routing and mutants passed.
 
 .. code-block:: text
 
