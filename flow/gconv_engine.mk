@@ -88,7 +88,7 @@ $(GCONV_STAMPS)/route: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl
 
 $(GCONV_STAMPS)/eco: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC)
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC)
 
 $(GCONV_STAMPS)/finish: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl
@@ -114,8 +114,11 @@ $(GCONV_BUILD)/1_synth.v: $(GCONV_STAMPS)/synth
 $(GCONV_BUILD)/2_floorplan.odb: $(GCONV_BUILD)/1_synth.v $(GCONV_STAMPS)/floorplan
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/floorplan.tcl > $(GCONV_BUILD)/logs/2_floorplan.log 2>&1
 
+# The sign-off configuration lists the bump sites that this stage writes;
+# the stage fails if they differ (scripts/bump_sources.py rewrites them).
 $(GCONV_BUILD)/3_pdn.odb: $(GCONV_BUILD)/2_floorplan.odb $(GCONV_STAMPS)/pdn
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/pdn.tcl > $(GCONV_BUILD)/logs/3_pdn.log 2>&1
+	python3 scripts/bump_sources.py --check $(GCONV_BUILD)/bumps.csv signoff/gconv_engine.toml || { rm -f $@; exit 1; }
 
 $(GCONV_BUILD)/4_taps.odb: $(GCONV_BUILD)/3_pdn.odb $(GCONV_STAMPS)/taps
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/taps.tcl > $(GCONV_BUILD)/logs/4_taps.log 2>&1
@@ -146,10 +149,11 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 
 # Timing ECO on the routed database, from its own extraction. Without a
 # violation it passes the database on unchanged.
+GCONV_ECO_SLEW ?= 1
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	EXTRACT_DB=$< EXTRACT_SPEF=$(GCONV_BUILD)/eco/route.spef \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract.log 2>&1
-	$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
+	ECO_LOG=$(GCONV_BUILD)/logs/10_eco.log ECO_SLEW=$(GCONV_ECO_SLEW) $(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
 $(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/finish
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
 $(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds

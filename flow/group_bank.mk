@@ -82,7 +82,7 @@ $(GROUP_BANK_STAMPS)/groute: group_bank-content
 $(GROUP_BANK_STAMPS)/route: group_bank-content
 	@scripts/stamp $@ $(GROUP_BANK_FLOW)/route.tcl
 $(GROUP_BANK_STAMPS)/eco: group_bank-content
-	@scripts/stamp $@ $(GROUP_BANK_FLOW)/eco.tcl $(GROUP_BANK_FLOW)/extract.tcl $(GROUP_BANK_SDC)
+	@scripts/stamp $@ $(GROUP_BANK_FLOW)/eco.tcl flow/eco_slew.tcl $(GROUP_BANK_FLOW)/extract.tcl $(GROUP_BANK_SDC)
 $(GROUP_BANK_STAMPS)/finish: group_bank-content
 	@scripts/stamp $@ $(GROUP_BANK_FLOW)/finish.tcl
 $(GROUP_BANK_STAMPS)/final-views: group_bank-content
@@ -142,10 +142,12 @@ $(GROUP_BANK_BUILD)/9_route.odb: $(GROUP_BANK_BUILD)/9_groute.odb $(GROUP_BANK_S
 
 # Timing ECO on the routed database, from its own extraction unless sign-off
 # has extracted a newer final database. Without a violation it passes the
-# database on unchanged.
+# database on unchanged. The slew repair is off here: on this partition every
+# detailed route after it stopped on one untouched pin (DRT-1231, run record 07).
+GROUP_BANK_ECO_SLEW ?= 0
 $(GROUP_BANK_BUILD)/10_eco.odb: $(GROUP_BANK_BUILD)/9_route.odb $(GROUP_BANK_STAMPS)/eco
 	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/extract.tcl,10_extract,EXTRACT_DB=$< EXTRACT_SPEF=$(GROUP_BANK_BUILD)/eco/route.spef)
-	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/eco.tcl,10_eco)
+	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/eco.tcl,10_eco,ECO_LOG=$(GROUP_BANK_LOGS)/10_eco.log ECO_SLEW=$(GROUP_BANK_ECO_SLEW))
 
 $(GROUP_BANK_BUILD)/final.odb: $(GROUP_BANK_BUILD)/10_eco.odb $(GROUP_BANK_STAMPS)/finish
 	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/finish.tcl,11_finish)

@@ -43,13 +43,15 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# New buffer at a place in um; its input stays open
+# New buffer at a place in um; its input stays open. Its output net takes
+# the buffer's name with _net added: Yosys and Icarus refuse a netlist in
+# which a net and a cell share a name, and extraction then misses the net.
 proc add_buffer {cell name x y} {
   global block
   set buffer [odb::dbInst_create $block [lib_master $cell] $name]
   $buffer setLocation [micron $x] [micron $y]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   return $buffer

@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell and strap grid
 # M8 and M9 carry power only. M9 straps sit under the bump columns, 25 um
-# apart and alternating, so each supply has a bump every 50 um.
+# apart and alternating, so each supply has a bump every 50 um. The kit's
+# rules allow M9 at most 2.0 um wide, so each bump column has three straps
+# of 1.8 um, 2.2 um apart, 9.8 um across in all. M9 needs 1.0 um of space at
+# that width and length, but with gaps of 1.0 and 1.2 um pdngen dropped the
+# middle strap without a message.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,7 +24,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 9.0
+foreach offset {9.0 13.0 17.0} {
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 50.0 -offset $offset -nets VSS
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 50.0 -offset [expr {$offset + 25.0}] -nets VDD
+}
 
 # Via arrays at the kit's cut pitches: the default arrays between M6 and M7
 # and between M8 and M9 break the cut spacing rules.
@@ -45,8 +52,9 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
 
-# Bump sites for the drop analysis: centre of each M9 strap every 50 um,
-# the two supplies offset by 25 um.
+# Bump sites for the drop analysis: every 50 um on the centre of each M9
+# strap, so a bump feeds the three straps of its column; the two supplies
+# are offset by 25 um.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set bumps [open $build/bumps.csv w]

@@ -194,10 +194,13 @@ proc output_net {flop} {
 # Columns 1 to 3 shift on a later phase than the top's share (phase 0). A
 # DLLx1 on the column's own clock holds the partition's last bit while that
 # phase is high and passes it once the phase falls, well ahead of the next
-# phase-0 edge. It goes beside the partition's scan outputs.
+# phase-0 edge. It goes beside the chain's first top flop: in func every
+# phase is core_clk, and the latch's output, launched at the falling edge,
+# then has half a cycle to that flop, while the wire from the partition has
+# the whole cycle to the latch.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$primary_tag]
-proc add_lockup {chain partition input_net} {
-  global block latch_master dbu
+proc add_lockup {chain partition input_net first_flop} {
+  global block latch_master
   set column_net [[$partition findITerm clk] getNet]
   set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
   set output [odb::dbNet_create $block scan_lockup_${chain}_q]
@@ -205,14 +208,9 @@ proc add_lockup {chain partition input_net} {
   [$latch findITerm D] connect $input_net
   [$latch findITerm Q] connect $output
 
-  lassign [port_location $partition scan_out\[[expr {$chain % 4}]\]] x y
-  set box [$partition getBBox]
-  set offset [expr {round(3.0 * $dbu)}]
-  if {$y >= [$box yMax] - 1} {
-    set y [expr {[$box yMax] + $offset}]
-  } else {
-    set y [expr {[$box yMin] - $offset}]
-  }
+  # On the first flop's own spot; legalization below moves it to the
+  # nearest free site.
+  lassign [$first_flop getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   return $latch
@@ -234,7 +232,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
   set previous $partition_output
   set lockup -
   if {$column > 0} {
-    set latch [add_lockup $chain $partition $partition_output]
+    set latch [add_lockup $chain $partition $partition_output [lindex $chain_flops 0]]
     set previous [[$latch findITerm Q] getNet]
     set lockup [$latch getName]
     incr latches

@@ -1,6 +1,7 @@
 # Group bank timing ECO on the routed database
 
 source flow/group_bank/platform.tcl
+source flow/eco_slew.tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -31,14 +32,22 @@ proc slack_ps {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
+# Slew is checked 10 ps inside the Liberty's 320 ps, for the difference
+# between this stage's parasitics and sign-off's.
+# The make variable ECO_SLEW (0 or 1) turns the slew repair on.
+set_max_transition 310 [current_design]
+set slew_pins [eco_slew_pins]
+set repair_slew [expr {$::env(ECO_SLEW) ? 1 : 0}]
+
 set report [open $reports/eco.txt w]
-puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min]]
+puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over 310 ps" \
+    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
 
-if {[slack_ps max] >= 0.0 && [slack_ps min] >= 0.0} {
-    puts $report "no violation: the routed database passes unchanged"
+set timing_met [expr {[slack_ps max] >= 0.0 && [slack_ps min] >= 0.0}]
+if {$timing_met && !($repair_slew && [llength $slew_pins])} {
+    puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the routed database passes unchanged"
     close $report
     write_db $build/10_eco.odb
     exit
@@ -65,13 +74,32 @@ foreach net [$block getNets] {
 }
 
 # Repair
-remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
-bar_slvt
-repair_timing -hold -hold_margin 5
-free_slvt
-detailed_placement
+if {$repair_slew && [llength $slew_pins]} {
+    eco_buffer_far_loads $slew_pins $report
+}
+if {!$timing_met} {
+    # Timing repair adds cells, so the fillers come out and the new and
+    # resized cells are legalized; every other cell is locked meanwhile.
+    remove_fillers
+    repair_timing -setup -skip_last_gasp
+    bar_slvt
+    repair_timing -hold -hold_margin 5
+    free_slvt
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement
 
 # Wires of every net whose pins changed or moved are removed and routed anew
@@ -117,12 +145,11 @@ foreach flavor {L R SL} {
 filler_placement $fill_masters
 global_connect
 
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1
+eco_detailed_route $reports/eco_drc.rpt $::env(ECO_LOG) $report
 
 estimate_parasitics -global_routing
-puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
+    [slack_ps max] [slack_ps min] [sta::max_slew_violation_count]]
 close $report
 puts [exec cat $reports/eco.txt]
 

@@ -10,12 +10,19 @@ read_corner_liberty $corner
 
 # write_timing_model counts a port's driving cell into every arc, which hides
 # hold at the top, so the views are written with the port drivers left out.
+# The mode pins are left free as well: func holds scan_out at zero, and a
+# view written under that case analysis has no arc to scan_out, which leaves
+# the top's lockup latches unconstrained. The top's own modes set the pins.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
+rename set_case_analysis set_case_analysis_kept
+proc set_case_analysis {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/group_bank/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+rename set_case_analysis {}
+rename set_case_analysis_kept set_case_analysis
 set_propagated_clock [all_clocks]
 
 # Parasitics
