@@ -150,10 +150,11 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 # Timing ECO on the routed database, from its own extraction. Without a
 # violation it passes the database on unchanged.
 GCONV_ECO_SLEW ?= 1
+GCONV_ECO_SLEW_LIMIT ?= 310
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	EXTRACT_DB=$< EXTRACT_SPEF=$(GCONV_BUILD)/eco/route.spef \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract.log 2>&1
-	ECO_LOG=$(GCONV_BUILD)/logs/10_eco.log ECO_SLEW=$(GCONV_ECO_SLEW) $(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
+	ECO_LOG=$(GCONV_BUILD)/logs/10_eco.log ECO_SLEW=$(GCONV_ECO_SLEW) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) $(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
 $(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/finish
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
 $(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds

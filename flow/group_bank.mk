@@ -145,9 +145,10 @@ $(GROUP_BANK_BUILD)/9_route.odb: $(GROUP_BANK_BUILD)/9_groute.odb $(GROUP_BANK_S
 # database on unchanged. The slew repair is off here: on this partition every
 # detailed route after it stopped on one untouched pin (DRT-1231, run record 07).
 GROUP_BANK_ECO_SLEW ?= 0
+GROUP_BANK_ECO_SLEW_LIMIT ?= 320
 $(GROUP_BANK_BUILD)/10_eco.odb: $(GROUP_BANK_BUILD)/9_route.odb $(GROUP_BANK_STAMPS)/eco
 	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/extract.tcl,10_extract,EXTRACT_DB=$< EXTRACT_SPEF=$(GROUP_BANK_BUILD)/eco/route.spef)
-	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/eco.tcl,10_eco,ECO_LOG=$(GROUP_BANK_LOGS)/10_eco.log ECO_SLEW=$(GROUP_BANK_ECO_SLEW))
+	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/eco.tcl,10_eco,ECO_LOG=$(GROUP_BANK_LOGS)/10_eco.log ECO_SLEW=$(GROUP_BANK_ECO_SLEW) ECO_SLEW_LIMIT=$(GROUP_BANK_ECO_SLEW_LIMIT))
 
 $(GROUP_BANK_BUILD)/final.odb: $(GROUP_BANK_BUILD)/10_eco.odb $(GROUP_BANK_STAMPS)/finish
 	$(call group_bank_openroad,$(GROUP_BANK_FLOW)/finish.tcl,11_finish)

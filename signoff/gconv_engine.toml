@@ -80,10 +80,10 @@ reason = "answer held by the core side until the request falls; the APB side tak
 
 # Power and drop
 # The workload's window lies inside the first layer of the chain (g = 2), as
-# the bench prints it. The fakeram Liberty gives each macro about 2.9 mW at the
-# workload's clock (1.345 pJ a clock edge), so the 256x128 banks get the rest
-# of the specification's 5 mW. The 256x64 bank's Liberty power already reaches
-# its 3 mW, and sign-off takes no zero addition. Supplies are fed at
+# the bench prints it. The SRAMs lie inside the partitions, whose power is
+# that of the partition's own run, where the 256x128 banks get the rest of
+# the specification's 5 mW; the top has no macro of its own to add power to.
+# Supplies are fed at
 # the bump sites on the M9 straps, 50 um apart on each rail, with a point on
 # each of the three straps under a bump. The two arrays below are generated:
 # scripts/bump_sources.py writes them from the power-grid stage's bumps.csv.
@@ -91,7 +91,6 @@ reason = "answer held by the core side until the request falls; the APB side tak
 workload = "test=workload"
 from_ns = 5600.0
 to_ns = 5870.0
-macro_mw.fakeram_256x128 = 2.0
 sources.VDD = [
   ["M9", 36.160, 14.660], ["M9", 36.160, 64.660], ["M9", 36.160, 114.660], ["M9", 36.160, 164.660],
   ["M9", 36.160, 214.660], ["M9", 36.160, 264.660], ["M9", 36.160, 314.660], ["M9", 40.160, 14.660],

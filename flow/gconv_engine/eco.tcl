@@ -25,16 +25,16 @@ proc slack_ps {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-# Slew is checked 10 ps inside the Liberty's 320 ps, for the difference
-# between this stage's parasitics and sign-off's.
-# The make variable ECO_SLEW (0 or 1) turns the slew repair on.
-set_max_transition 310 [current_design]
+# Slew is checked against ECO_SLEW_LIMIT (ps), which may lie inside the
+# Liberty's 320 ps for the difference between this stage's parasitics and
+# sign-off's. The make variable ECO_SLEW (0 or 1) turns the slew repair on.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set slew_pins [eco_slew_pins]
 set repair_slew [expr {$::env(ECO_SLEW) ? 1 : 0}]
 
 set report [open $reports/eco.txt w]
-puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over 310 ps" \
-    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins]]
+puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over %s ps" \
+    [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins] $::env(ECO_SLEW_LIMIT)]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
 
