@@ -111,7 +111,11 @@ the ``signoff`` command names them.
        each corner, within about 20 ps between a partition's port registers and
        the top registers beside them.
      - flat timing, hold-buffer script at both levels (partition 1.09%)
-     - open: hold at the partitions' inputs misses by up to 201 ps (record 06)
+     - open: sign-off reads hold at the partitions' inputs met in func after
+       the ECO stage, and the top's hold buffers at 3.97% of cell area, but
+       flat timing misses hold by up to 72 ps at partition 1's layer
+       registers and flat skew is 175.3 ps at SS (record 07). Record 06's
+       -201 ps came from tree nets that sign-off did not extract.
    * - DR-9
      - medium
      - In shift and capture, ports held to 4 ns against test_clk (2.5 ns) leave
@@ -207,6 +211,8 @@ A second review of the revised plan found the cases below.
      - No change to the logic. The scan-enable timing script checks hold from
        the retiming register to each scan-enable pin of column 3 against phase
        3, at both corners with OCV, and setup within the 2.0 ns budget. On the
-       final netlists hold is met by 1,568.8 ps at SS and 1,127.6 ps at FF.
+       final netlists of record 07 hold is met by 1,437.4 ps at SS.
      - scan-enable timing script
-     - open: the script reads 4,175 ps against 2,000 ps (record 06)
+     - open: the script reads 4,222 ps against 2,000 ps (record 07); the
+       partition's flow does not time its scan-enable tree, which no mode
+       constrains

@@ -22,30 +22,34 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 The design is not signed off. Both levels are routed to GDS and both have had
 a full sign-off run. The partition's run ends SIGNOFF OPEN: one SI pin is
-9.6 ps over the slew limit and its record row is not written yet. The top's
-run ends SIGNOFF FAIL on hold at the partitions' inputs (up to -201 ps, the top
-tree balanced to the partitions' fast-corner latency), setup on the tile-in
-load select and a scan link (-40 ps and -93 ps), slew, clock-tree nets that
-share their buffers' names, and partition scan-out arcs that the views leave
-out. Every miss stands in `signoff/pending` (run records 05 and 06).
+9.6 ps over the slew limit (run records 05 and 07). The top's second pass
+(record 07) extracts its clock tree, carries the partitions' scan_out arcs,
+repairs setup, hold and slew in its ECO stage and keeps M9 within the width
+rule. Its misses now are the lockup latches' clock slew and pulse width,
+hold and setup misses of up to 44 ps, static IR drop at the functional peak
+(3.63% against the top's 1.8%), crossings entries to rewrite, scan_out port
+buffers and apb_penable, which the RTL does not read. Every miss stands in
+`signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | gather rate, standard shuffle | 100% | 100.00% | bench workload | 6d2d36c |
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 6d2d36c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
-| partition setup and hold, signed off | met in three modes | setup +5.7 ps (SS), hold +4.2 ps (FF) | 05 | 6a42d75 |
-| top setup and hold, signed off | met in three modes | setup -93 ps, hold -201 ps (func, SS) | 06 | c17dbfd |
-| partition utilization | 54% | 54.4% (sign-off) | 05 | 6a42d75 |
+| partition setup and hold, signed off | met in three modes | setup +5.7 ps (SS), hold +4.2 ps (FF) | 05, 07 | 5955bbc |
+| top setup and hold, signed off | met in three modes | setup -7.1 ps (func, SS), hold -43.8 ps (shift, SS), pulse width -328 ps at the lockup latches | 07 | 5955bbc |
+| partition utilization | 54% | 54.0% (own script), 54.4% (sign-off) | 05, 07 | 5955bbc |
 | partition cells (planned) | 24,000 | 57,689 at synthesis | 05 | 6a42d75 |
 | top cells (planned) | 16,000 | 31,925 at synthesis | 06 | c17dbfd |
-| SLVT share | at most 28% a level | 27.2% partition, 21.9% top (own script) | 05, 06 | c17dbfd |
-| skew within core_clk and each phase | at most 100 ps | partition 23.6 to 29.4 ps; flat across the levels 349.5 ps (core_clk, SS) | 05, 06 | c17dbfd |
-| hold buffers | under 10% of cell area | 1.09% partition, 3.14% top (own script) | 05, 06 | c17dbfd |
-| static IR drop, 1.25x functional peak | 3% (0.75% partition, 2.25% top) | partition 0.184%; top not measured | 05, 06 | c17dbfd |
-| static IR drop, 1.25x shift | 3% (0.75% partition, 2.25% top) | partition 0.138%, top 1.507% | 05, 06 | c17dbfd |
-| scan chains | within 2%, under 1,500 cycles | 1,487 to 1,488 cycles, 0.07% | 06 | c17dbfd |
-| scan shift simulation, final netlists | every chain | PASS at both levels (top: 32 chains, 2,691 s) | 05, 06 | c17dbfd |
+| SLVT share | at most 28% a level | 27.2% partition, 21.4% top (own script) | 07 | 5955bbc |
+| skew within core_clk and each phase | at most 100 ps | partition 23.6 to 29.4 ps; flat across the levels 175.3 ps (core_clk, SS) | 05, 07 | 5955bbc |
+| hold buffers | under 10% of cell area | 1.09% partition, 3.97% top (own script) | 07 | 5955bbc |
+| static IR drop, functional peak | 3% (0.75% partition, 2.25% top; sign-off's bar 1.8% at the top) | partition 0.147%; top 3.63% (VSS), 3.18% (VDD) | 05, 07 | 5955bbc |
+| static IR drop, 1.25x shift | 3% (0.75% partition, 2.25% top) | partition 0.138%, top 1.555% | 05, 07 | 5955bbc |
+| scan chains | within 2%, under 1,500 cycles | 1,487 to 1,488 cycles, 0.07% | 07 | 5955bbc |
+| scan shift simulation, final netlists | every chain | PASS at both levels (top: 32 chains, 2,366 s) | 07 | 5955bbc |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 07 | 5955bbc |
+| internal scan-enable settling | 2.0 ns at SS | 4,222 ps (hold at column 3 +1,437.4 ps) | 07 | 5955bbc |
 
 The planned cell counts were missed by a factor of two: the requantizer's
 eight 24 x 16-bit lanes alone take 32,758 cells. The lane count stays at 16,
@@ -54,19 +58,26 @@ specification's `cells`) still holds for both levels.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones are the
-top's hold at the partitions' inputs, which needs the top's tree balanced to
-each corner's partition latency and the ECO stage's hold repair (stopped in
-this pass to reach sign-off, record 06), the top's clock-tree nets named as
-their buffers, which stop the power, IR and gate-level checks, and the
-tile-in load select across the spine.
+Every miss stands in `signoff/pending` with its figure. The main ones, from
+record 07: the lockup latches' clock nets need a tree (the latches moved
+beside their chains' first top flops, and one BUFx4 per column now drives
+them across the column); the top's grid needs more metal between the bumps
+and the partitions' M5 pins for the functional IR drop; the crossings
+entries must be rewritten from sign-off's crossing table; the top's scan_out
+ports need buffers; the internal scan-enable network settles in 4.2 ns
+against 2.0 ns; flat timing across the levels misses setup by 119 ps inside
+the far partitions and hold by 72 ps at their ports, with 175 ps of flat
+skew. At the partition, the ECO stage's slew repair is off: each form tried
+stopped in detailed routing on DRT-1231 at one untouched pin.
 
 ## RTL freeze
 
 The RTL is frozen at commit 6d2d36c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Record 06 gives one
-candidate: the tile-in beat's partition select reaches the load registers of
-the far columns in one cycle (-40.1 ps at global route).
+report, a review or a failing test, named in its commit. Two candidates
+stand: the tile-in beat's partition select reaches the load registers of the
+far columns in one cycle (-40.1 ps at global route in records 06 and 07, met
+after routing and the ECO stage), and sign-off's structure check finds
+apb_penable read by no logic (record 07).
 
 ## Tools
 
