@@ -173,8 +173,21 @@ cleared M9.W.5. The run ends:
          crossings, slack, clocks, electrical, levels
 
 It fails on ir alone, the one miss whose row was not in signoff/pending when
-the run began; the row is there now. No run has yet read the top with that
-row in place, so the top has not been seen to end SIGNOFF OPEN.
+the run began.
+
+The same run was repeated on 2026-12-23 from commit 80c4363, on the same
+final database and with the IR row in place (``signoff run
+signoff/gconv_engine.toml -j 6 --record``, 100 minutes, drc 6,015 s of it).
+Every figure came out as before, so runs/signoff.csv did not change, and
+the run ends SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  ir           drop/VDD: 3.1837 % (at most 1.8), 22.3 mV at u_bank0 (92.724, 281.88)
+                      drop/VSS: 3.6327 % (at most 1.8), 25.4 mV at u_bank7 (669.252, 62.102)
+   PASS  drc          3 of 3 items passed, 6015 s
+   SIGNOFF OPEN gconv_engine (not signed off): 22 passed; open: structure, crossings, ir,
+         slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. image:: gconv_engine/final.png
 

@@ -17,6 +17,7 @@ run   record                                level         stage       WNS    TNS
 05    05_partition_first_full_pass          group_bank    final       +5.7   0         +4.2    0         0      7,832       38531a0
 06    06_top_first_full_pass                gconv_engine  final       -93.2  -404.3    -117.1  0         0      5,247       c17dbfd
 07    07_second_pass                        gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       5955bbc
+07    07_second_pass (repeated, OPEN)       gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       80c4363
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Figures that

@@ -25,8 +25,9 @@ a full sign-off run. The partition's run ends SIGNOFF OPEN: one SI pin is
 9.6 ps over the slew limit (run records 05 and 07). The top's second pass
 (record 07) extracts its clock tree, carries the partitions' scan_out arcs,
 repairs setup, hold and slew in its ECO stage and keeps M9 within the width
-rule. Its full run ends SIGNOFF FAIL on IR drop alone, the one miss whose
-pending row was written after the run had begun. Its misses now are the lockup latches' clock slew and pulse width,
+rule. Its full run ended SIGNOFF FAIL on IR drop alone, the one miss whose
+pending row was written after the run had begun; repeated with that row in
+place, it ends SIGNOFF OPEN with the same figures. Its misses now are the lockup latches' clock slew and pulse width,
 hold and setup misses of up to 44 ps, static IR drop at the functional peak
 (3.63% against the top's 1.8%), crossings entries to rewrite, scan_out port
 buffers and apb_penable, which the RTL does not read. Every miss stands in
