@@ -70,13 +70,21 @@ reason = "four-phase acknowledge of the core domain back to the APB side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_core_bridge/write_q", "u_apb_core_bridge/address_q", "u_apb_core_bridge/write_data_q"]
+# The held registers go by their output nets, which take the bridge's port
+# names in the flat netlist (write_q drives core_write, and so on).
+from = ["u_apb_core_bridge/core_write", "u_apb_core_bridge/core_address", "u_apb_core_bridge/core_write_data"]
 reason = "access fields held by the APB side while the request is high; the core side samples them after the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_core_bridge/read_data_q", "u_apb_core_bridge/error_q"]
+from = ["u_apb_core_bridge/response_read_data", "u_apb_core_bridge/response_error"]
 reason = "answer held by the core side until the request falls; the APB side takes it after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only the partitions' scan data pins, which scan_en low deselects in the functional mode"
 
 # Power and drop
 # The workload's window lies inside the first layer of the chain (g = 2), as
