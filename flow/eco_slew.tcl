@@ -262,10 +262,29 @@ proc eco_buffer_far_loads {pins report {far_um 15.0} {cell BUFx4_ASAP7_75t_R}} {
 # point (DRT-1231), the wires of that net and of the nets of the cells beside
 # the pin are removed, and the route is run again, at most three times. A net
 # of more than 50 pins is not torn up: the stage fails instead.
+# Markers in a detailed-route report; the router writes the file empty when
+# it leaves none, so a missing file is an error too.
+proc eco_route_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        error "no detailed-route report $drc_report"
+    }
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $markers
+}
+
+# The router ends without an error when it gives up with markers left, so
+# the stage counts them and stops rather than write such a database.
 proc eco_detailed_route {drc_report log_file report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         if {![catch {detailed_route -output_drc $drc_report -verbose 1}]} {
+            set markers [eco_route_markers $drc_report]
+            if {$markers > 0} {
+                puts $report "detailed route left $markers markers"
+                error "detailed route left $markers markers (see $drc_report)"
+            }
             return
         }
         set handle [open $log_file]

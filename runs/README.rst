@@ -18,7 +18,10 @@ run   record                                level         stage       WNS    TNS
 06    06_top_first_full_pass                gconv_engine  final       -93.2  -404.3    -117.1  0         0      5,247       c17dbfd
 07    07_second_pass                        gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       5955bbc
 07    07_second_pass (repeated, OPEN)       gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       80c4363
+08    08_third_pass (not in the flow)       gconv_engine  eco         +0.3   0         -5.8    0         242    \-          5fea267
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
-WNS, TNS and hold are in ps. Placement figures use ideal clocks. Figures that
-rest on the fakerams' typical-only model are estimates.
+WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
+figures come from a partial sign-off run on a database with routing
+markers. Figures that rest on the fakerams' typical-only model are
+estimates.

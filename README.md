@@ -22,16 +22,19 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 The design is not signed off. Both levels are routed to GDS and both have had
 a full sign-off run. The partition's run ends SIGNOFF OPEN: one SI pin is
-9.6 ps over the slew limit (run records 05 and 07). The top's second pass
-(record 07) extracts its clock tree, carries the partitions' scan_out arcs,
-repairs setup, hold and slew in its ECO stage and keeps M9 within the width
-rule. Its full run ended SIGNOFF FAIL on IR drop alone, the one miss whose
-pending row was written after the run had begun; repeated with that row in
-place, it ends SIGNOFF OPEN with the same figures. Its misses now are the lockup latches' clock slew and pulse width,
-hold and setup misses of up to 44 ps, static IR drop at the functional peak
-(3.63% against the top's 1.8%), crossings entries to rewrite, scan_out port
-buffers and apb_penable, which the RTL does not read. Every miss stands in
-`signoff/pending`.
+9.6 ps over the slew limit (run records 05 and 07). The top's run on the
+database of record 07 ends SIGNOFF OPEN as well. Its misses are the lockup
+latches' clock slew and pulse width, hold and setup misses of up to 44 ps,
+static IR drop at the functional peak (3.63% against the top's 1.8%),
+scan_out port buffers and apb_penable, which the RTL does not read. The
+crossing entries have since been rewritten, and sign-off's crossing check
+now passes on that database. Every miss stands in `signoff/pending`.
+
+A third pass (record 08) built the top again with a tree for the lockup
+latches, output port buffers and more setup margin in the ECO stage. Timed
+on that build, setup, pulse width, output hold and port buffers were met,
+but its ECO stage left 242 routing markers in the spine, so the change is
+kept beside the record and the flow stays that of record 07.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -61,16 +64,19 @@ specification's `cells`) still holds for both levels.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones, from
-record 07: the lockup latches' clock nets need a tree (the latches moved
-beside their chains' first top flops, and one BUFx4 per column now drives
-them across the column); the top's grid needs more metal between the bumps
-and the partitions' M5 pins for the functional IR drop; the crossings
-entries must be rewritten from sign-off's crossing table; the top's scan_out
-ports need buffers; the internal scan-enable network settles in 4.2 ns
-against 2.0 ns; flat timing across the levels misses setup by 119 ps inside
-the far partitions and hold by 72 ps at their ports, with 175 ps of flat
-skew. At the partition, the ECO stage's slew repair is off: each form tried
-stopped in detailed routing on DRT-1231 at one untouched pin.
+records 07 and 08: the ECO stage's detailed route stalled at 242 markers
+once the lockup latches had their own tree and the ECO added 836 hold
+buffers, and that must be solved before the latch tree and the port buffers
+can join the flow; the latch tree itself still gives 136 ps of clock slew
+against 60 ps; the functional IR drop lies at the partitions' M5 pin stripes
+and needs denser M6 straps over the partitions in the power-grid stage; hold
+in shift and capture at the scan inputs (-36 to -44 ps at SS) needs the
+ECO's capture pass, which found the spine too congested; the internal
+scan-enable network settles in 4.2 ns against 2.0 ns; flat timing across the
+levels misses setup by 119 ps inside the far partitions and hold by 72 ps at
+their ports, with 175 ps of flat skew. At the partition, the ECO stage's
+slew repair is off: each form tried stopped in detailed routing on DRT-1231
+at one untouched pin.
 
 ## RTL freeze
 
@@ -87,7 +93,7 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off: only `SIGNOFF PASS` from it counts as signed off. It also needs
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 `/opt/orfs/flow`), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout and Python 3.
+KLayout, Tcl and Python 3.
 
 ## Building and testing
 
