@@ -136,7 +136,12 @@ M2), and 63 of them are between a supply net and a signal or clock net, 49
 with the strip trees' root nets, which the ECO stage does not mean to
 touch. Record 07's ECO routed clean with no setup margin, the old
 tree stage, 578 hold buffers and a retry at other pins. We have not found
-which of these differences causes the stall.
+which of these differences causes the stall. No clock cell moved in the ECO
+(a comparison of the routed and ECO databases finds 717 cells moved or
+resized, fillers and resized logic only), and 51 of the supply markers are
+M2 spacing between a rail and a strip tree's root net at y = 191 to 193 um,
+where those roots leave the spine; those nets had routed clean in the route
+stage.
 
 Partial sign-off of the second build
 ------------------------------------
