@@ -174,7 +174,10 @@ port_buffers                                33 ports             met
 
 The port buffers, the setup margin and the latch tree do what they were for,
 though the latches' clock pins still read 136 ps of slew, against 60 ps,
-behind the tree that the builder made for them. Next, in this order: find
+behind the tree that the builder made for them. That tree is two levels of
+BUFx12f a column, and each leaf buffer drives four latches spread over up to
+80 um by 90 um (column 1: x = 134 to 216 um, y = 126 to 217 um), since the
+latches sit beside their chains' first top flops. Next, in this order: find
 what stalls the ECO's detailed route, give the latch branch a stronger tree,
 and bring the capture pass back once the spine has room.
 
