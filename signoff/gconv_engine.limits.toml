@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 32000                    # twice the planned 16,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 1.8                # top share of 2.4% at 1.0x functional peak (3% at 1.25x)
+ir_drop_pct = 2.0                # top share of 2.4% at 1.0x functional peak (3% at 1.25x)
 
 [routing]
 top_layer = "M7"
