@@ -3,6 +3,7 @@ module apb_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -24,7 +25,8 @@ module apb_registers (
   logic in_progress;
   logic access_waiting;
 
-  assign access_waiting = apb_psel & ~pready & ~in_progress;
+  // A transfer starts in its access phase, so a setup phase alone changes nothing.
+  assign access_waiting = apb_psel & apb_penable & ~pready & ~in_progress;
   assign request_start = access_waiting & core_alive & bridge_idle;
   assign request_abort = in_progress & ~response_valid & ~core_alive;
   assign request_write = apb_pwrite;

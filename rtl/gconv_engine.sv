@@ -230,6 +230,7 @@ module gconv_engine (
     .clk(apb_top_clk),
     .rst_n(apb_reset_n),
     .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),

@@ -68,8 +68,13 @@ module tile_in_port (
     if (accept) begin
       beat_partition <= beat_count[2:0];
       beat_address <= beat_count[10:3];
-      beat_data <= tile_in_data;
     end
+  end
+
+  // The data register loads every cycle and is read only with beat_valid, so
+  // tile_in_valid drives 11 enables rather than 139.
+  always_ff @(posedge clk) begin
+    beat_data <= tile_in_data;
   end
 
 endmodule
