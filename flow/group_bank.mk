@@ -76,7 +76,7 @@ $(GROUP_BANK_STAMPS)/views: group_bank-content
 $(GROUP_BANK_STAMPS)/stitch: group_bank-content
 	@scripts/stamp $@ $(GROUP_BANK_FLOW)/scan_stitch.tcl
 $(GROUP_BANK_STAMPS)/cts: group_bank-content
-	@scripts/stamp $@ $(GROUP_BANK_FLOW)/cts.tcl $(GROUP_BANK_SDC)
+	@scripts/stamp $@ $(GROUP_BANK_FLOW)/cts.tcl flow/fanout_tree.tcl $(GROUP_BANK_SDC)
 $(GROUP_BANK_STAMPS)/groute: group_bank-content
 	@scripts/stamp $@ $(GROUP_BANK_FLOW)/global_route.tcl $(GROUP_BANK_SDC)
 $(GROUP_BANK_STAMPS)/route: group_bank-content

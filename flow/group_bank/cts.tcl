@@ -39,10 +39,20 @@ for {set chain 0} {$chain < 4} {incr chain} {
     $buffer setPlacementStatus PLACED
 }
 
+# Scan enable
+# scan_en reaches all 5,219 SE pins and must settle within its share of the
+# scan-enable window, which the shift and capture constraints time. Squares
+# of 8 um get a BUFx8 each, and BUFx8 levels join them up to a BUFx12f at
+# the pin.
+source flow/fanout_tree.tcl
+lassign [build_fanout_tree scan_en BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 8.0 6 scan_enable_tree] buffers depth
+puts "scan enable tree: $buffers buffers, $depth levels"
+detailed_placement
+
 # Mode-held nets
 # repair_design skips nets that case analysis holds constant, but sign-off
-# checks their slew and load too. scan_en reaches all 5,219 SE pins, so its
-# tree is built here with the mode pins released, and they are held again after.
+# checks their slew and load too, so the mode pins are released for it and
+# held again after.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 bar_slvt

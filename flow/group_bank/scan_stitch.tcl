@@ -20,27 +20,100 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 
 # Order
-# The core is cut into horizontal stripes, taken from south to north, and each
-# stripe is walked west to east and east to west in turn. Consecutive flops are
-# then neighbours, and each chain covers a band of the core.
+# Each chain takes a vertical strip of the core with a quarter of the flops. It
+# climbs the strip's west half and comes down its east half, walking stripes
+# 6.48 um tall in turn, so both its ends lie at the south edge near the scan
+# pins and no link crosses the block. A windowed 2-opt pass on squared link
+# length then closes the gaps that the stripes leave around the banks.
 set stripe_height [expr {round(6.48 * $dbu)}]
 set core [$block getCoreArea]
-set keyed {}
+
+proc flop_xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc stripe_walk {flops upward} {
+    global stripe_height core
+    set keyed {}
+    foreach inst $flops {
+        lassign [flop_xy $inst] x y
+        set stripe [expr {($y - [$core yMin]) / $stripe_height}]
+        if {!$upward} {
+            set stripe [expr {-$stripe}]
+        }
+        set along [expr {$stripe % 2 ? -$x : $x}]
+        lappend keyed [list $stripe $along $y $inst]
+    }
+    set walk {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
+        lappend walk [lindex $entry 3]
+    }
+    return $walk
+}
+
+proc link_length {a b} {
+    global positions
+    lassign [dict get $positions $a] ax ay
+    lassign [dict get $positions $b] bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by))}]
+}
+
+proc link_cost {a b} {
+    set length [link_length $a $b]
+    return [expr {$length * $length}]
+}
+
+proc two_opt {order window} {
+    set count [llength $order]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $order $i]
+            set b [lindex $order [expr {$i + 1}]]
+            set last [expr {min($count - 2, $i + $window)}]
+            for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+                set c [lindex $order $j]
+                set d [lindex $order [expr {$j + 1}]]
+                if {[link_cost $a $b] + [link_cost $c $d] > [link_cost $a $c] + [link_cost $b $d]} {
+                    set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] [lrange $order [expr {$j + 1}] end]]
+                    set b [lindex $order [expr {$i + 1}]]
+                    incr improved
+                }
+            }
+        }
+        if {$improved == 0} {
+            break
+        }
+    }
+    return $order
+}
+
+set positions {}
+set by_x {}
 foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set stripe [expr {($y - [$core yMin]) / $stripe_height}]
-    set along [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $along $y $inst]
+    dict set positions $inst [flop_xy $inst]
+    lappend by_x [list [lindex [dict get $positions $inst] 0] $inst]
 }
-set ordered {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
-    lappend ordered [lindex $entry 3]
-}
+set by_x [lsort -integer -index 0 $by_x]
 
 # Chain lengths differ by one flop at most
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+}
+
+set ordered {}
+set first 0
+foreach length $lengths {
+    set strip {}
+    foreach entry [lrange $by_x $first [expr {$first + $length - 1}]] {
+        lappend strip [lindex $entry 1]
+    }
+    incr first $length
+    set half [expr {$length / 2}]
+    set walk [concat [stripe_walk [lrange $strip 0 [expr {$half - 1}]] 1] [stripe_walk [lrange $strip $half end] 0]]
+    lappend ordered {*}[two_opt $walk 80]
 }
 
 # Scan-out gates
@@ -109,6 +182,7 @@ proc output_net {flop} {
 
 # Stitch
 set report [open $build/reports/scan_chains.txt w]
+set longest_links {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [lindex $lengths $chain]
@@ -121,13 +195,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $gate_input disconnect
 
     set position 0
+    set longest_link 0.0
+    set longest_at ""
     foreach flop $members {
         release_scan_input $flop
         [$flop findITerm SI] connect $previous
         set previous [output_net $flop]
-        puts $report "$chain $position [string map {\\ ""} [$flop getName]]"
+        set link 0.0
+        if {$position > 0} {
+            set link [expr {[link_length $last_flop $flop] / $dbu}]
+            if {$link > $longest_link} {
+                set longest_link $link
+                set longest_at [$flop getName]
+            }
+        }
+        puts $report [format "%d %d %s %.1f" $chain $position [string map {\\ ""} [$flop getName]] $link]
+        set last_flop $flop
         incr position
     }
+    lappend longest_links [format "%.1f" $longest_link]
+    puts [format "chain %d: longest link %.1f um, into %s" $chain $longest_link $longest_at]
     $gate_input connect $previous
     puts "chain $chain: $length flops, scan_in\[$chain\] to [[lindex $members 0] getName], [[lindex $members end] getName] to [$gate getName]"
 }
@@ -139,6 +226,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set summary [open $build/reports/scan_summary.txt w]
 puts $summary "scan flops $flop_count in $chain_count chains"
 puts $summary "chain lengths $lengths"
+puts $summary "longest flop-to-flop link per chain (um) $longest_links"
 puts $summary [format "imbalance %.2f%% (longest over shortest)" [expr {100.0 * ($longest - $shortest) / $shortest}]]
 puts $summary "every flop drives the next SI from QN, so each chain inverts once per flop"
 close $summary
