@@ -29,6 +29,14 @@ GCONV_PARTITION_LEF = $(wildcard $(GCONV_VIEWS)/*.lef)
 GCONV_PARTITION_SLOW = $(wildcard $(GCONV_VIEWS)/*slow*.lib)
 GCONV_PARTITION_VIEWS = $(wildcard $(GCONV_VIEWS)/*.lib) $(GCONV_PARTITION_LEF)
 
+# Repair in one mode: mode, parasitics, input, output, routing gate, label
+GCONV_HOLD_MARGIN ?= 15
+define gconv_mode_repair
+	REPAIR_MODE=$(1) REPAIR_PARASITICS=$(2) REPAIR_INPUT=$(3) REPAIR_OUTPUT=$(4) REPAIR_GATE=$(5) \
+		REPAIR_LABEL=$(6) REPAIR_HOLD_MARGIN=$(GCONV_HOLD_MARGIN) \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/mode_repair.tcl > $(GCONV_BUILD)/logs/$(6).log 2>&1
+endef
+
 # Stage report at one corner and mode: stage, corner, mode, parasitics
 define gconv_report
 	GCONV_STAGE=$(1) GCONV_CORNER=$(2) GCONV_MODE=$(3) GCONV_PARASITICS=$(4) \
@@ -78,12 +86,13 @@ $(GCONV_STAMPS)/place: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/place.tcl $(GCONV_SDC) $(GCONV_PARTITION_SLOW)
 
 $(GCONV_STAMPS)/cts: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/cts.tcl $(GCONV_FLOW)/clock_report.tcl \
-		$(GCONV_FLOW)/cts_test_modes.tcl \
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/cts.tcl $(GCONV_FLOW)/clock_report.tcl flow/fanout_tree.tcl \
+		$(GCONV_FLOW)/mode_repair.tcl \
 		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/groute: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/global_route.tcl $(GCONV_SDC)
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/global_route.tcl $(GCONV_FLOW)/mode_repair.tcl \
+		$(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC)
 $(GCONV_STAMPS)/route: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl
 
@@ -134,7 +143,9 @@ $(GCONV_BUILD)/7_stitch.odb: $(GCONV_BUILD)/6_place.odb $(GCONV_STAMPS)/stitch
 
 $(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/cts.tcl > $(GCONV_BUILD)/logs/8_cts.log 2>&1
-	$(GCONV_OPENROAD) $(GCONV_FLOW)/cts_test_modes.tcl > $(GCONV_BUILD)/logs/8_cts_test_modes.log 2>&1
+	$(call gconv_mode_repair,shift,placement,8_cts_func,8_cts_shift,0,8_cts_shift)
+	$(call gconv_mode_repair,capture,placement,8_cts_shift,8_cts_capture,0,8_cts_capture)
+	$(call gconv_mode_repair,func,placement,8_cts_capture,8_cts,0,8_cts_guard)
 	$(call gconv_report,8_cts,slow,func,placement)
 	$(call gconv_report,8_cts,fast,func,placement)
 	$(call gconv_report,8_cts,slow,shift,placement)
@@ -144,17 +155,30 @@ $(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
 # within 50 ps, which the global-route stage checks before it writes.
 $(GCONV_BUILD)/9_groute.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/groute
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/global_route.tcl > $(GCONV_BUILD)/logs/9_groute.log 2>&1
+	$(call gconv_mode_repair,shift,global,9_groute_func,9_groute_shift,0,9_groute_shift)
+	$(call gconv_mode_repair,capture,global,9_groute_shift,9_groute_capture,0,9_groute_capture)
+	$(call gconv_mode_repair,func,global,9_groute_capture,9_groute,1,9_groute_guard)
 $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/route.tcl > $(GCONV_BUILD)/logs/9_route.log 2>&1
 
-# Timing ECO on the routed database, from its own extraction. Without a
-# violation it passes the database on unchanged.
+# Timing ECO on the routed database, one pass a mode, each from its own
+# extraction of the pass before. A pass without a violation passes the
+# database on unchanged. Slew is repaired in the functional pass only.
 GCONV_ECO_SLEW ?= 1
 GCONV_ECO_SLEW_LIMIT ?= 310
+define gconv_eco
+	EXTRACT_DB=$(GCONV_BUILD)/$(2).odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/$(2).spef \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(1).log 2>&1
+	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
+		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(1).log \
+		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(1).log 2>&1
+endef
+
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
-	EXTRACT_DB=$< EXTRACT_SPEF=$(GCONV_BUILD)/eco/route.spef \
-		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract.log 2>&1
-	ECO_LOG=$(GCONV_BUILD)/logs/10_eco.log ECO_SLEW=$(GCONV_ECO_SLEW) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) $(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco.log 2>&1
+	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW))
+	$(call gconv_eco,shift,10_eco_func,10_eco_shift,0)
+	$(call gconv_eco,capture,10_eco_shift,10_eco,0)
 $(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/finish
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
 $(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds

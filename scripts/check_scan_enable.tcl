@@ -6,15 +6,14 @@ set settle_limit 2000.0
 source scripts/flat_read.tcl
 
 # Shift constraints with the enable free
-# The shift SDC holds scan_en and the divider's enable gate at 1, which hides
-# the network that this check times, so both constants are lifted here.
+# The shift SDC holds scan_en at 1, which would stop the retiming register's
+# input, so that constant is lifted here.
 # CLOCKS=ideal is only for netlists without a clock tree.
 if {![info exists ::env(CLOCKS)] || $::env(CLOCKS) ne "ideal"} {
     set ::clock_tree_built 1
 }
 read_sdc constraints/gconv_engine/shift.sdc
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_scan_clock_divider/u_scan_enable_gate/u_and/Y]
 
 set retimed [get_cells {u_scan_clock_divider/scan_en_retimed*}]
 if {[llength $retimed] != 1} {

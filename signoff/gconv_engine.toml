@@ -100,164 +100,164 @@ workload = "test=workload"
 from_ns = 5600.0
 to_ns = 5870.0
 sources.VDD = [
-  ["M9", 36.160, 14.660], ["M9", 36.160, 64.660], ["M9", 36.160, 114.660], ["M9", 36.160, 164.660],
-  ["M9", 36.160, 214.660], ["M9", 36.160, 264.660], ["M9", 36.160, 314.660], ["M9", 40.160, 14.660],
-  ["M9", 40.160, 64.660], ["M9", 40.160, 114.660], ["M9", 40.160, 164.660], ["M9", 40.160, 214.660],
-  ["M9", 40.160, 264.660], ["M9", 40.160, 314.660], ["M9", 44.160, 14.660], ["M9", 44.160, 64.660],
-  ["M9", 44.160, 114.660], ["M9", 44.160, 164.660], ["M9", 44.160, 214.660], ["M9", 44.160, 264.660],
-  ["M9", 44.160, 314.660], ["M9", 86.160, 14.660], ["M9", 86.160, 64.660], ["M9", 86.160, 114.660],
-  ["M9", 86.160, 164.660], ["M9", 86.160, 214.660], ["M9", 86.160, 264.660], ["M9", 86.160, 314.660],
-  ["M9", 90.160, 14.660], ["M9", 90.160, 64.660], ["M9", 90.160, 114.660], ["M9", 90.160, 164.660],
-  ["M9", 90.160, 214.660], ["M9", 90.160, 264.660], ["M9", 90.160, 314.660], ["M9", 94.160, 14.660],
-  ["M9", 94.160, 64.660], ["M9", 94.160, 114.660], ["M9", 94.160, 164.660], ["M9", 94.160, 214.660],
-  ["M9", 94.160, 264.660], ["M9", 94.160, 314.660], ["M9", 136.160, 14.660], ["M9", 136.160, 64.660],
-  ["M9", 136.160, 114.660], ["M9", 136.160, 164.660], ["M9", 136.160, 214.660], ["M9", 136.160, 264.660],
-  ["M9", 136.160, 314.660], ["M9", 140.160, 14.660], ["M9", 140.160, 64.660], ["M9", 140.160, 114.660],
-  ["M9", 140.160, 164.660], ["M9", 140.160, 214.660], ["M9", 140.160, 264.660], ["M9", 140.160, 314.660],
-  ["M9", 144.160, 14.660], ["M9", 144.160, 64.660], ["M9", 144.160, 114.660], ["M9", 144.160, 164.660],
-  ["M9", 144.160, 214.660], ["M9", 144.160, 264.660], ["M9", 144.160, 314.660], ["M9", 186.160, 14.660],
-  ["M9", 186.160, 64.660], ["M9", 186.160, 114.660], ["M9", 186.160, 164.660], ["M9", 186.160, 214.660],
-  ["M9", 186.160, 264.660], ["M9", 186.160, 314.660], ["M9", 190.160, 14.660], ["M9", 190.160, 64.660],
-  ["M9", 190.160, 114.660], ["M9", 190.160, 164.660], ["M9", 190.160, 214.660], ["M9", 190.160, 264.660],
-  ["M9", 190.160, 314.660], ["M9", 194.160, 14.660], ["M9", 194.160, 64.660], ["M9", 194.160, 114.660],
-  ["M9", 194.160, 164.660], ["M9", 194.160, 214.660], ["M9", 194.160, 264.660], ["M9", 194.160, 314.660],
-  ["M9", 236.160, 14.660], ["M9", 236.160, 64.660], ["M9", 236.160, 114.660], ["M9", 236.160, 164.660],
-  ["M9", 236.160, 214.660], ["M9", 236.160, 264.660], ["M9", 236.160, 314.660], ["M9", 240.160, 14.660],
-  ["M9", 240.160, 64.660], ["M9", 240.160, 114.660], ["M9", 240.160, 164.660], ["M9", 240.160, 214.660],
-  ["M9", 240.160, 264.660], ["M9", 240.160, 314.660], ["M9", 244.160, 14.660], ["M9", 244.160, 64.660],
-  ["M9", 244.160, 114.660], ["M9", 244.160, 164.660], ["M9", 244.160, 214.660], ["M9", 244.160, 264.660],
-  ["M9", 244.160, 314.660], ["M9", 286.160, 14.660], ["M9", 286.160, 64.660], ["M9", 286.160, 114.660],
-  ["M9", 286.160, 164.660], ["M9", 286.160, 214.660], ["M9", 286.160, 264.660], ["M9", 286.160, 314.660],
-  ["M9", 290.160, 14.660], ["M9", 290.160, 64.660], ["M9", 290.160, 114.660], ["M9", 290.160, 164.660],
-  ["M9", 290.160, 214.660], ["M9", 290.160, 264.660], ["M9", 290.160, 314.660], ["M9", 294.160, 14.660],
-  ["M9", 294.160, 64.660], ["M9", 294.160, 114.660], ["M9", 294.160, 164.660], ["M9", 294.160, 214.660],
-  ["M9", 294.160, 264.660], ["M9", 294.160, 314.660], ["M9", 336.160, 14.660], ["M9", 336.160, 64.660],
-  ["M9", 336.160, 114.660], ["M9", 336.160, 164.660], ["M9", 336.160, 214.660], ["M9", 336.160, 264.660],
-  ["M9", 336.160, 314.660], ["M9", 340.160, 14.660], ["M9", 340.160, 64.660], ["M9", 340.160, 114.660],
-  ["M9", 340.160, 164.660], ["M9", 340.160, 214.660], ["M9", 340.160, 264.660], ["M9", 340.160, 314.660],
-  ["M9", 344.160, 14.660], ["M9", 344.160, 64.660], ["M9", 344.160, 114.660], ["M9", 344.160, 164.660],
-  ["M9", 344.160, 214.660], ["M9", 344.160, 264.660], ["M9", 344.160, 314.660], ["M9", 386.160, 14.660],
-  ["M9", 386.160, 64.660], ["M9", 386.160, 114.660], ["M9", 386.160, 164.660], ["M9", 386.160, 214.660],
-  ["M9", 386.160, 264.660], ["M9", 386.160, 314.660], ["M9", 390.160, 14.660], ["M9", 390.160, 64.660],
-  ["M9", 390.160, 114.660], ["M9", 390.160, 164.660], ["M9", 390.160, 214.660], ["M9", 390.160, 264.660],
-  ["M9", 390.160, 314.660], ["M9", 394.160, 14.660], ["M9", 394.160, 64.660], ["M9", 394.160, 114.660],
-  ["M9", 394.160, 164.660], ["M9", 394.160, 214.660], ["M9", 394.160, 264.660], ["M9", 394.160, 314.660],
-  ["M9", 436.160, 14.660], ["M9", 436.160, 64.660], ["M9", 436.160, 114.660], ["M9", 436.160, 164.660],
-  ["M9", 436.160, 214.660], ["M9", 436.160, 264.660], ["M9", 436.160, 314.660], ["M9", 440.160, 14.660],
-  ["M9", 440.160, 64.660], ["M9", 440.160, 114.660], ["M9", 440.160, 164.660], ["M9", 440.160, 214.660],
-  ["M9", 440.160, 264.660], ["M9", 440.160, 314.660], ["M9", 444.160, 14.660], ["M9", 444.160, 64.660],
-  ["M9", 444.160, 114.660], ["M9", 444.160, 164.660], ["M9", 444.160, 214.660], ["M9", 444.160, 264.660],
-  ["M9", 444.160, 314.660], ["M9", 486.160, 14.660], ["M9", 486.160, 64.660], ["M9", 486.160, 114.660],
-  ["M9", 486.160, 164.660], ["M9", 486.160, 214.660], ["M9", 486.160, 264.660], ["M9", 486.160, 314.660],
-  ["M9", 490.160, 14.660], ["M9", 490.160, 64.660], ["M9", 490.160, 114.660], ["M9", 490.160, 164.660],
-  ["M9", 490.160, 214.660], ["M9", 490.160, 264.660], ["M9", 490.160, 314.660], ["M9", 494.160, 14.660],
-  ["M9", 494.160, 64.660], ["M9", 494.160, 114.660], ["M9", 494.160, 164.660], ["M9", 494.160, 214.660],
-  ["M9", 494.160, 264.660], ["M9", 494.160, 314.660], ["M9", 536.160, 14.660], ["M9", 536.160, 64.660],
-  ["M9", 536.160, 114.660], ["M9", 536.160, 164.660], ["M9", 536.160, 214.660], ["M9", 536.160, 264.660],
-  ["M9", 536.160, 314.660], ["M9", 540.160, 14.660], ["M9", 540.160, 64.660], ["M9", 540.160, 114.660],
-  ["M9", 540.160, 164.660], ["M9", 540.160, 214.660], ["M9", 540.160, 264.660], ["M9", 540.160, 314.660],
-  ["M9", 544.160, 14.660], ["M9", 544.160, 64.660], ["M9", 544.160, 114.660], ["M9", 544.160, 164.660],
-  ["M9", 544.160, 214.660], ["M9", 544.160, 264.660], ["M9", 544.160, 314.660], ["M9", 586.160, 14.660],
-  ["M9", 586.160, 64.660], ["M9", 586.160, 114.660], ["M9", 586.160, 164.660], ["M9", 586.160, 214.660],
-  ["M9", 586.160, 264.660], ["M9", 586.160, 314.660], ["M9", 590.160, 14.660], ["M9", 590.160, 64.660],
-  ["M9", 590.160, 114.660], ["M9", 590.160, 164.660], ["M9", 590.160, 214.660], ["M9", 590.160, 264.660],
-  ["M9", 590.160, 314.660], ["M9", 594.160, 14.660], ["M9", 594.160, 64.660], ["M9", 594.160, 114.660],
-  ["M9", 594.160, 164.660], ["M9", 594.160, 214.660], ["M9", 594.160, 264.660], ["M9", 594.160, 314.660],
-  ["M9", 636.160, 14.660], ["M9", 636.160, 64.660], ["M9", 636.160, 114.660], ["M9", 636.160, 164.660],
-  ["M9", 636.160, 214.660], ["M9", 636.160, 264.660], ["M9", 636.160, 314.660], ["M9", 640.160, 14.660],
-  ["M9", 640.160, 64.660], ["M9", 640.160, 114.660], ["M9", 640.160, 164.660], ["M9", 640.160, 214.660],
-  ["M9", 640.160, 264.660], ["M9", 640.160, 314.660], ["M9", 644.160, 14.660], ["M9", 644.160, 64.660],
-  ["M9", 644.160, 114.660], ["M9", 644.160, 164.660], ["M9", 644.160, 214.660], ["M9", 644.160, 264.660],
-  ["M9", 644.160, 314.660], ["M9", 686.160, 14.660], ["M9", 686.160, 64.660], ["M9", 686.160, 114.660],
-  ["M9", 686.160, 164.660], ["M9", 686.160, 214.660], ["M9", 686.160, 264.660], ["M9", 686.160, 314.660],
-  ["M9", 690.160, 14.660], ["M9", 690.160, 64.660], ["M9", 690.160, 114.660], ["M9", 690.160, 164.660],
-  ["M9", 690.160, 214.660], ["M9", 690.160, 264.660], ["M9", 690.160, 314.660], ["M9", 694.160, 14.660],
-  ["M9", 694.160, 64.660], ["M9", 694.160, 114.660], ["M9", 694.160, 164.660], ["M9", 694.160, 214.660],
-  ["M9", 694.160, 264.660], ["M9", 694.160, 314.660], ["M9", 736.160, 14.660], ["M9", 736.160, 64.660],
-  ["M9", 736.160, 114.660], ["M9", 736.160, 164.660], ["M9", 736.160, 214.660], ["M9", 736.160, 264.660],
-  ["M9", 736.160, 314.660], ["M9", 740.160, 14.660], ["M9", 740.160, 64.660], ["M9", 740.160, 114.660],
-  ["M9", 740.160, 164.660], ["M9", 740.160, 214.660], ["M9", 740.160, 264.660], ["M9", 740.160, 314.660],
-  ["M9", 744.160, 14.660], ["M9", 744.160, 64.660], ["M9", 744.160, 114.660], ["M9", 744.160, 164.660],
-  ["M9", 744.160, 214.660], ["M9", 744.160, 264.660], ["M9", 744.160, 314.660],
+  ["M9", 36.160, 10.490], ["M9", 36.160, 60.490], ["M9", 36.160, 110.490], ["M9", 36.160, 160.490],
+  ["M9", 36.160, 210.490], ["M9", 36.160, 260.490], ["M9", 36.160, 310.490], ["M9", 40.160, 10.490],
+  ["M9", 40.160, 60.490], ["M9", 40.160, 110.490], ["M9", 40.160, 160.490], ["M9", 40.160, 210.490],
+  ["M9", 40.160, 260.490], ["M9", 40.160, 310.490], ["M9", 44.160, 10.490], ["M9", 44.160, 60.490],
+  ["M9", 44.160, 110.490], ["M9", 44.160, 160.490], ["M9", 44.160, 210.490], ["M9", 44.160, 260.490],
+  ["M9", 44.160, 310.490], ["M9", 86.160, 10.490], ["M9", 86.160, 60.490], ["M9", 86.160, 110.490],
+  ["M9", 86.160, 160.490], ["M9", 86.160, 210.490], ["M9", 86.160, 260.490], ["M9", 86.160, 310.490],
+  ["M9", 90.160, 10.490], ["M9", 90.160, 60.490], ["M9", 90.160, 110.490], ["M9", 90.160, 160.490],
+  ["M9", 90.160, 210.490], ["M9", 90.160, 260.490], ["M9", 90.160, 310.490], ["M9", 94.160, 10.490],
+  ["M9", 94.160, 60.490], ["M9", 94.160, 110.490], ["M9", 94.160, 160.490], ["M9", 94.160, 210.490],
+  ["M9", 94.160, 260.490], ["M9", 94.160, 310.490], ["M9", 136.160, 10.490], ["M9", 136.160, 60.490],
+  ["M9", 136.160, 110.490], ["M9", 136.160, 160.490], ["M9", 136.160, 210.490], ["M9", 136.160, 260.490],
+  ["M9", 136.160, 310.490], ["M9", 140.160, 10.490], ["M9", 140.160, 60.490], ["M9", 140.160, 110.490],
+  ["M9", 140.160, 160.490], ["M9", 140.160, 210.490], ["M9", 140.160, 260.490], ["M9", 140.160, 310.490],
+  ["M9", 144.160, 10.490], ["M9", 144.160, 60.490], ["M9", 144.160, 110.490], ["M9", 144.160, 160.490],
+  ["M9", 144.160, 210.490], ["M9", 144.160, 260.490], ["M9", 144.160, 310.490], ["M9", 186.160, 10.490],
+  ["M9", 186.160, 60.490], ["M9", 186.160, 110.490], ["M9", 186.160, 160.490], ["M9", 186.160, 210.490],
+  ["M9", 186.160, 260.490], ["M9", 186.160, 310.490], ["M9", 190.160, 10.490], ["M9", 190.160, 60.490],
+  ["M9", 190.160, 110.490], ["M9", 190.160, 160.490], ["M9", 190.160, 210.490], ["M9", 190.160, 260.490],
+  ["M9", 190.160, 310.490], ["M9", 194.160, 10.490], ["M9", 194.160, 60.490], ["M9", 194.160, 110.490],
+  ["M9", 194.160, 160.490], ["M9", 194.160, 210.490], ["M9", 194.160, 260.490], ["M9", 194.160, 310.490],
+  ["M9", 236.160, 10.490], ["M9", 236.160, 60.490], ["M9", 236.160, 110.490], ["M9", 236.160, 160.490],
+  ["M9", 236.160, 210.490], ["M9", 236.160, 260.490], ["M9", 236.160, 310.490], ["M9", 240.160, 10.490],
+  ["M9", 240.160, 60.490], ["M9", 240.160, 110.490], ["M9", 240.160, 160.490], ["M9", 240.160, 210.490],
+  ["M9", 240.160, 260.490], ["M9", 240.160, 310.490], ["M9", 244.160, 10.490], ["M9", 244.160, 60.490],
+  ["M9", 244.160, 110.490], ["M9", 244.160, 160.490], ["M9", 244.160, 210.490], ["M9", 244.160, 260.490],
+  ["M9", 244.160, 310.490], ["M9", 286.160, 10.490], ["M9", 286.160, 60.490], ["M9", 286.160, 110.490],
+  ["M9", 286.160, 160.490], ["M9", 286.160, 210.490], ["M9", 286.160, 260.490], ["M9", 286.160, 310.490],
+  ["M9", 290.160, 10.490], ["M9", 290.160, 60.490], ["M9", 290.160, 110.490], ["M9", 290.160, 160.490],
+  ["M9", 290.160, 210.490], ["M9", 290.160, 260.490], ["M9", 290.160, 310.490], ["M9", 294.160, 10.490],
+  ["M9", 294.160, 60.490], ["M9", 294.160, 110.490], ["M9", 294.160, 160.490], ["M9", 294.160, 210.490],
+  ["M9", 294.160, 260.490], ["M9", 294.160, 310.490], ["M9", 336.160, 10.490], ["M9", 336.160, 60.490],
+  ["M9", 336.160, 110.490], ["M9", 336.160, 160.490], ["M9", 336.160, 210.490], ["M9", 336.160, 260.490],
+  ["M9", 336.160, 310.490], ["M9", 340.160, 10.490], ["M9", 340.160, 60.490], ["M9", 340.160, 110.490],
+  ["M9", 340.160, 160.490], ["M9", 340.160, 210.490], ["M9", 340.160, 260.490], ["M9", 340.160, 310.490],
+  ["M9", 344.160, 10.490], ["M9", 344.160, 60.490], ["M9", 344.160, 110.490], ["M9", 344.160, 160.490],
+  ["M9", 344.160, 210.490], ["M9", 344.160, 260.490], ["M9", 344.160, 310.490], ["M9", 386.160, 10.490],
+  ["M9", 386.160, 60.490], ["M9", 386.160, 110.490], ["M9", 386.160, 160.490], ["M9", 386.160, 210.490],
+  ["M9", 386.160, 260.490], ["M9", 386.160, 310.490], ["M9", 390.160, 10.490], ["M9", 390.160, 60.490],
+  ["M9", 390.160, 110.490], ["M9", 390.160, 160.490], ["M9", 390.160, 210.490], ["M9", 390.160, 260.490],
+  ["M9", 390.160, 310.490], ["M9", 394.160, 10.490], ["M9", 394.160, 60.490], ["M9", 394.160, 110.490],
+  ["M9", 394.160, 160.490], ["M9", 394.160, 210.490], ["M9", 394.160, 260.490], ["M9", 394.160, 310.490],
+  ["M9", 436.160, 10.490], ["M9", 436.160, 60.490], ["M9", 436.160, 110.490], ["M9", 436.160, 160.490],
+  ["M9", 436.160, 210.490], ["M9", 436.160, 260.490], ["M9", 436.160, 310.490], ["M9", 440.160, 10.490],
+  ["M9", 440.160, 60.490], ["M9", 440.160, 110.490], ["M9", 440.160, 160.490], ["M9", 440.160, 210.490],
+  ["M9", 440.160, 260.490], ["M9", 440.160, 310.490], ["M9", 444.160, 10.490], ["M9", 444.160, 60.490],
+  ["M9", 444.160, 110.490], ["M9", 444.160, 160.490], ["M9", 444.160, 210.490], ["M9", 444.160, 260.490],
+  ["M9", 444.160, 310.490], ["M9", 486.160, 10.490], ["M9", 486.160, 60.490], ["M9", 486.160, 110.490],
+  ["M9", 486.160, 160.490], ["M9", 486.160, 210.490], ["M9", 486.160, 260.490], ["M9", 486.160, 310.490],
+  ["M9", 490.160, 10.490], ["M9", 490.160, 60.490], ["M9", 490.160, 110.490], ["M9", 490.160, 160.490],
+  ["M9", 490.160, 210.490], ["M9", 490.160, 260.490], ["M9", 490.160, 310.490], ["M9", 494.160, 10.490],
+  ["M9", 494.160, 60.490], ["M9", 494.160, 110.490], ["M9", 494.160, 160.490], ["M9", 494.160, 210.490],
+  ["M9", 494.160, 260.490], ["M9", 494.160, 310.490], ["M9", 536.160, 10.490], ["M9", 536.160, 60.490],
+  ["M9", 536.160, 110.490], ["M9", 536.160, 160.490], ["M9", 536.160, 210.490], ["M9", 536.160, 260.490],
+  ["M9", 536.160, 310.490], ["M9", 540.160, 10.490], ["M9", 540.160, 60.490], ["M9", 540.160, 110.490],
+  ["M9", 540.160, 160.490], ["M9", 540.160, 210.490], ["M9", 540.160, 260.490], ["M9", 540.160, 310.490],
+  ["M9", 544.160, 10.490], ["M9", 544.160, 60.490], ["M9", 544.160, 110.490], ["M9", 544.160, 160.490],
+  ["M9", 544.160, 210.490], ["M9", 544.160, 260.490], ["M9", 544.160, 310.490], ["M9", 586.160, 10.490],
+  ["M9", 586.160, 60.490], ["M9", 586.160, 110.490], ["M9", 586.160, 160.490], ["M9", 586.160, 210.490],
+  ["M9", 586.160, 260.490], ["M9", 586.160, 310.490], ["M9", 590.160, 10.490], ["M9", 590.160, 60.490],
+  ["M9", 590.160, 110.490], ["M9", 590.160, 160.490], ["M9", 590.160, 210.490], ["M9", 590.160, 260.490],
+  ["M9", 590.160, 310.490], ["M9", 594.160, 10.490], ["M9", 594.160, 60.490], ["M9", 594.160, 110.490],
+  ["M9", 594.160, 160.490], ["M9", 594.160, 210.490], ["M9", 594.160, 260.490], ["M9", 594.160, 310.490],
+  ["M9", 636.160, 10.490], ["M9", 636.160, 60.490], ["M9", 636.160, 110.490], ["M9", 636.160, 160.490],
+  ["M9", 636.160, 210.490], ["M9", 636.160, 260.490], ["M9", 636.160, 310.490], ["M9", 640.160, 10.490],
+  ["M9", 640.160, 60.490], ["M9", 640.160, 110.490], ["M9", 640.160, 160.490], ["M9", 640.160, 210.490],
+  ["M9", 640.160, 260.490], ["M9", 640.160, 310.490], ["M9", 644.160, 10.490], ["M9", 644.160, 60.490],
+  ["M9", 644.160, 110.490], ["M9", 644.160, 160.490], ["M9", 644.160, 210.490], ["M9", 644.160, 260.490],
+  ["M9", 644.160, 310.490], ["M9", 686.160, 10.490], ["M9", 686.160, 60.490], ["M9", 686.160, 110.490],
+  ["M9", 686.160, 160.490], ["M9", 686.160, 210.490], ["M9", 686.160, 260.490], ["M9", 686.160, 310.490],
+  ["M9", 690.160, 10.490], ["M9", 690.160, 60.490], ["M9", 690.160, 110.490], ["M9", 690.160, 160.490],
+  ["M9", 690.160, 210.490], ["M9", 690.160, 260.490], ["M9", 690.160, 310.490], ["M9", 694.160, 10.490],
+  ["M9", 694.160, 60.490], ["M9", 694.160, 110.490], ["M9", 694.160, 160.490], ["M9", 694.160, 210.490],
+  ["M9", 694.160, 260.490], ["M9", 694.160, 310.490], ["M9", 736.160, 10.490], ["M9", 736.160, 60.490],
+  ["M9", 736.160, 110.490], ["M9", 736.160, 160.490], ["M9", 736.160, 210.490], ["M9", 736.160, 260.490],
+  ["M9", 736.160, 310.490], ["M9", 740.160, 10.490], ["M9", 740.160, 60.490], ["M9", 740.160, 110.490],
+  ["M9", 740.160, 160.490], ["M9", 740.160, 210.490], ["M9", 740.160, 260.490], ["M9", 740.160, 310.490],
+  ["M9", 744.160, 10.490], ["M9", 744.160, 60.490], ["M9", 744.160, 110.490], ["M9", 744.160, 160.490],
+  ["M9", 744.160, 210.490], ["M9", 744.160, 260.490], ["M9", 744.160, 310.490],
 ]
 sources.VSS = [
-  ["M9", 11.160, 39.660], ["M9", 11.160, 89.660], ["M9", 11.160, 139.660], ["M9", 11.160, 189.660],
-  ["M9", 11.160, 239.660], ["M9", 11.160, 289.660], ["M9", 11.160, 339.660], ["M9", 15.160, 39.660],
-  ["M9", 15.160, 89.660], ["M9", 15.160, 139.660], ["M9", 15.160, 189.660], ["M9", 15.160, 239.660],
-  ["M9", 15.160, 289.660], ["M9", 15.160, 339.660], ["M9", 19.160, 39.660], ["M9", 19.160, 89.660],
-  ["M9", 19.160, 139.660], ["M9", 19.160, 189.660], ["M9", 19.160, 239.660], ["M9", 19.160, 289.660],
-  ["M9", 19.160, 339.660], ["M9", 61.160, 39.660], ["M9", 61.160, 89.660], ["M9", 61.160, 139.660],
-  ["M9", 61.160, 189.660], ["M9", 61.160, 239.660], ["M9", 61.160, 289.660], ["M9", 61.160, 339.660],
-  ["M9", 65.160, 39.660], ["M9", 65.160, 89.660], ["M9", 65.160, 139.660], ["M9", 65.160, 189.660],
-  ["M9", 65.160, 239.660], ["M9", 65.160, 289.660], ["M9", 65.160, 339.660], ["M9", 69.160, 39.660],
-  ["M9", 69.160, 89.660], ["M9", 69.160, 139.660], ["M9", 69.160, 189.660], ["M9", 69.160, 239.660],
-  ["M9", 69.160, 289.660], ["M9", 69.160, 339.660], ["M9", 111.160, 39.660], ["M9", 111.160, 89.660],
-  ["M9", 111.160, 139.660], ["M9", 111.160, 189.660], ["M9", 111.160, 239.660], ["M9", 111.160, 289.660],
-  ["M9", 111.160, 339.660], ["M9", 115.160, 39.660], ["M9", 115.160, 89.660], ["M9", 115.160, 139.660],
-  ["M9", 115.160, 189.660], ["M9", 115.160, 239.660], ["M9", 115.160, 289.660], ["M9", 115.160, 339.660],
-  ["M9", 119.160, 39.660], ["M9", 119.160, 89.660], ["M9", 119.160, 139.660], ["M9", 119.160, 189.660],
-  ["M9", 119.160, 239.660], ["M9", 119.160, 289.660], ["M9", 119.160, 339.660], ["M9", 161.160, 39.660],
-  ["M9", 161.160, 89.660], ["M9", 161.160, 139.660], ["M9", 161.160, 189.660], ["M9", 161.160, 239.660],
-  ["M9", 161.160, 289.660], ["M9", 161.160, 339.660], ["M9", 165.160, 39.660], ["M9", 165.160, 89.660],
-  ["M9", 165.160, 139.660], ["M9", 165.160, 189.660], ["M9", 165.160, 239.660], ["M9", 165.160, 289.660],
-  ["M9", 165.160, 339.660], ["M9", 169.160, 39.660], ["M9", 169.160, 89.660], ["M9", 169.160, 139.660],
-  ["M9", 169.160, 189.660], ["M9", 169.160, 239.660], ["M9", 169.160, 289.660], ["M9", 169.160, 339.660],
-  ["M9", 211.160, 39.660], ["M9", 211.160, 89.660], ["M9", 211.160, 139.660], ["M9", 211.160, 189.660],
-  ["M9", 211.160, 239.660], ["M9", 211.160, 289.660], ["M9", 211.160, 339.660], ["M9", 215.160, 39.660],
-  ["M9", 215.160, 89.660], ["M9", 215.160, 139.660], ["M9", 215.160, 189.660], ["M9", 215.160, 239.660],
-  ["M9", 215.160, 289.660], ["M9", 215.160, 339.660], ["M9", 219.160, 39.660], ["M9", 219.160, 89.660],
-  ["M9", 219.160, 139.660], ["M9", 219.160, 189.660], ["M9", 219.160, 239.660], ["M9", 219.160, 289.660],
-  ["M9", 219.160, 339.660], ["M9", 261.160, 39.660], ["M9", 261.160, 89.660], ["M9", 261.160, 139.660],
-  ["M9", 261.160, 189.660], ["M9", 261.160, 239.660], ["M9", 261.160, 289.660], ["M9", 261.160, 339.660],
-  ["M9", 265.160, 39.660], ["M9", 265.160, 89.660], ["M9", 265.160, 139.660], ["M9", 265.160, 189.660],
-  ["M9", 265.160, 239.660], ["M9", 265.160, 289.660], ["M9", 265.160, 339.660], ["M9", 269.160, 39.660],
-  ["M9", 269.160, 89.660], ["M9", 269.160, 139.660], ["M9", 269.160, 189.660], ["M9", 269.160, 239.660],
-  ["M9", 269.160, 289.660], ["M9", 269.160, 339.660], ["M9", 311.160, 39.660], ["M9", 311.160, 89.660],
-  ["M9", 311.160, 139.660], ["M9", 311.160, 189.660], ["M9", 311.160, 239.660], ["M9", 311.160, 289.660],
-  ["M9", 311.160, 339.660], ["M9", 315.160, 39.660], ["M9", 315.160, 89.660], ["M9", 315.160, 139.660],
-  ["M9", 315.160, 189.660], ["M9", 315.160, 239.660], ["M9", 315.160, 289.660], ["M9", 315.160, 339.660],
-  ["M9", 319.160, 39.660], ["M9", 319.160, 89.660], ["M9", 319.160, 139.660], ["M9", 319.160, 189.660],
-  ["M9", 319.160, 239.660], ["M9", 319.160, 289.660], ["M9", 319.160, 339.660], ["M9", 361.160, 39.660],
-  ["M9", 361.160, 89.660], ["M9", 361.160, 139.660], ["M9", 361.160, 189.660], ["M9", 361.160, 239.660],
-  ["M9", 361.160, 289.660], ["M9", 361.160, 339.660], ["M9", 365.160, 39.660], ["M9", 365.160, 89.660],
-  ["M9", 365.160, 139.660], ["M9", 365.160, 189.660], ["M9", 365.160, 239.660], ["M9", 365.160, 289.660],
-  ["M9", 365.160, 339.660], ["M9", 369.160, 39.660], ["M9", 369.160, 89.660], ["M9", 369.160, 139.660],
-  ["M9", 369.160, 189.660], ["M9", 369.160, 239.660], ["M9", 369.160, 289.660], ["M9", 369.160, 339.660],
-  ["M9", 411.160, 39.660], ["M9", 411.160, 89.660], ["M9", 411.160, 139.660], ["M9", 411.160, 189.660],
-  ["M9", 411.160, 239.660], ["M9", 411.160, 289.660], ["M9", 411.160, 339.660], ["M9", 415.160, 39.660],
-  ["M9", 415.160, 89.660], ["M9", 415.160, 139.660], ["M9", 415.160, 189.660], ["M9", 415.160, 239.660],
-  ["M9", 415.160, 289.660], ["M9", 415.160, 339.660], ["M9", 419.160, 39.660], ["M9", 419.160, 89.660],
-  ["M9", 419.160, 139.660], ["M9", 419.160, 189.660], ["M9", 419.160, 239.660], ["M9", 419.160, 289.660],
-  ["M9", 419.160, 339.660], ["M9", 461.160, 39.660], ["M9", 461.160, 89.660], ["M9", 461.160, 139.660],
-  ["M9", 461.160, 189.660], ["M9", 461.160, 239.660], ["M9", 461.160, 289.660], ["M9", 461.160, 339.660],
-  ["M9", 465.160, 39.660], ["M9", 465.160, 89.660], ["M9", 465.160, 139.660], ["M9", 465.160, 189.660],
-  ["M9", 465.160, 239.660], ["M9", 465.160, 289.660], ["M9", 465.160, 339.660], ["M9", 469.160, 39.660],
-  ["M9", 469.160, 89.660], ["M9", 469.160, 139.660], ["M9", 469.160, 189.660], ["M9", 469.160, 239.660],
-  ["M9", 469.160, 289.660], ["M9", 469.160, 339.660], ["M9", 511.160, 39.660], ["M9", 511.160, 89.660],
-  ["M9", 511.160, 139.660], ["M9", 511.160, 189.660], ["M9", 511.160, 239.660], ["M9", 511.160, 289.660],
-  ["M9", 511.160, 339.660], ["M9", 515.160, 39.660], ["M9", 515.160, 89.660], ["M9", 515.160, 139.660],
-  ["M9", 515.160, 189.660], ["M9", 515.160, 239.660], ["M9", 515.160, 289.660], ["M9", 515.160, 339.660],
-  ["M9", 519.160, 39.660], ["M9", 519.160, 89.660], ["M9", 519.160, 139.660], ["M9", 519.160, 189.660],
-  ["M9", 519.160, 239.660], ["M9", 519.160, 289.660], ["M9", 519.160, 339.660], ["M9", 561.160, 39.660],
-  ["M9", 561.160, 89.660], ["M9", 561.160, 139.660], ["M9", 561.160, 189.660], ["M9", 561.160, 239.660],
-  ["M9", 561.160, 289.660], ["M9", 561.160, 339.660], ["M9", 565.160, 39.660], ["M9", 565.160, 89.660],
-  ["M9", 565.160, 139.660], ["M9", 565.160, 189.660], ["M9", 565.160, 239.660], ["M9", 565.160, 289.660],
-  ["M9", 565.160, 339.660], ["M9", 569.160, 39.660], ["M9", 569.160, 89.660], ["M9", 569.160, 139.660],
-  ["M9", 569.160, 189.660], ["M9", 569.160, 239.660], ["M9", 569.160, 289.660], ["M9", 569.160, 339.660],
-  ["M9", 611.160, 39.660], ["M9", 611.160, 89.660], ["M9", 611.160, 139.660], ["M9", 611.160, 189.660],
-  ["M9", 611.160, 239.660], ["M9", 611.160, 289.660], ["M9", 611.160, 339.660], ["M9", 615.160, 39.660],
-  ["M9", 615.160, 89.660], ["M9", 615.160, 139.660], ["M9", 615.160, 189.660], ["M9", 615.160, 239.660],
-  ["M9", 615.160, 289.660], ["M9", 615.160, 339.660], ["M9", 619.160, 39.660], ["M9", 619.160, 89.660],
-  ["M9", 619.160, 139.660], ["M9", 619.160, 189.660], ["M9", 619.160, 239.660], ["M9", 619.160, 289.660],
-  ["M9", 619.160, 339.660], ["M9", 661.160, 39.660], ["M9", 661.160, 89.660], ["M9", 661.160, 139.660],
-  ["M9", 661.160, 189.660], ["M9", 661.160, 239.660], ["M9", 661.160, 289.660], ["M9", 661.160, 339.660],
-  ["M9", 665.160, 39.660], ["M9", 665.160, 89.660], ["M9", 665.160, 139.660], ["M9", 665.160, 189.660],
-  ["M9", 665.160, 239.660], ["M9", 665.160, 289.660], ["M9", 665.160, 339.660], ["M9", 669.160, 39.660],
-  ["M9", 669.160, 89.660], ["M9", 669.160, 139.660], ["M9", 669.160, 189.660], ["M9", 669.160, 239.660],
-  ["M9", 669.160, 289.660], ["M9", 669.160, 339.660], ["M9", 711.160, 39.660], ["M9", 711.160, 89.660],
-  ["M9", 711.160, 139.660], ["M9", 711.160, 189.660], ["M9", 711.160, 239.660], ["M9", 711.160, 289.660],
-  ["M9", 711.160, 339.660], ["M9", 715.160, 39.660], ["M9", 715.160, 89.660], ["M9", 715.160, 139.660],
-  ["M9", 715.160, 189.660], ["M9", 715.160, 239.660], ["M9", 715.160, 289.660], ["M9", 715.160, 339.660],
-  ["M9", 719.160, 39.660], ["M9", 719.160, 89.660], ["M9", 719.160, 139.660], ["M9", 719.160, 189.660],
-  ["M9", 719.160, 239.660], ["M9", 719.160, 289.660], ["M9", 719.160, 339.660],
+  ["M9", 11.160, 33.490], ["M9", 11.160, 83.490], ["M9", 11.160, 133.490], ["M9", 11.160, 183.490],
+  ["M9", 11.160, 233.490], ["M9", 11.160, 283.490], ["M9", 11.160, 333.490], ["M9", 15.160, 33.490],
+  ["M9", 15.160, 83.490], ["M9", 15.160, 133.490], ["M9", 15.160, 183.490], ["M9", 15.160, 233.490],
+  ["M9", 15.160, 283.490], ["M9", 15.160, 333.490], ["M9", 19.160, 33.490], ["M9", 19.160, 83.490],
+  ["M9", 19.160, 133.490], ["M9", 19.160, 183.490], ["M9", 19.160, 233.490], ["M9", 19.160, 283.490],
+  ["M9", 19.160, 333.490], ["M9", 61.160, 33.490], ["M9", 61.160, 83.490], ["M9", 61.160, 133.490],
+  ["M9", 61.160, 183.490], ["M9", 61.160, 233.490], ["M9", 61.160, 283.490], ["M9", 61.160, 333.490],
+  ["M9", 65.160, 33.490], ["M9", 65.160, 83.490], ["M9", 65.160, 133.490], ["M9", 65.160, 183.490],
+  ["M9", 65.160, 233.490], ["M9", 65.160, 283.490], ["M9", 65.160, 333.490], ["M9", 69.160, 33.490],
+  ["M9", 69.160, 83.490], ["M9", 69.160, 133.490], ["M9", 69.160, 183.490], ["M9", 69.160, 233.490],
+  ["M9", 69.160, 283.490], ["M9", 69.160, 333.490], ["M9", 111.160, 33.490], ["M9", 111.160, 83.490],
+  ["M9", 111.160, 133.490], ["M9", 111.160, 183.490], ["M9", 111.160, 233.490], ["M9", 111.160, 283.490],
+  ["M9", 111.160, 333.490], ["M9", 115.160, 33.490], ["M9", 115.160, 83.490], ["M9", 115.160, 133.490],
+  ["M9", 115.160, 183.490], ["M9", 115.160, 233.490], ["M9", 115.160, 283.490], ["M9", 115.160, 333.490],
+  ["M9", 119.160, 33.490], ["M9", 119.160, 83.490], ["M9", 119.160, 133.490], ["M9", 119.160, 183.490],
+  ["M9", 119.160, 233.490], ["M9", 119.160, 283.490], ["M9", 119.160, 333.490], ["M9", 161.160, 33.490],
+  ["M9", 161.160, 83.490], ["M9", 161.160, 133.490], ["M9", 161.160, 183.490], ["M9", 161.160, 233.490],
+  ["M9", 161.160, 283.490], ["M9", 161.160, 333.490], ["M9", 165.160, 33.490], ["M9", 165.160, 83.490],
+  ["M9", 165.160, 133.490], ["M9", 165.160, 183.490], ["M9", 165.160, 233.490], ["M9", 165.160, 283.490],
+  ["M9", 165.160, 333.490], ["M9", 169.160, 33.490], ["M9", 169.160, 83.490], ["M9", 169.160, 133.490],
+  ["M9", 169.160, 183.490], ["M9", 169.160, 233.490], ["M9", 169.160, 283.490], ["M9", 169.160, 333.490],
+  ["M9", 211.160, 33.490], ["M9", 211.160, 83.490], ["M9", 211.160, 133.490], ["M9", 211.160, 183.490],
+  ["M9", 211.160, 233.490], ["M9", 211.160, 283.490], ["M9", 211.160, 333.490], ["M9", 215.160, 33.490],
+  ["M9", 215.160, 83.490], ["M9", 215.160, 133.490], ["M9", 215.160, 183.490], ["M9", 215.160, 233.490],
+  ["M9", 215.160, 283.490], ["M9", 215.160, 333.490], ["M9", 219.160, 33.490], ["M9", 219.160, 83.490],
+  ["M9", 219.160, 133.490], ["M9", 219.160, 183.490], ["M9", 219.160, 233.490], ["M9", 219.160, 283.490],
+  ["M9", 219.160, 333.490], ["M9", 261.160, 33.490], ["M9", 261.160, 83.490], ["M9", 261.160, 133.490],
+  ["M9", 261.160, 183.490], ["M9", 261.160, 233.490], ["M9", 261.160, 283.490], ["M9", 261.160, 333.490],
+  ["M9", 265.160, 33.490], ["M9", 265.160, 83.490], ["M9", 265.160, 133.490], ["M9", 265.160, 183.490],
+  ["M9", 265.160, 233.490], ["M9", 265.160, 283.490], ["M9", 265.160, 333.490], ["M9", 269.160, 33.490],
+  ["M9", 269.160, 83.490], ["M9", 269.160, 133.490], ["M9", 269.160, 183.490], ["M9", 269.160, 233.490],
+  ["M9", 269.160, 283.490], ["M9", 269.160, 333.490], ["M9", 311.160, 33.490], ["M9", 311.160, 83.490],
+  ["M9", 311.160, 133.490], ["M9", 311.160, 183.490], ["M9", 311.160, 233.490], ["M9", 311.160, 283.490],
+  ["M9", 311.160, 333.490], ["M9", 315.160, 33.490], ["M9", 315.160, 83.490], ["M9", 315.160, 133.490],
+  ["M9", 315.160, 183.490], ["M9", 315.160, 233.490], ["M9", 315.160, 283.490], ["M9", 315.160, 333.490],
+  ["M9", 319.160, 33.490], ["M9", 319.160, 83.490], ["M9", 319.160, 133.490], ["M9", 319.160, 183.490],
+  ["M9", 319.160, 233.490], ["M9", 319.160, 283.490], ["M9", 319.160, 333.490], ["M9", 361.160, 33.490],
+  ["M9", 361.160, 83.490], ["M9", 361.160, 133.490], ["M9", 361.160, 183.490], ["M9", 361.160, 233.490],
+  ["M9", 361.160, 283.490], ["M9", 361.160, 333.490], ["M9", 365.160, 33.490], ["M9", 365.160, 83.490],
+  ["M9", 365.160, 133.490], ["M9", 365.160, 183.490], ["M9", 365.160, 233.490], ["M9", 365.160, 283.490],
+  ["M9", 365.160, 333.490], ["M9", 369.160, 33.490], ["M9", 369.160, 83.490], ["M9", 369.160, 133.490],
+  ["M9", 369.160, 183.490], ["M9", 369.160, 233.490], ["M9", 369.160, 283.490], ["M9", 369.160, 333.490],
+  ["M9", 411.160, 33.490], ["M9", 411.160, 83.490], ["M9", 411.160, 133.490], ["M9", 411.160, 183.490],
+  ["M9", 411.160, 233.490], ["M9", 411.160, 283.490], ["M9", 411.160, 333.490], ["M9", 415.160, 33.490],
+  ["M9", 415.160, 83.490], ["M9", 415.160, 133.490], ["M9", 415.160, 183.490], ["M9", 415.160, 233.490],
+  ["M9", 415.160, 283.490], ["M9", 415.160, 333.490], ["M9", 419.160, 33.490], ["M9", 419.160, 83.490],
+  ["M9", 419.160, 133.490], ["M9", 419.160, 183.490], ["M9", 419.160, 233.490], ["M9", 419.160, 283.490],
+  ["M9", 419.160, 333.490], ["M9", 461.160, 33.490], ["M9", 461.160, 83.490], ["M9", 461.160, 133.490],
+  ["M9", 461.160, 183.490], ["M9", 461.160, 233.490], ["M9", 461.160, 283.490], ["M9", 461.160, 333.490],
+  ["M9", 465.160, 33.490], ["M9", 465.160, 83.490], ["M9", 465.160, 133.490], ["M9", 465.160, 183.490],
+  ["M9", 465.160, 233.490], ["M9", 465.160, 283.490], ["M9", 465.160, 333.490], ["M9", 469.160, 33.490],
+  ["M9", 469.160, 83.490], ["M9", 469.160, 133.490], ["M9", 469.160, 183.490], ["M9", 469.160, 233.490],
+  ["M9", 469.160, 283.490], ["M9", 469.160, 333.490], ["M9", 511.160, 33.490], ["M9", 511.160, 83.490],
+  ["M9", 511.160, 133.490], ["M9", 511.160, 183.490], ["M9", 511.160, 233.490], ["M9", 511.160, 283.490],
+  ["M9", 511.160, 333.490], ["M9", 515.160, 33.490], ["M9", 515.160, 83.490], ["M9", 515.160, 133.490],
+  ["M9", 515.160, 183.490], ["M9", 515.160, 233.490], ["M9", 515.160, 283.490], ["M9", 515.160, 333.490],
+  ["M9", 519.160, 33.490], ["M9", 519.160, 83.490], ["M9", 519.160, 133.490], ["M9", 519.160, 183.490],
+  ["M9", 519.160, 233.490], ["M9", 519.160, 283.490], ["M9", 519.160, 333.490], ["M9", 561.160, 33.490],
+  ["M9", 561.160, 83.490], ["M9", 561.160, 133.490], ["M9", 561.160, 183.490], ["M9", 561.160, 233.490],
+  ["M9", 561.160, 283.490], ["M9", 561.160, 333.490], ["M9", 565.160, 33.490], ["M9", 565.160, 83.490],
+  ["M9", 565.160, 133.490], ["M9", 565.160, 183.490], ["M9", 565.160, 233.490], ["M9", 565.160, 283.490],
+  ["M9", 565.160, 333.490], ["M9", 569.160, 33.490], ["M9", 569.160, 83.490], ["M9", 569.160, 133.490],
+  ["M9", 569.160, 183.490], ["M9", 569.160, 233.490], ["M9", 569.160, 283.490], ["M9", 569.160, 333.490],
+  ["M9", 611.160, 33.490], ["M9", 611.160, 83.490], ["M9", 611.160, 133.490], ["M9", 611.160, 183.490],
+  ["M9", 611.160, 233.490], ["M9", 611.160, 283.490], ["M9", 611.160, 333.490], ["M9", 615.160, 33.490],
+  ["M9", 615.160, 83.490], ["M9", 615.160, 133.490], ["M9", 615.160, 183.490], ["M9", 615.160, 233.490],
+  ["M9", 615.160, 283.490], ["M9", 615.160, 333.490], ["M9", 619.160, 33.490], ["M9", 619.160, 83.490],
+  ["M9", 619.160, 133.490], ["M9", 619.160, 183.490], ["M9", 619.160, 233.490], ["M9", 619.160, 283.490],
+  ["M9", 619.160, 333.490], ["M9", 661.160, 33.490], ["M9", 661.160, 83.490], ["M9", 661.160, 133.490],
+  ["M9", 661.160, 183.490], ["M9", 661.160, 233.490], ["M9", 661.160, 283.490], ["M9", 661.160, 333.490],
+  ["M9", 665.160, 33.490], ["M9", 665.160, 83.490], ["M9", 665.160, 133.490], ["M9", 665.160, 183.490],
+  ["M9", 665.160, 233.490], ["M9", 665.160, 283.490], ["M9", 665.160, 333.490], ["M9", 669.160, 33.490],
+  ["M9", 669.160, 83.490], ["M9", 669.160, 133.490], ["M9", 669.160, 183.490], ["M9", 669.160, 233.490],
+  ["M9", 669.160, 283.490], ["M9", 669.160, 333.490], ["M9", 711.160, 33.490], ["M9", 711.160, 83.490],
+  ["M9", 711.160, 133.490], ["M9", 711.160, 183.490], ["M9", 711.160, 233.490], ["M9", 711.160, 283.490],
+  ["M9", 711.160, 333.490], ["M9", 715.160, 33.490], ["M9", 715.160, 83.490], ["M9", 715.160, 133.490],
+  ["M9", 715.160, 183.490], ["M9", 715.160, 233.490], ["M9", 715.160, 283.490], ["M9", 715.160, 333.490],
+  ["M9", 719.160, 33.490], ["M9", 719.160, 83.490], ["M9", 719.160, 133.490], ["M9", 719.160, 183.490],
+  ["M9", 719.160, 233.490], ["M9", 719.160, 283.490], ["M9", 719.160, 333.490],
 ]

@@ -26,9 +26,9 @@ set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
 set_case_analysis 1 [get_ports test_mode]
 # scan_en low for the capture pulse.
 set_case_analysis 0 [get_ports scan_en]
-# The retiming register passes scan_en on just after a phase-3 edge and holds
-# it through the capture, so the internal scan enable is low too.
-set_case_analysis 0 [get_pins u_scan_clock_divider/u_scan_enable_gate/u_and/Y]
+# The internal scan enable stays free: it leaves the retiming register on a
+# test_clk edge, so every SE pin is timed to the next phase edge, 2.5 ns
+# later, and column 3 for hold at the same edge.
 
 source constraints/gconv_engine/common.sdc
 

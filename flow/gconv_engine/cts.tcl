@@ -81,11 +81,13 @@ proc sink_iterms {net} {
 
 # Chain of buffers from a net to a point, at most a pitch apart, ending in
 # one buffer at the point; returns the last buffer's output net
-proc run_to {net from to cell name {pitch 100.0}} {
+proc run_to {net from to cell name {pitch 100.0} {steps 0}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $pitch)))}]
+  if {$steps == 0} {
+    set steps [expr {max(1, int(ceil($length / $pitch)))}]
+  }
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
@@ -129,6 +131,49 @@ proc mean_arrival {iterms} {
 proc update_estimate {} {
   estimate_parasitics -placement
 }
+
+# Output port buffers
+# buffer_ports leaves the scan outputs and scan_phase0 alone, since case
+# analysis holds them in func, and insert_buffer crashes on a port's net, so
+# every output port still driven by a gate gets its buffer by odb, beside the
+# pin. The tree's legalization below places them.
+set port_buffer_master [lib_master BUFx2]
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set port_net [$bterm getNet]
+  set drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set gate_net [odb::dbNet_create $block ${name}_gate]
+  [lindex $drivers 0] disconnect
+  [lindex $drivers 0] connect $gate_net
+  set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port_buffer]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $dbu), [$core_box xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $dbu), [$core_box yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "port buffer for [$bterm getName]"
+}
+
+# Scan enable
+# The internal enable reaches about 5,900 SE pins and the eight partitions'
+# scan_en pins, and must settle 2.0 ns after its test_clk edge. The place
+# stage's repair left it a chain of slew buffers, which the tree replaces.
+source [file dirname [info script]]/../fanout_tree.tcl
+set enable_gate [find_inst u_scan_clock_divider/u_scan_enable_gate/u_and]
+lassign [build_fanout_tree [[[$enable_gate findITerm Y] getNet] getName] \
+  BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag \
+  8.0 6 scan_enable_tree] buffers depth
+puts "scan enable tree: $buffers buffers, $depth levels"
 
 # Spine
 set partitions {}
@@ -216,6 +261,7 @@ build_node $root_net [list $mux_x $mux_y] 0 [expr {$strip_count - 1}] 0
 # them, and its lockup latches from a separate branch. Both are padded below.
 set column_splits {}
 set latch_nets {}
+set latch_runs {}
 for {set column 0} {$column < 4} {incr column} {
   set mux [find_inst "gen_column\\\[$column\\\].u_clock_mux/u_mux"]
   set column_net [[$mux findITerm Y] getNet]
@@ -241,10 +287,28 @@ for {set column 0} {$column < 4} {incr column} {
     $iterm connect $split
   }
   dict set column_splits $column $split
+  # Each lockup latch sits beside its chain's first top flop, so the column's
+  # latches spread over about 80 by 90 um. One buffer for all of them gave
+  # 706 ps of slew (run record 07) and a tool tree 136 ps (run record 08), so
+  # every latch gets its own run of buffers, the last one beside its pin.
+  # Every run has as many buffers as the longest needs, so the latches'
+  # arrivals differ by their wire alone.
   if {[llength $latch_pins]} {
-    set latch_net [split_net $trunk {} BUFx4 column_clock_${column}_latch $pin_x $spine_y]
+    set latch_net [split_net $trunk {} BUFx12f column_clock_${column}_latch $pin_x $spine_y]
+    set longest 0.0
     foreach iterm $latch_pins {
-      $iterm connect $latch_net
+      lassign [inst_centre [$iterm getInst]] latch_x latch_y
+      set longest [expr {max($longest, abs($latch_x - $pin_x) + abs($latch_y - $spine_y))}]
+    }
+    set latch_steps [expr {max(1, int(ceil($longest / 40.0)))}]
+    set latch_index 0
+    foreach iterm $latch_pins {
+      lassign [inst_centre [$iterm getInst]] latch_x latch_y
+      set branch [run_to $latch_net [list $pin_x $spine_y] [list $latch_x $latch_y] BUFx8 \
+        column_clock_${column}_latch_${latch_index} 40.0 $latch_steps]
+      $iterm connect $branch
+      dict lappend latch_runs $column [list [find_inst column_clock_${column}_latch_${latch_index}_1] $iterm]
+      incr latch_index
     }
     dict set latch_nets $column $latch_net
   }
@@ -352,56 +416,99 @@ proc pad_front {inst count name} {
   lassign [inst_centre $inst] x y
   $load disconnect
   set tail $net
+  set first {}
   for {set index 0} {$index < $count} {incr index} {
     set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
     incr pad_index
     [$buffer findITerm A] connect $tail
     set tail [[$buffer findITerm Y] getNet]
+    if {$first eq {}} {
+      set first $buffer
+    }
   }
   $load connect $tail
+  return $first
 }
 
 set leaves {}
 foreach net_name $leaf_nets {
   lappend leaves {*}[leaf_buffers [$block findNet $net_name]]
 }
-# The first pass takes 30 ps a cell and rounds down, so that no leaf passes
-# the target; the second uses each leaf's own measured step.
-set means {}
-foreach leaf $leaves {
-  dict set means $leaf [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
+# Some leaves drive registers and further leaves, so a delay cell in front
+# of one delays the leaves below it too, and a leaf takes no more than the
+# earliest gap among them. Each pass measures every leaf again,
+# pads only leaves with no padded leaf above them in that pass, and rounds
+# down with the delay of each leaf's own delay cells (40 ps until measured),
+# so that no leaf passes the target. Record 07's two passes with a fixed
+# step overshot by up to 55 ps, and a step taken from the leaf's arrival
+# alone came out too small, since padding a leaf's siblings lightens their
+# parent's load and makes the leaf earlier.
+proc buffers_above {inst} {
+  set above {}
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend above $inst
+  }
+  return $above
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set counts {}
-set added 0
-dict for {leaf mean} $means {
-  set count [expr {int(floor(($latest - $mean) / 30.0))}]
-  dict set counts $leaf $count
-  if {$count > 0} {
-    pad_front $leaf $count leaf
-    incr added $count
+
+proc leaf_mean {leaf} {
+  return [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
+}
+
+set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {leaf_mean $leaf}]]
+set below {}
+foreach leaf $leaves {
+  foreach above [buffers_above $leaf] {
+    dict lappend below $above $leaf
   }
 }
-update_estimate
-puts [format "leaf padding: %d leaves to %.1f ps, first pass %d delay cells" [llength $leaves] $latest $added]
-set added 0
-dict for {leaf mean} $means {
-  set count [dict get $counts $leaf]
-  set now [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
-  set step [expr {$count > 0 ? max(10.0, ($now - $mean) / $count) : 22.0}]
-  set more [expr {int(round(($latest - $now) / $step))}]
-  if {$more > 0} {
-    pad_front $leaf $more leaf
-    incr added $more
+set steps {}
+set depth_order [lsort -integer -index 0 [lmap leaf $leaves {list [llength [buffers_above $leaf]] $leaf}]]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set padded {}
+  set added 0
+  set first_pad {}
+  foreach entry $depth_order {
+    set leaf [lindex $entry 1]
+    set blocked 0
+    foreach above [buffers_above $leaf] {
+      if {[dict exists $padded $above]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} continue
+    set now [leaf_mean $leaf]
+    set gap [expr {$latest - $now}]
+    if {[dict exists $below $leaf]} {
+      foreach child [dict get $below $leaf] {
+        set gap [expr {min($gap, $latest - [leaf_mean $child])}]
+      }
+    }
+    set step [expr {[dict exists $steps $leaf] ? [dict get $steps $leaf] : 40.0}]
+    set count [expr {int(floor($gap / $step))}]
+    if {$count > 0} {
+      dict set first_pad $leaf [pad_front $leaf $count leaf]
+      dict set padded $leaf $count
+      incr added $count
+    }
   }
+  update_estimate
+  dict for {leaf count} $padded {
+    set chain [expr {[get_property [pin_of [$leaf findITerm A]] arrival_max_rise] - \
+      [get_property [pin_of [[dict get $first_pad $leaf] findITerm A]] arrival_max_rise]}]
+    dict set steps $leaf [expr {max(8.0, $chain / $count)}]
+  }
+  set spread [lmap leaf $leaves {leaf_mean $leaf}]
+  puts [format "leaf padding pass %d: %d delay cells, leaves %.1f to %.1f ps against %.1f ps" $pass $added \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $latest]
+  if {$added == 0} break
 }
-update_estimate
-set spread {}
-foreach leaf $leaves {
-  lappend spread [mean_arrival [register_pins [[$leaf findITerm Y] getNet]]]
-}
-puts [format "leaf padding: second pass %d delay cells, leaves now %.1f to %.1f ps" $added \
-  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # Core register mean per column
 set core_by_column {}
@@ -435,11 +542,15 @@ for {set column 0} {$column < 4} {incr column} {
   set macro_pins [sink_iterms $split]
   set arrival [pad_load [$split_buffer findITerm A] $macro_pins $target $insertion column_$column]
   puts [format "column %d: core registers %.1f ps, partition pins plus view %.1f ps" $column $target $arrival]
-  if {[dict exists $latch_nets $column]} {
-    set latch_net [dict get $latch_nets $column]
-    set latch_buffer [[$latch_net getFirstOutput] getInst]
-    set arrival [pad_load [$latch_buffer findITerm A] [sink_iterms $latch_net] $target 0.0 latch_$column]
-    puts [format "column %d: lockup latches %.1f ps" $column $arrival]
+  # Each latch's run is padded on its own, since the runs' wires differ.
+  if {[dict exists $latch_runs $column]} {
+    set arrivals {}
+    foreach run [dict get $latch_runs $column] {
+      lassign $run first latch_pin
+      lappend arrivals [pad_load [$first findITerm A] [list $latch_pin] $target 0.0 latch_$column]
+    }
+    puts [format "column %d: lockup latches %.1f to %.1f ps" $column \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 
@@ -487,7 +598,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 update_estimate
 set_dont_use {*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 global_connect

@@ -4,10 +4,14 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
 set reports $build/reports
 
-read_db $build/9_route.odb
+# One pass a mode: ECO_MODE names the SDC, ECO_INPUT and ECO_OUTPUT the
+# databases, ECO_SPEF the input's own extraction.
+set mode $::env(ECO_MODE)
+set prefix [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+read_db $::env(ECO_INPUT)
 read_both_corners
 set ::clock_tree_built 1
-read_sdc constraints/gconv_engine/func.sdc
+read_sdc constraints/gconv_engine/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
@@ -18,7 +22,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The stage's own extraction, written by a session of its own so that this
 # database keeps the router's patches.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco/route.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc slack_ps {min_max} {
@@ -32,17 +36,21 @@ set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set slew_pins [eco_slew_pins]
 set repair_slew [expr {$::env(ECO_SLEW) ? 1 : 0}]
 
-set report [open $reports/eco.txt w]
+set report [open $reports/$prefix.txt w]
 puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over %s ps" \
     [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins] $::env(ECO_SLEW_LIMIT)]
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/${prefix}_setup_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/${prefix}_hold_before.txt
 
-set timing_met [expr {[slack_ps max] >= 0.0 && [slack_ps min] >= 0.0}]
+# Sign-off read setup 7 ps worse than this extraction in run record 07, so
+# setup is repaired with 10 ps of margin. A hold margin of 10 ps added 1,342
+# buffers along the spine, and detailed routing then stopped at 299 markers
+# (run record 08), so hold keeps 5 ps.
+set timing_met [expr {[slack_ps max] >= 10.0 && [slack_ps min] >= 5.0}]
 if {$timing_met && !($repair_slew && [llength $slew_pins])} {
     puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the routed database passes unchanged"
     close $report
-    write_db $build/10_eco.odb
+    write_db $::env(ECO_OUTPUT)
     exit
 }
 
@@ -77,7 +85,7 @@ if {!$timing_met} {
     remove_fillers
     # Setup repair may use SLVT logic cells, as at global route; hold buffers may not.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
     repair_timing -hold -hold_margin 5
     set locked {}
@@ -126,7 +134,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts $report "nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$prefix.rpt
 
 # Decap and fill back ahead of routing, as in the route stage
 # The placer matches each gap's threshold implant, so every flavour is offered.
@@ -140,13 +148,13 @@ filler_placement $fill_masters
 global_connect
 
 set_thread_count $::env(GCONV_ROUTE_THREADS)
-eco_detailed_route $reports/eco_drc.rpt $::env(ECO_LOG) $report
+eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
 set_thread_count $::env(GCONV_THREADS)
 
 estimate_parasitics -global_routing
 puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
     [slack_ps max] [slack_ps min] [sta::max_slew_violation_count]]
 close $report
-puts [exec cat $reports/eco.txt]
+puts [exec cat $reports/$prefix.txt]
 
-write_db $build/10_eco.odb
+write_db $::env(ECO_OUTPUT)

@@ -38,7 +38,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
   repair_timing -setup -repair_tns 100
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 15
   detailed_placement
   check_placement
   global_connect
@@ -55,17 +55,6 @@ report_worst_slack -min >> $reports/9_route_global.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/9_route_global.rpt
 write_guides $build/9_groute.guide
 
-# Detailed routing starts only on nearly met timing; global_route above has
-# already stopped the run on any overflow. The gate is 50 ps, since the ECO
-# stage repairs setup again on extracted parasitics (the partition gained
-# 11.6 ps from global route to the routed database alone).
-# A rejected database is kept for inspection.
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "before detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < -50.0 || $hold_slack < -10.0} {
-  write_db $build/9_groute_rejected.odb
-  error "timing too far off for detailed routing"
-}
-
-write_db $build/9_groute.odb
+# The test modes repair on these routes next, and the last functional
+# session decides whether detailed routing starts.
+write_db $build/9_groute_func.odb

@@ -39,7 +39,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Their supply pins are M5 stripes; the top's M6 straps cross them.
+# Their supply pins are M5 stripes, 2.976 um apart, and each takes its
+# partition's current along its length. With the top's straps 10.8 um apart
+# a stripe carried it up to 5 um to the next crossing, which was about 11 mV
+# of record 07's 25.4 mV, so over the partitions the M6 straps come every
+# 2.7 um. They replace the top grid's M6 there and leave three quarters of
+# the M6 tracks to the top's signals.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "group_bank"} {
@@ -48,13 +53,16 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
 # Bump sites for the drop analysis: every 50 um on the centre of each M9
-# strap, so a bump feeds the three straps of its column; the two supplies
-# are offset by 25 um.
+# strap, so a bump feeds the three straps of its column. The rows are
+# centred in the core with VSS 23 um above VDD, which keeps both outer rows
+# half a 16 um pad inside the core.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set bumps [open $build/bumps.csv w]
@@ -68,9 +76,14 @@ foreach supply {VDD VSS} {
       lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
     }
   }
-  set start [expr {[$core yMin] / double($dbu) + ($supply eq "VDD" ? 12.5 : 37.5)}]
+  set core_bottom [expr {[$core yMin] / double($dbu)}]
+  set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+  set rows [expr {int(floor(($core_height - 16.0 - 23.0) / 50.0)) + 1}]
+  set first [expr {$core_bottom + ($core_height - 23.0 - 50.0 * ($rows - 1)) / 2.0}]
+  set start [expr {$supply eq "VDD" ? $first : $first + 23.0}]
   foreach x [lsort -real -unique $columns] {
-    for {set y $start} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + 50.0}]} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$start + 50.0 * $row}]
       puts $bumps [format "%s,M9,%.3f,%.3f" $supply $x $y]
     }
   }

@@ -1,0 +1,198 @@
+# Top timing repair in one mode, after the tree or on global-route parasitics
+#
+# The functional repair comes first. Shift and capture then repair hold on
+# the paths that only they time: the APB and core registers on one clock,
+# the scan links and the scan inputs, and the scan-enable network, which
+# both test modes time from its retiming register. A last functional session
+# guards setup after the test-mode buffers.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+set mode $::env(REPAIR_MODE)
+set parasitics $::env(REPAIR_PARASITICS)
+set hold_margin $::env(REPAIR_HOLD_MARGIN)
+set label $::env(REPAIR_LABEL)
+set reports $build/reports
+
+read_db $build/$::env(REPAIR_INPUT).odb
+read_both_corners
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/$mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc update_parasitics {} {
+  global parasitics reports label
+  if {$parasitics eq "global"} {
+    global_route -congestion_iterations 50 -congestion_report_file $reports/${label}_congestion.rpt
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc slack_ps {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc summary {step} {
+  global mode
+  set line [format "%s %s:" $mode $step]
+  foreach corner {slow fast} {
+    append line [format " %s setup %.1f hold %.1f," $corner [slack_ps max $corner] [slack_ps min $corner]]
+  }
+  puts [string trimright $line ,]
+  return $line
+}
+
+if {$parasitics eq "global"} {
+  pin_access
+}
+update_parasitics
+set report [open $reports/${label}.txt w]
+puts $report [summary "before repair"]
+
+# APB tree against the core tree on scan_ph0
+# The tree stage matched them from functional arrivals; shift times the phase
+# itself, so APB delay cells come out while the APB registers are later than
+# the core's by more than half a cell.
+proc mean_by_source {source} {
+  global block
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[clock_source [[$inst findITerm CLK] getNet]] ne $source} continue
+    set pin [get_pins "[string map {\\ ""} [$inst getName]]/CLK"]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+if {$mode eq "shift" && $label eq "8_cts_shift"} {
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^apb_pad_(\d+)$} [$inst getName] -> index]} {
+      lappend pads [list $index $inst]
+    }
+  }
+  set pads [lsort -integer -decreasing -index 0 $pads]
+  while 1 {
+    set core_mean [mean_by_source u_clock_mux_core/u_mux]
+    set apb_mean [mean_by_source u_clock_mux_apb/u_mux]
+    puts [format "scan_ph0: core registers %.1f ps, APB registers %.1f ps" $core_mean $apb_mean]
+    if {$apb_mean - $core_mean < 11.0 || [llength $pads] == 0} break
+    set pad [lindex $pads 0 1]
+    set pads [lrange $pads 1 end]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $pad} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
+}
+
+# Scan inputs
+# A chain's first flop sits deep in its partition, whose own tree puts its
+# clock well after the top's mean arrival, so the input's zero minimum delay
+# misses hold there (scan_in[7] by 43.8 ps at SS in run record 07). The
+# delay goes in at the port, ahead of every load, until both corners hold.
+proc port_hold_slack {port} {
+  set worst 1e6
+  foreach corner {slow fast} {
+    set ends [find_timing_paths -path_delay min -from $port -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $ends]} {
+      set worst [expr {min($worst, [[lindex $ends 0] slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_tag]
+set port_pads 0
+if {$mode ne "func"} {
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    set port [get_ports [$bterm getName]]
+    for {set step 0} {$step < 16} {incr step} {
+      set slack [port_hold_slack $port]
+      if {$slack >= $hold_margin} break
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+      set name "[string map {[ _ ] ""} [$bterm getName]]_hold_$step"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin] + $dbu), [[$block getCoreArea] xMax] - 2 * $dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin] + $dbu), [[$block getCoreArea] yMax] - 2 * $dbu)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr port_pads
+      estimate_parasitics -placement
+    }
+    if {$step} {
+      puts [format "%s: %d delay cells at the port, hold %.1f ps" [$bterm getName] $step [port_hold_slack $port]]
+    }
+  }
+  if {$port_pads} {
+    detailed_placement
+    update_parasitics
+  }
+}
+puts $report "scan input delay cells: $port_pads"
+
+# Setup, then hold at both corners
+# Setup repair in func may use SLVT logic cells, as at the tree; hold buffers
+# may not. In the test modes setup repair serves the scan-enable network.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+repair_design
+repair_timing -setup -repair_tns 100
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+update_parasitics
+puts $report [summary "after repair"]
+
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_hold_fast.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_hold_slow.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_setup_slow.rpt
+close $report
+puts [exec cat $reports/${label}.txt]
+
+# Detailed routing starts only on nearly met timing, and the global route
+# above has already stopped the run on any overflow. The gate is 50 ps of
+# setup, since the ECO stage repairs setup again on extracted parasitics.
+if {[info exists ::env(REPAIR_GATE)] && $::env(REPAIR_GATE)} {
+  set setup_slack [expr {min([slack_ps max slow], [slack_ps max fast])}]
+  set hold_slack [expr {min([slack_ps min slow], [slack_ps min fast])}]
+  puts [format "before detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  if {$setup_slack < -50.0 || $hold_slack < -10.0} {
+    write_db $build/$::env(REPAIR_OUTPUT)_rejected.odb
+    error "timing too far off for detailed routing"
+  }
+}
+
+write_db $build/$::env(REPAIR_OUTPUT).odb
