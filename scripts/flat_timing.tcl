@@ -16,6 +16,12 @@ if {![info exists ::env(CLOCKS)] || $::env(CLOCKS) ne "ideal"} {
 }
 read_sdc constraints/gconv_engine/$mode.sdc
 
+# Bank SRAMs
+# The top's SDC derates every cell by 5%. The fakerams have a typical view
+# only, so they keep the 10% that the partition's own SDC gives them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
 # Annotation
 # A partition copy whose SPEF did not match its path would be timed without
 # wires, so every driver of a loaded net must carry parasitics. Drivers with

@@ -9,17 +9,13 @@ proc partition_insertion {corner} {
   set file [open [lindex [glob $views/group_bank*${corner}*.lib] 0]]
   set text [read $file]
   close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $type;" $text]
-    if {$start >= 0 && [regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
-      lappend values $value
-    }
+  # The tree stage compares late arrivals, so the view's late insertion
+  # (max_clock_tree_path) is the one to match.
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in the partition's $corner view"
   }
-  if {[llength $values] == 0} {
-    return 0.0
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return $value
 }
 
 proc arrival_summary {label pins} {

@@ -26,17 +26,15 @@ rename set_case_analysis_kept set_case_analysis
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Sign-off's extraction of the final layout is read where it exists. Its
-# corners are named after the kit's process corners.
-set spef build/signoff/group_bank/parasitics/[dict get $corner_process $corner].spef
-if {[file exists $spef] && [file mtime $spef] > [file mtime $build/final.odb]} {
-    read_spef $spef
-    puts "parasitics from $spef"
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "parasitics extracted in this session"
-}
+# extract_parasitics alone leaves the timer without wires: the clock net read
+# 0 fF, and record 07's views gave the tree 109.5 to 130.1 ps of insertion
+# against 156.1 to 195.8 ps from the SPEF (and test_mode 5.0 fF of pin load
+# against 18.8 fF). So the extraction is written out and read back.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build/views/group_bank_$corner.spef
+write_spef $spef
+read_spef $spef
 report_clock_latency -digits 1 > $build/reports/final_views_clock_$corner.txt
 
 # The top adds its own source latency
