@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/column_balance.tcl
 set reports $build/reports
 
 # One pass a mode: ECO_MODE names the SDC, ECO_INPUT and ECO_OUTPUT the
@@ -47,7 +49,20 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $repo
 # buffers along the spine, and detailed routing then stopped at 299 markers
 # (run record 08), so hold keeps 5 ps.
 set timing_met [expr {[slack_ps max] >= 10.0 && [slack_ps min] >= 5.0}]
-if {$timing_met && !($repair_slew && [llength $slew_pins])} {
+
+# Column clocks, in the functional pass only, within 12 ps
+set offsets {}
+set unbalanced 0
+if {$mode eq "func"} {
+    set offsets [column_offsets]
+    dict for {column entry} $offsets {
+        puts $report [format "column %d: partition pins plus view %+.1f ps from the core registers" $column [lindex $entry 0]]
+        if {abs([lindex $entry 0]) > 12.0} {
+            set unbalanced 1
+        }
+    }
+}
+if {$timing_met && !$unbalanced && !($repair_slew && [llength $slew_pins])} {
     puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the routed database passes unchanged"
     close $report
     write_db $::env(ECO_OUTPUT)
@@ -76,6 +91,10 @@ foreach net [$block getNets] {
 
 # Repair
 global_route -start_incremental
+if {$unbalanced} {
+    column_rebalance $offsets 12.0 $report
+    puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+}
 if {$repair_slew && [llength $slew_pins]} {
     eco_buffer_far_loads $slew_pins $report
 }
