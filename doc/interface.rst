@@ -8,178 +8,230 @@ and the DMA moves tiles and weights in the order of those commands. Inside the
 engine, each of the eight partitions (``group_bank``) has one set of ports on
 its spine edge, driven by the top.
 
+This document states what the RTL does at those ports and registers. Where the
+RTL and Grouped-convolution engine specification disagree, the RTL is
+described here and the difference is listed in the last section.
+
 
 Top-level ports
 ===============
 
-Stream ports are sampled or driven at the rising edge of core_clk, and APB
-ports at the rising edge of apb_clk. Port timing budgets are given in
-Integration notes, section Port timing.
+Stream ports are sampled and driven at the rising edge of core_clk, and APB
+ports at the rising edge of apb_clk. The "in reset" column gives the value
+while the port's own domain is in reset.
+
+The budget is the external delay that the constraints assume in func. An
+input may arrive up to its budget after the clock edge. An output leaves its
+budget to the SoC's path before the next edge, so it is valid from the period
+less the budget after the edge. The edge is the clock as it arrives at the
+engine's registers (the register nearest the mean arrival of the clock tree),
+not at the clock pin. The minimum external delay is 0 for every port, so a
+change right at the edge must not break hold. Inputs are assumed driven by
+BUFx2_ASAP7_75t_R and outputs loaded with 5 fF. In shift and capture every
+port is timed at 4 ns against a scan phase instead, as section `Test ports`_
+describes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 7 14 13 38
+   :widths: 20 5 6 11 11 13 34
 
    * - port
      - dir
      - width
      - clock
      - in reset
+     - budget
      - function
    * - core_clk
      - in
      - 1
      -
      -
-     - core clock, 0.943 ns
+     - period 943 ps
+     - core clock
    * - core_rst_n
      - in
      - 1
      - asynchronous
      -
+     - bound 943 ps
      - core reset, active low
    * - tile_in_valid
      - in
      - 1
      - core_clk
      -
+     - 425 ps
      - tile-in beat present
    * - tile_in_ready
      - out
      - 1
      - core_clk
      - 0
+     - 425 ps
      - engine takes the beat
    * - tile_in_data
      - in
      - 128
      - core_clk
      -
+     - 425 ps
      - one word of one partition
    * - result_out_valid
      - out
      - 1
      - core_clk
      - 0
+     - 425 ps
      - result beat present
    * - result_out_ready
      - in
      - 1
      - core_clk
      -
+     - 425 ps
      - DMA takes the beat
    * - result_out_data
      - out
      - 128
      - core_clk
      - not reset
+     - 425 ps
      - one word of one partition
    * - weight_load_valid
      - in
      - 1
      - core_clk
      -
+     - 470 ps
      - weight beat present
    * - weight_load_ready
      - out
      - 1
      - core_clk
      - 0
+     - 470 ps
      - engine takes the beat
    * - weight_load_data
      - in
      - 64
      - core_clk
      -
+     - 470 ps
      - one weight-bank word
    * - apb_clk
      - in
      - 1
      -
      -
-     - APB clock, 10 ns, asynchronous to core_clk
+     - period 10 ns
+     - APB clock, asynchronous to core_clk
    * - apb_rst_n
      - in
      - 1
      - asynchronous
      -
+     - 4 ns, bound 10 ns
      - APB reset, active low
    * - apb_psel, apb_penable, apb_pwrite
      - in
      - 1 each
      - apb_clk
      -
+     - 4 ns
      - APB3 control
    * - apb_paddr
      - in
      - 12
      - apb_clk
      -
+     - 4 ns
      - byte address
    * - apb_pwdata
      - in
      - 32
      - apb_clk
      -
+     - 4 ns
      - write data
    * - apb_prdata
      - out
      - 32
      - apb_clk
-     - not reset
+     - 0
+     - 4 ns
      - read data, valid while apb_pready is high
    * - apb_pready
      - out
      - 1
      - apb_clk
      - 0
+     - 4 ns
      - last cycle of an access
    * - apb_pslverr
      - out
      - 1
      - apb_clk
-     - not reset
+     - 0
+     - 4 ns
      - error, valid while apb_pready is high
    * - test_clk
      - in
      - 1
      -
      -
-     - scan clock, 2.5 ns, may be stopped in func
+     - period 2.5 ns
+     - scan clock, may be stopped in func
    * - test_mode
      - in
      - 1
      - static
      -
+     - not timed
      - 1 in shift and capture
    * - scan_en
      - in
      - 1
      - scan_ph0
      -
+     - 4 ns
      - 1 shift, 0 capture, retimed inside
    * - scan_in
      - in
      - 32
      - phase of the chain
      -
+     - 4 ns
      - chain inputs
    * - scan_out
      - out
      - 32
      - scan_ph0
-     -
-     - chain outputs, 0 while test_mode is low
+     - see note
+     - 4 ns
+     - chain outputs
    * - scan_phase0
      - out
      - 1
      - scan_ph0
-     -
-     - toggles on each phase-0 pulse, 0 while test_mode is low
+     - see note
+     - 4 ns
+     - toggles on each phase-0 pulse
 
-The "in reset" column gives the value while the port's domain is in reset. The
-handshake outputs fall as soon as the reset port falls, without waiting for a
-clock edge.
+The handshake outputs (tile_in_ready, weight_load_ready, result_out_valid and
+apb_pready) fall as soon as their reset port falls, without waiting for a
+clock edge. apb_prdata and apb_pslverr are cleared at the first apb_clk edge
+of an APB reset, and between accesses they hold the answer of the last one.
+scan_out and scan_phase0 are 0 whenever test_mode is low, whatever the resets
+do.
+
+Three ports are bounded rather than budgeted. core_rst_n clears its
+synchronizer asynchronously, so every path from it is bounded by one core
+period with no hold check. apb_rst_n keeps the APB budget and is also bounded
+by one APB period. In func, scan_in reaches only scan data pins that scan_en
+low deselects, so its paths are bounded by one shift period (10 ns) with no
+hold check. The test_mode and scan_en ports are held by case analysis in
+every mode, so sign-off times no path from either port.
 
 
 Streams
@@ -201,8 +253,9 @@ tile_in_data[8b+7:8b] is local channel b of that partition, which is channel
 i div 8. For example, at P = 3 the tile takes 24 beats, beat 1 is pixel 0 of
 partition 1 and beat 8 is pixel 1 of partition 0.
 
-tile_in_ready is low unless a TILE_IN command is active and the input buffer has
-room. A command takes no more than its 8P beats.
+tile_in_ready rises in the cycle after the TILE_IN is dispatched and stays high
+until the last of its 8P beats has been taken, so the stream takes one beat
+per cycle. It is low at every other time.
 
 Result-out
 ----------
@@ -211,26 +264,30 @@ A RESULT_OUT command with bank and P sends 8P beats from the named bank in the
 same order as tile-in. Once result_out_valid is high, it stays high and
 result_out_data holds until the beat transfers. An 8-deep output FIFO absorbs
 the read pipeline. Reads issue only when the FIFO has room for all reads in
-flight, so back-pressure cannot lose a word.
+flight, so back-pressure cannot lose a word, and with result_out_ready held
+high the stream sends one beat per cycle.
 
 Weight-load
 -----------
 
 Weight beats are 64 bits wide and come in the order of the LOAD commands. Beat
 i of a LOAD with partition p, address a and word count n goes to partition p's
-weight bank at address (a+i) mod 256.
+weight bank at address (a+i) mod 256. A LOAD takes exactly n beats.
 
-weight_load_ready is low unless a LOAD is active, the stream's buffer has room
-and partition p holds a credit. Each partition has a 4-entry weight-write FIFO,
-and the top holds one credit per free entry.
+weight_load_ready is high only while a LOAD is active, the stream's 2-entry
+buffer has room and partition p holds a credit. Each partition has a 4-entry
+weight-write FIFO, and the top holds one credit per free entry. A credit comes
+back seven cycles after its beat was taken, once the word has passed the
+stream buffer, the top's load register, the partition's port register and the
+FIFO, and the credit pulse has passed the partition's output register and the
+top's credit register. A LOAD therefore takes at most four beats in any seven
+cycles, and fewer while the partition's sequencer reads its weight bank.
 
-Tile load and unload time
--------------------------
+Tile load and unload
+--------------------
 
-A tile of P pixels takes 8P beats each way. At one beat per cycle a full tile
-takes 2,048 core_clk cycles each way, plus the latency of the stream's
-pipeline. Tile-in and result-out on different banks run at the
-same time.
+A tile of P pixels takes 8P beats each way, 2,048 for a full tile. Tile-in and
+result-out on different banks run at the same time.
 
 
 APB access
@@ -239,26 +296,35 @@ APB access
 The register block is an APB3 slave with 32-bit data and byte addresses on
 apb_paddr[11:0]. Registers are word aligned.
 
+A transfer starts in its access phase, at the first apb_clk edge with apb_psel
+and apb_penable both high. The block takes apb_pwrite, apb_paddr and
+apb_pwdata at that edge. A setup phase alone (apb_psel high, apb_penable low)
+changes nothing.
+
 Each access, read or write, crosses into the core domain. The APB side holds
 the address and data and raises a request, which reaches the core through a
-2-flop synchronizer. The core side performs the access and answers with read
-data and an error bit, which it holds until the request falls, and the
-acknowledge returns through a second 2-flop synchronizer. apb_pready stays low
-(wait states) until the answer arrives. The number of wait states depends on
-the clock ratio and the phase of the two clocks, so a master must accept any
-number.
+2-flop synchronizer. The core side performs the access once, in one core
+cycle, and answers with read data and an error bit, which it holds until the
+request falls. The acknowledge returns through a second 2-flop synchronizer,
+and apb_pready rises one apb_clk edge after it arrives. The number of wait
+states depends on the phase of the two clocks, so a master must accept any
+number. The handshake returns to idle before the next request starts, so a
+transfer that follows at once waits longer than one after an idle cycle.
+Note that core_clk must run for an access to end, because the core domain
+answers it.
 
 An access ends with apb_pslverr high in these cases:
 
 - a write to COMMAND while the queue is full
-- a write to COMMAND with P = 0 or P > 256
+- a write to COMMAND of a TILE_IN, LAYER or RESULT_OUT with P = 0 or P > 256
 - an address that is not in the register map, including one with
   apb_paddr[1:0] other than 0
-- any access while the core domain is in reset
+- any access while the core domain is in reset, and up to two apb_clk edges
+  after the core reset port rises
 
 A write that ends with an error has no effect. A read of an address outside the
 map returns 0. A write to a read-only register is ignored and ends without an
-error.
+error, and so does a read of a write-only register, which returns 0.
 
 Registers
 ---------
@@ -286,12 +352,12 @@ Registers
      - COMMAND
      - WO
      -
-     - pushes one command into the queue, reads return 0
+     - pushes one command into the queue
    * - 0x00C
      - PERF_CONTROL
      - WO
      -
-     - writing 1 to bit 0 clears all counters, reads return 0
+     - writing 1 to bit 0 clears all counters
    * - 0x010
      - PERF_BUSY_CYCLES
      - RO
@@ -322,9 +388,12 @@ Registers
 Counters are 32 bits wide and saturate at all ones. Reset values apply after a
 core reset. A swap gap counts the cycles without a read issue between a
 layer's last read issue and the next layer's first, so two issues in
-consecutive cycles give a gap of 0. It is counted only for consecutive layers with no TILE_IN or RESULT_OUT
-dispatched between them. A layer with P = 1 has an idle cycle after each
-vector, so PERF_LAYER_CYCLES counts 2g-1 cycles for it.
+consecutive cycles give a gap of 0. A gap is counted only between consecutive
+layers with no TILE_IN or RESULT_OUT dispatched between them, and it is added
+to PERF_SWAP_TOTAL and PERF_SWAP_MAX at the next layer's first read issue. A
+layer with P = 1 has an idle cycle after each vector, so PERF_LAYER_CYCLES
+counts 2g-1 cycles for it. Result-out reads count in neither
+PERF_LAYER_CYCLES nor PERF_VECTORS.
 
 The gather rate follows from the counters as
 ``gather_rate_pct = 100 * PERF_VECTORS / (8 * PERF_LAYER_CYCLES)``.
@@ -340,11 +409,13 @@ The gather rate follows from the counters as
    * - 1
      - a layer is running or pending
    * - 2
-     - a load is active
+     - a load is active, from its dispatch until its last credit has returned
    * - 3
-     - tile-in is active
+     - tile-in is active, from its dispatch until its last beat has left the
+       stream's input register
    * - 4
-     - result-out is active
+     - result-out is active, from its dispatch until its last beat has been
+       taken
    * - 12:8
      - queue level, 0 to 16
 
@@ -353,7 +424,8 @@ Commands
 
 Software writes 32-bit commands to COMMAND. They enter a 16-entry queue in the
 core domain and are dispatched in order, one at most per cycle. Bits [31:30]
-hold the opcode. Bits that no field uses must be written as 0.
+hold the opcode. The RTL ignores the bits that no field uses, and software
+writes them as 0.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +475,8 @@ For example, 0x8004018F is a LAYER with g = 16, the standard shuffle, source
 bank B, W = 24 and P = 64. 0x08011C00 loads 72 words into partition 1 from
 address 0.
 
-The head of the queue is dispatched when its condition holds.
+The head of the queue is dispatched when its condition holds. Commands behind
+a waiting head wait too.
 
 .. list-table::
    :header-rows: 1
@@ -423,14 +496,14 @@ The head of the queue is dispatched when its condition holds.
      - No layer is dispatched and unfinished, the result-out engine is idle,
        and tile-in is not filling the named bank.
    * - LAYER
-     - The pending slot is empty, all earlier LOADs are complete, and the
-       tile-in and result-out engines are idle.
+     - The pending slot is empty, the load engine is idle (so every earlier
+       LOAD is complete), and the tile-in and result-out engines are idle.
 
 A pending layer starts when no layer is running, which means that all
 partitions report layer_done for the previous layer. The top then pulses
-layer_start with the layer's fields, waits until all partitions report
-layer_ready and lets the schedule generator issue reads. The layer's source bank
-is the one its command names.
+layer_start with the layer's fields, waits until all partitions have dropped
+layer_ready and raised it again, and lets the schedule generator issue reads.
+The layer's source bank is the one its command names.
 
 
 Requests that meet
@@ -438,30 +511,35 @@ Requests that meet
 
 The engine enforces only the dispatch rules above, and software orders the
 commands. The table gives the outcome wherever two requests can meet on one
-bank, register or stream.
+bank, register or stream. Resets in the middle of traffic are in section
+`Resets`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 38 62
 
    * - requests
      - outcome
-   * - TILE_IN or RESULT_OUT queued behind a running chain
-     - The command waits at the head of the queue until the chain has finished.
-       tile_in_ready stays low and result_out_valid stays low meanwhile.
-   * - LAYER queued while result-out still drains a bank
-     - The layer waits until result-out has sent its last beat, whichever bank
-       it reads. It also waits for an active tile-in.
-   * - weight beat against the sequencer's weight-bank reads
-     - The beat waits in the partition's weight-write FIFO, which drains only in
-       cycles without a sequencer read. Layer preparation reads go first.
-       weight_load_ready falls when partition p has no credit left.
+   * - TILE_IN behind a running or pending layer
+     - The TILE_IN waits at the head of the queue until no layer is pending or
+       running. tile_in_ready stays low meanwhile.
+   * - LAYER behind an active tile-in or result-out
+     - The LAYER waits until both engines are idle, whichever banks they use.
+       A result-out is idle once its last beat has been taken.
+   * - RESULT_OUT behind a running or pending layer
+     - The RESULT_OUT waits until the layer has written its last word in every
+       partition, so it reads the finished result.
    * - LOAD into words that a dispatched, unfinished layer uses
-     - The LOAD waits at the head of the queue until that layer has finished,
-       and the commands behind it wait too.
+     - The LOAD waits at the head of the queue until that layer has finished.
+   * - LOAD into words that no dispatched layer uses, while a layer runs
+     - The LOAD runs beside the layer. Its beats wait in the partition's
+       weight-write FIFO, which drains only in cycles without a sequencer
+       read, so weight_load_ready falls once partition p has no credit left.
+       During a layer's preparation (18 weight-bank reads in a row) and in
+       layers with P = 1 or 2 the FIFO does not drain until the reads stop.
    * - LAYER behind an incomplete LOAD
      - The layer does not enter the pending slot until the LOAD is complete,
-       credits included.
+       credits included, so it reads the new words.
    * - tile-in beat and weight beat to one partition's load port in one cycle
      - The tile-in beat is written first. The weight beat waits in the stream's
        buffer and goes in a later cycle.
@@ -470,32 +548,39 @@ bank, register or stream.
    * - TILE_IN and RESULT_OUT on the same bank
      - The later command waits at the head of the queue until the earlier one
        has finished, so result-out sends the bank's contents from before the
-       tile-in.
+       tile-in if it was queued first.
    * - write to COMMAND while the engine is busy
      - The command is queued.
    * - write to COMMAND with the queue full
-     - The access ends with apb_pslverr and the command is dropped. A write that
-       meets a dispatch in the same core cycle may find the queue full or not,
-       and the error bit tells which.
+     - The access ends with apb_pslverr and the command is dropped. The check
+       uses the level at the start of the core cycle, so a write in the cycle
+       in which a full queue's head is dispatched is still refused.
+   * - APB access during a tile swap
+     - The access and the swap share no resource, and the order is free. A
+       STATUS read shows bit 1 set throughout the swap. A COMMAND write is
+       queued, and a LAYER enters the pending slot once the previous one has
+       started. A gap in progress is not yet in the counters, and a counter
+       clear during the gap does not shorten it, because the gap count
+       lives in the swap control.
    * - counter clear while counting
-     - The order is free, so the cycle in which the clear takes effect may or
-       may not be counted. Counters read 0 after a clear while STATUS.busy is
-       low.
-   * - STATUS read while commands dispatch
-     - The value is sampled in the core cycle that performs the read.
+     - The clear wins. Events in the core cycle of the clear are not counted.
+   * - STATUS or counter read while commands dispatch
+     - The value is sampled in the core cycle that performs the read, two or
+       three core cycles after the request is raised at the start of the
+       access phase.
 
 
 Resets
 ======
 
 Each reset can be asserted alone, at any time. No port completes a transfer
-while the logic behind it is in reset.
+once the reset of the logic behind it is asserted.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
-   * - port
+   * - port or state
      - core reset alone
      - APB reset alone
    * - tile_in_ready, weight_load_ready
@@ -510,31 +595,35 @@ while the logic behind it is in reset.
      - Kept. A command that the core accepted before the reset executes.
    * - partitions
      - Control cleared (layer_done 1, layer_ready 0). The banks keep their
-       contents, which are not valid after a reset in the middle of a layer.
+       contents, which are not valid after a reset in the middle of a layer,
+       a tile-in or a load. Entries waiting in a weight-write FIFO are lost.
      - Unaffected.
    * - APB access
-     - Ends at once with apb_pslverr high and no effect while the core is in
-       reset.
+     - Ends with apb_pslverr high at the next apb_clk edge, unless its answer
+       has already arrived. Either way the reset clears whatever the access
+       changed in the core.
      - apb_pready falls at once. The cut access may or may not have taken
        effect.
 
 The core side takes a new request only after it has seen the request low, so a
 request left over from before a core reset is not performed. The APB side
-learns that a core reset has ended through a separate synchronizer, up to
-two apb_clk edges later, and an access in that window still ends with
+learns that a core reset has ended through a separate synchronizer, up to two
+apb_clk edges later, and an access in that window still ends with
 apb_pslverr. After an APB reset ends, an access in the first cycle is handled
-normally. After a core reset ends the queue is empty, so the streams stay idle
-until software queues a command.
+normally, with wait states until the synchronizer releases the APB side.
+After a core reset ends the queue is empty, so the streams stay idle until
+software queues a command.
 
 
 Test ports
 ==========
 
-In shift and capture each port is timed at 4 ns against the phase of the
-registers behind it. The functional ports and scan_en are timed against
-scan_ph0. Top chain k runs through partition k div 4, which sits in column
-k div 8, so scan_in[k] is timed against scan_ph(k div 8). All chains end in
-the top's share on phase 0, so all of scan_out is timed against scan_ph0.
+In shift and capture every port is timed at 4 ns against the phase clock of
+the registers behind it, at the phase's mean arrival at those registers. The
+functional ports, test_mode and scan_en are timed against scan_ph0. Top chain
+k starts in partition k div 4, which sits in column k div 8, so scan_in[k] is
+timed against scan_ph(k div 8). All chains end in the top's share on phase 0,
+so all of scan_out is timed against scan_ph0.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +650,7 @@ the top's share on phase 0, so all of scan_out is timed against scan_ph0.
        following phase-3 edge, so the next phase-0 edge is the first in the new
        mode.
    * - test_mode
-     - scan_ph0
+     - none
      - Held static through a test.
    * - functional inputs
      - scan_ph0
@@ -570,18 +659,19 @@ the top's share on phase 0, so all of scan_out is timed against scan_ph0.
      - scan_ph0
      - Stable from 6 ns after a phase-0 edge until the next.
 
-The tester finds phase 0 from the changes of scan_phase0. Its flop is cleared
-by phase-0 pulses while test_mode is low, so if test_clk has run before
-test_mode rises, scan_phase0 rises at the first phase-0 edge in test mode.
-After a start with test_clk stopped, only its changes carry meaning. The
-counter also gives a defined start, because it is held at 0 while test_mode is
-low. The first test_clk edge after test_mode rises is a phase-0 edge, and
-phase N follows N edges after each phase-0 edge.
+The divider's counter is cleared at each test_clk edge while test_mode is low.
+If test_clk has run for at least one edge with test_mode low, the first
+test_clk edge after test_mode rises is a phase-0 edge, and phase N follows N
+edges after each phase-0 edge. The scan_phase0 flop is cleared by the phase-0
+pulses that test_clk gives while test_mode is low, so scan_phase0 then rises
+at the first phase-0 edge in test mode. After a start with test_clk stopped
+since power-up, the counter and the flop are unknown, and only the changes of
+scan_phase0 mark phase 0.
 
-The retiming register has not loaded scan_en before the first phase-3 edge, and
-it holds an unknown value when test_clk has been stopped since power-up. The
-first four test_clk edges after test_mode rises therefore leave the chains
-undefined, and a test begins with a full load of all chains.
+The retiming register loads scan_en only at phase-3 edges, never in func, and
+it is unknown after power-up. The first four test_clk edges after test_mode
+rises therefore leave the chains undefined, and a test begins with a full load
+of all chains.
 
 One capture takes scan_en low for one 10 ns cycle. For example, with phase-0
 edges at 0, 10 and 20 ns, scan_en falls between 0 and 4 ns, the phase-3 edge at
@@ -592,12 +682,22 @@ between 10 and 14 ns, it is retimed at 17.5 ns, and shifting resumes at 20 ns.
 Partition ports
 ===============
 
-The partition (``group_bank``) has all its ports on its spine edge. Each input
-goes straight into a port register, and each output comes straight from a
-register, so nothing combinational crosses the boundary. An input is captured
-at the first clk edge after the top drives it, and an output changes only just
-after a clk edge. The one exception is scan_out, which stitching rewires to the
-chain ends.
+The partition (``group_bank``) has all its ports on its spine edge. Every
+functional input goes straight into a port register, and every functional
+output comes straight from a register, so nothing combinational crosses the
+boundary in func. An input is captured at the first clk edge after the top
+drives it, and an output changes only just after a clk edge. The test ports
+are the exception. test_mode gates the macros' ce_in directly, scan_en and
+scan_in reach the scan flops directly, and scan_out is rewired to the chain
+ends by stitching (scan_in ANDed with test_mode in the RTL).
+
+Every port is on clk. Its budget is 519 ps (0.55 of the period) in and out in
+func and 4 ns in shift and capture against scan_clk, from the mean clock
+arrival at the partition's registers, with 0 as the minimum. scan_en is the
+exception in shift and capture. The internal scan enable may take 2.0 ns from
+the top's retiming register to every scan flop, and the partition's share is
+the last 900 ps, so scan_en arrives up to 9.1 ns after the clk edge. Inputs
+are assumed driven by BUFx2_ASAP7_75t_R and outputs loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +736,8 @@ chain ends.
    * - scan_out
      - out
      - 4
-     -
-     - chain outputs (scan_in ANDed with test_mode in RTL)
+     - 0 in func
+     - chain outputs
    * - load_valid
      - in
      - 1
@@ -740,25 +840,41 @@ chain ends.
      - 1
      - last output word of the layer written
 
+A reset on rst_n clears only control state (sequencer, FIFO pointers, valid
+bits, layer_done and layer_ready). Data paths carry no reset. The reset acts at
+the second clk edge after rst_n falls, because rst_n passes the port register
+first.
+
 Load port
 ---------
 
-A beat with load_target 0 or 1 writes the activation bank directly. The top
-does not write a bank that a layer or a read uses in that cycle. A beat with
+A beat with load_target 0 or 1 writes the activation bank directly. A beat with
 load_target 2 enters the 4-entry weight-write FIFO, which drains into the
 weight bank in cycles when the sequencer does not read it. Each drained entry
 gives one load_credit pulse. The top holds four credits for the partition, so
-the FIFO cannot overflow.
+the FIFO cannot overflow. In shift and capture the macros are disabled, so the
+FIFO does not drain.
 
 Read port
 ---------
 
 read_data carries the word two edges after the port register captured
 read_enable, which is edge 1 in Grouped-convolution engine specification,
-section Gather pipeline. It is valid only in that cycle. The top uses the same
-port for result-out, with read_rotate 0 and layer_source_bank set to the bank
-that the RESULT_OUT command names. layer_source_bank stays stable while a layer
-or result-out is active.
+section Gather pipeline. It changes only after a granted read and holds its
+value otherwise. The top uses the same port for result-out, with read_rotate 0
+and layer_source_bank set to the bank that the RESULT_OUT command names.
+layer_source_bank stays stable while a layer or result-out is active.
+
+Bank access in one cycle
+------------------------
+
+Each activation bank has one port. In one cycle the requantizer's write to the
+destination bank goes first, then a load beat, then a read. A request that
+loses is dropped, and a dropped read leaves read_data unchanged. The top never
+lets two of them meet on one bank, because a layer and the tile streams are
+never active together and tile-in never fills the bank that result-out reads.
+The weight bank also has one port, and the sequencer's reads always take it
+ahead of the FIFO.
 
 Layer control
 -------------
@@ -776,5 +892,35 @@ that the partition computes from P by the rule in Grouped-convolution engine
 specification, section Layer schedule. A cycle without gather_valid pauses it.
 layer_done rises after the last output word has been written.
 
-A reset on rst_n clears only control state (sequencer, FIFO pointers, valid
-bits, layer_done and layer_ready). Data paths carry no reset.
+
+Differences from the specification
+==================================
+
+These are the places where the RTL does not do exactly what
+Grouped-convolution engine specification says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - section of the specification
+     - specification
+     - RTL
+   * - Scan clock divider
+     - The first test_clk edge with test_mode high finds count 0 and gives a
+       phase-0 pulse.
+     - The count is cleared synchronously on test_clk, so this holds only if
+       test_clk has run for at least one edge with test_mode low. After a
+       start with test_clk stopped the count is unknown.
+   * - Modes
+     - Shift forces the functional clock gates open.
+     - The design has no functional clock gates. Registers use enables, and
+       the only clock gates are the divider's.
+   * - Resets
+     - APB accesses end with PSLVERR while the core is in reset.
+     - They also end with apb_pslverr for up to two apb_clk edges after the
+       core reset port rises, until the APB side has seen the reset end.
+   * - Floorplan, partition
+     - Each partition port is registered on both sides of the boundary.
+     - test_mode, scan_en, scan_in and scan_out are not registered in the
+       partition. Every functional port is.
