@@ -14,6 +14,7 @@ all: gconv_engine-place
 include flow/group_bank.mk
 include flow/gconv_engine.mk
 include flow/checks.mk
+include flow/views.mk
 
 # Reference model and bench cases
 model-test:
@@ -75,6 +76,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory group_bank-gds group_bank-final-views || status=1; \
 	$(MAKE) --no-print-directory gconv_engine-gds || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/group_bank.toml -j 8 || status=1; \
 	signoff run signoff/gconv_engine.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
