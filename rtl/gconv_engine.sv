@@ -18,10 +18,7 @@ module gconv_engine (
   input  logic         apb_clk,
   input  logic         apb_rst_n,
   input  logic         apb_psel,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Requests start in the setup phase, so the enable phase carries no extra information.
   input  logic         apb_penable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         apb_pwrite,
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,

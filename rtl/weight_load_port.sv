@@ -69,8 +69,14 @@ module weight_load_port (
   end
 
   // credits
+  // Both outcomes of this cycle's beat come from registers, so weight_load_valid only selects between them.
   for (genvar part = 0; part < 8; part++) begin : gen_credit
-    assign credit_next[part] = credit[part] - {2'd0, accept & (partition == 3'(part))} + {2'd0, credit_return[part]};
+    logic [2:0] credit_kept_count;
+    logic [2:0] credit_taken_count;
+
+    assign credit_kept_count = credit[part] + {2'd0, credit_return[part]};
+    assign credit_taken_count = credit_kept_count - {2'd0, partition == 3'(part)};
+    assign credit_next[part] = accept ? credit_taken_count : credit_kept_count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -133,8 +139,10 @@ module weight_load_port (
     end
   end
 
+  // The entry at the write pointer is free unless the buffer is full and keeps its beat, so it loads
+  // every such cycle and an accept only moves the pointer past it.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (~buffer_count[1] | send) begin
       buffer_data[buffer_write_pointer] <= weight_load_data;
     end
   end
