@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build/8_cts.odb
 read_both_corners
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc constraints/gconv_engine/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -22,6 +22,13 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/9_route_congestion.rpt -verbose
 write_guides $build/9_route.guide
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read with the tree built, so that reading comes on
+# these parasitics. Read before any, it chose a register that sat 56 ps
+# after the mean here. The first reading above names the clocks alone.
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/func.sdc
 report_tns -max > $reports/9_route_global.rpt
 report_worst_slack -max >> $reports/9_route_global.rpt
 report_worst_slack -min >> $reports/9_route_global.rpt

@@ -16,7 +16,7 @@ set reports $build/reports
 
 read_db $build/$::env(REPAIR_INPUT).odb
 read_both_corners
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc constraints/gconv_engine/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -58,6 +58,13 @@ if {$parasitics eq "global"} {
   pin_access
 }
 update_parasitics
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read with the tree built, so that reading comes on
+# the stage's parasitics. Read before any, it chose a register 56 ps after
+# the mean at global route. The first reading above names the clocks alone.
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/$mode.sdc
 set report [open $reports/${label}.txt w]
 puts $report [summary "before repair"]
 
