@@ -796,7 +796,7 @@ figures replace them in the run records.
    * - static IR drop
      - 3% at 1.25 times the heavier of functional peak and shift is 2.4% at
        1.0 times, split between the levels since their drops add
-     - 0.6% partition, 1.8% top
+     - 0.4% partition, 2.0% top (0.5% and 2.5% at 1.25 times)
 
 Tile load and unload overlap when they use different banks, so one tile's
 traffic between two chains takes about one full-tile time when both streams run

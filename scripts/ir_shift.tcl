@@ -14,8 +14,9 @@ file delete -force $report_file {*}[glob -nocomplain $output_dir/${level}_shift_
 set scale 1.25
 set supply 0.7
 
-# Each level's share of the specification's 3%, at 1.25x
-set limit [dict get {group_bank 0.75 gconv_engine 2.25} $level]
+# Each level's share of the specification's 3% at 1.25x, in the ratio of its
+# functional limits (0.4% and 2.0% of 2.4%)
+set limit [dict get {group_bank 0.5 gconv_engine 2.5} $level]
 if {[info exists ::env(IR_LIMIT_PCT)]} {
     set limit $::env(IR_LIMIT_PCT)
 }
