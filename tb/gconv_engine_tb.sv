@@ -35,7 +35,7 @@ module gconv_engine_tb;
   localparam real TEST_HALF_NS = 1.25;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int RESET_ACCESS_WAIT_LIMIT = 2;
-  localparam int ANSWER_WAIT_MIN = 2;
+  localparam int ANSWER_WAIT_MIN = 4;
 
   // Ports
   logic core_clk = 1'b0;
@@ -378,8 +378,9 @@ module gconv_engine_tb;
   int answer_waits_min = APB_WAIT_LIMIT;
   int answer_waits_max = 0;
 
-  // An answer from the core crosses the acknowledge synchronizer, so pready cannot follow the
-  // request within one APB cycle. Accesses cut short by a core reset end with PSLVERR.
+  // The request rises at the first edge of the access phase, and the core's acknowledge then
+  // crosses two apb_clk flops before pready is registered. An answer therefore takes at least
+  // four wait states at any clock ratio. Accesses cut short by a core reset end with PSLVERR.
   function automatic void check_answer_waits(bit error, int waits, logic [11:0] address);
     if (error)
       return;
@@ -1141,6 +1142,149 @@ module gconv_engine_tb;
     $display("APB reset %s at %0.3f ns (apb_pready %0b before)", label, start, ready_high);
   endtask
 
+  // APB3 transfer whose setup phase lasts 1 + setup_extra cycles. With abandon set, psel falls
+  // after the setup phase and no access phase follows. pready must stay low through the setup
+  // phase and the wait states, and be high for exactly one cycle.
+  longint access_cycle = 0;
+  longint ready_cycle = 0;
+
+  task automatic apb_phased_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int setup_extra, input bit abandon,
+                                   output logic [31:0] read_data, output bit error);
+    int waits;
+    @(posedge apb_clk);
+    #APB_DRIVE_NS;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+    for (int cycle = 0; cycle <= setup_extra; cycle++) begin
+      @(posedge apb_strobe);
+      if (apb_pready)
+        fail($sformatf("access to %h: apb_pready high in setup cycle %0d", address, cycle));
+      @(posedge apb_clk);
+      #APB_DRIVE_NS;
+    end
+
+    // Setup phase alone
+    if (abandon) begin
+      apb_psel = 1'b0;
+      apb_pwdata = $urandom;
+      repeat (4) begin
+        @(posedge apb_strobe);
+        if (apb_pready)
+          fail($sformatf("setup phase alone to %h: apb_pready rose", address));
+      end
+      read_data = 32'd0;
+      error = 1'b0;
+      return;
+    end
+
+    // Access phase
+    apb_penable = 1'b1;
+    access_cycle = core_cycles;
+    waits = 0;
+    forever begin
+      @(posedge apb_strobe);
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits > APB_WAIT_LIMIT)
+        fatal($sformatf("APB %s of %h got no pready in %0d cycles", write ? "write" : "read", address, waits));
+    end
+    ready_cycle = core_cycles;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    last_apb_waits = waits;
+    check_answer_waits(error, waits, address);
+    @(posedge apb_clk);
+    #APB_DRIVE_NS;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwdata = $urandom;
+    @(posedge apb_strobe);
+    if (apb_pready)
+      fail($sformatf("access to %h: apb_pready high for more than one cycle", address));
+  endtask
+
+  // A COMMAND write takes effect in the core during its wait states: tile_in_ready must stay low
+  // through the setup phase, however long, and be high once pready is.
+  task automatic check_command_timing(input string label);
+    if (tile_ready_first_cycle >= 0 && tile_ready_first_cycle <= access_cycle)
+      fail($sformatf("%s: tile_in_ready rose at cycle %0d, before the access phase at cycle %0d",
+                     label, tile_ready_first_cycle, access_cycle));
+    else if (tile_ready_first_cycle < 0 || tile_ready_first_cycle > ready_cycle)
+      fail($sformatf("%s: tile_in_ready not high when pready rose at cycle %0d", label, ready_cycle));
+    else
+      $display("%s: access phase at cycle %0d, tile_in_ready at %0d, pready at %0d after %0d wait states",
+               label, access_cycle, tile_ready_first_cycle, ready_cycle, last_apb_waits);
+  endtask
+
+  task automatic apb_phase_check();
+    localparam logic [31:0] STATUS_TILE_IN = 32'h0000_0009;
+    logic [31:0] value;
+    logic [31:0] busy_before;
+    bit error;
+
+    stream_clear();
+    for (int i = 0; i < 16; i++)
+      tile_beats[i] = random_word();
+
+    // Write and read with wait states
+    tile_ready_first_cycle = -1;
+    account_command(tile_in_command(0, 1), 1);
+    apb_phased_access(1'b1, ADDRESS_COMMAND, tile_in_command(0, 1), 0, 1'b0, value, error);
+    if (error)
+      fail("COMMAND write with wait states ended with PSLVERR");
+    check_command_timing("COMMAND write");
+    apb_phased_access(1'b0, ADDRESS_STATUS, 32'd0, 0, 1'b0, value, error);
+    if (error || value != STATUS_TILE_IN)
+      fail($sformatf("STATUS read with wait states: prdata %h, PSLVERR %0b, expected %h", value, error, STATUS_TILE_IN));
+
+    // Setup phase alone
+    apb_phased_access(1'b1, ADDRESS_COMMAND, load_command(3, 10, 1), 3, 1'b1, value, error);
+    repeat (40) @(posedge core_clk);
+    if (weight_load_ready)
+      fail("COMMAND setup phase alone: weight_load_ready rose");
+    apb_phased_access(1'b0, ADDRESS_STATUS, 32'd0, 2, 1'b0, value, error);
+    if (error || value != STATUS_TILE_IN)
+      fail($sformatf("STATUS after a COMMAND setup phase alone: prdata %h, PSLVERR %0b, expected %h",
+                     value, error, STATUS_TILE_IN));
+    tile_total = 8;
+    wait_idle(1'b1, "tile-in of the APB phase check");
+
+    // Counter clear in a setup phase alone, then with a held setup phase
+    apb_read(ADDRESS_PERF_BUSY, busy_before);
+    if (busy_before == 32'd0)
+      fail("PERF_BUSY_CYCLES is 0 after a TILE_IN");
+    apb_phased_access(1'b1, ADDRESS_PERF_CONTROL, 32'd1, 2, 1'b1, value, error);
+    repeat (40) @(posedge core_clk);
+    apb_read(ADDRESS_PERF_BUSY, value);
+    if (value != busy_before)
+      fail($sformatf("PERF_CONTROL setup phase alone: PERF_BUSY_CYCLES %0d, expected %0d", value, busy_before));
+    apb_phased_access(1'b1, ADDRESS_PERF_CONTROL, 32'd1, 3, 1'b0, value, error);
+    if (error)
+      fail("PERF_CONTROL write after a held setup phase ended with PSLVERR");
+    check_counters_zero("PERF_CONTROL after a held setup phase");
+
+    // COMMAND with a held setup phase
+    tile_ready_first_cycle = -1;
+    account_command(tile_in_command(1, 1), 1);
+    apb_phased_access(1'b1, ADDRESS_COMMAND, tile_in_command(1, 1), 4, 1'b0, value, error);
+    if (error)
+      fail("COMMAND write after a held setup phase ended with PSLVERR");
+    check_command_timing("COMMAND after a held setup phase");
+    apb_phased_access(1'b0, ADDRESS_STATUS, 32'd0, 3, 1'b0, value, error);
+    if (error || value != STATUS_TILE_IN)
+      fail($sformatf("STATUS read after a held setup phase: prdata %h, PSLVERR %0b, expected %h",
+                     value, error, STATUS_TILE_IN));
+    tile_total = 16;
+    wait_idle(1'b1, "second tile-in of the APB phase check");
+    stream_clear();
+    clear_counters();
+  endtask
+
   // Register block
   task automatic apb_run();
     logic [31:0] value;
@@ -1158,6 +1302,8 @@ module gconv_engine_tb;
                                    ADDRESS_PERF_VECTORS, ADDRESS_PERF_SWAP_MAX, ADDRESS_PERF_SWAP_TOTAL};
     logic [159:0] snapshot;
     logic [31:0] unused;
+
+    apb_phase_check();
 
     // Reserved addresses
     foreach (reserved[i]) begin
@@ -1506,6 +1652,19 @@ module gconv_engine_tb;
   // scan_en is high, so nothing but scan_phase0 is judged until both domains have been reset.
   localparam int SCAN_EDGES = 64;
 
+  // Until the chains are stitched, scan_out is scan_in gated by test_mode. A stitched netlist
+  // shows its chain ends there instead. Either way all 32 chains behave alike, so scan_in arrives
+  // at every scan_out bit in test mode or at none.
+  bit scan_follow_on = 1'b0;
+  logic [31:0] scan_follows = '1;
+  int scan_follow_samples = 0;
+
+  always @(posedge core_strobe)
+    if (scan_follow_on && test_mode) begin
+      scan_follows &= ~(scan_out ^ scan_in);
+      scan_follow_samples++;
+    end
+
   task automatic scan_clocks_run();
     logic expected_toggle;
     logic previous;
@@ -1526,6 +1685,7 @@ module gconv_engine_tb;
       fail($sformatf("scan_phase0 %b as test_mode rises, expected 0", previous));
 
     wrong_edges = 0;
+    scan_follow_on = 1'b1;
     for (int edge_index = 0; edge_index < SCAN_EDGES; edge_index++) begin
       @(posedge test_clk);
       #(TEST_HALF_NS / 2.0);
@@ -1541,6 +1701,10 @@ module gconv_engine_tb;
         scan_en = 1'b0;
     end
     $display("scan clocks: %0d test_clk edges checked, %0d wrong", SCAN_EDGES, wrong_edges);
+    scan_follow_on = 1'b0;
+    if (scan_follows != '0 && scan_follows != '1)
+      fail($sformatf("scan_out bits %h follow scan_in in test mode and the others do not", scan_follows));
+    $display("scan outputs: %0d samples in test mode, bits following scan_in %h", scan_follow_samples, scan_follows);
 
     // Leave test mode, then reset both domains and run a case
     test_mode = 1'b0;
