@@ -115,60 +115,6 @@ if {$mode eq "shift" && $label eq "8_cts_shift"} {
   }
 }
 
-# Scan inputs
-# A chain's first flop sits deep in its partition, whose own tree puts its
-# clock well after the top's mean arrival, so the input's zero minimum delay
-# misses hold there (scan_in[7] by 43.8 ps at SS in run record 07). The
-# delay goes in at the port, ahead of every load, until both corners hold.
-proc port_hold_slack {port} {
-  set worst 1e6
-  foreach corner {slow fast} {
-    set ends [find_timing_paths -path_delay min -from $port -scenes $corner -group_path_count 1 -sort_by_slack]
-    if {[llength $ends]} {
-      set worst [expr {min($worst, [[lindex $ends 0] slack] * 1e12)}]
-    }
-  }
-  return $worst
-}
-
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_tag]
-set port_pads 0
-if {$mode ne "func"} {
-  foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]]} continue
-    set port [get_ports [$bterm getName]]
-    for {set step 0} {$step < 16} {incr step} {
-      set slack [port_hold_slack $port]
-      if {$slack >= $hold_margin} break
-      set net [$bterm getNet]
-      set box [$bterm getBBox]
-      set name "[string map {[ _ ] ""} [$bterm getName]]_hold_$step"
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin] + $dbu), [[$block getCoreArea] xMax] - 2 * $dbu)}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin] + $dbu), [[$block getCoreArea] yMax] - 2 * $dbu)}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr port_pads
-      estimate_parasitics -placement
-    }
-    if {$step} {
-      puts [format "%s: %d delay cells at the port, hold %.1f ps" [$bterm getName] $step [port_hold_slack $port]]
-    }
-  }
-  if {$port_pads} {
-    detailed_placement
-    update_parasitics
-  }
-}
-puts $report "scan input delay cells: $port_pads"
-
 # Setup, then hold at both corners
 # Setup repair in func may use SLVT logic cells, as at the tree; hold buffers
 # may not. In the test modes setup repair serves the scan-enable network.
