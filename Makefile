@@ -50,10 +50,9 @@ four-state:
 		bash scripts/four_state_reset.sh $$level final || status=1; \
 	done; exit $$status
 
+# With each level's SDF at SS and FF; the top takes about an hour a corner
 scan-shift:
-	@status=0; for level in group_bank gconv_engine; do \
-		python3 scripts/scan_shift_sim.py $$level || status=1; \
-	done; exit $$status
+	bash scripts/scan_shift_corners.sh
 
 # The project's own checks of what signoff does not measure. Each one runs,
 # whatever the others gave, and the target fails if any failed.
