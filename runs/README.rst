@@ -19,9 +19,15 @@ run   record                                level         stage       WNS    TNS
 07    07_second_pass                        gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       5955bbc
 07    07_second_pass (repeated, OPEN)       gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       80c4363
 08    08_third_pass (not in the flow)       gconv_engine  eco         +0.3   0         -5.8    0         242    \-          5fea267
+09    09_bench_cases                        both          RTL bench   \-     \-        \-      \-        \-     \-          8a0249f
+10    10_staggered_scan_simulation          both          final       \-     \-        \-      \-        \-     \-          82f51e6
+11    11_fourth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       97842eb
+11    11_fourth_pass                        gconv_engine  groute      -27.5  \-        +14.3   0         \-     6,261       7c67593
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
 figures come from a partial sign-off run on a database with routing
-markers. Figures that rest on the fakerams' typical-only model are
+markers. Row 10 simulated record 07's netlists. The top's row 11 is the
+flow's own global-route timing, with hold the worst of its three modes at
+FF; that database has no sign-off run. Figures that rest on the fakerams' typical-only model are
 estimates.
