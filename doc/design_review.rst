@@ -115,7 +115,8 @@ the ``signoff`` command names them.
        the ECO stage, and the top's hold buffers at 3.97% of cell area, but
        flat timing misses hold by up to 72 ps at partition 1's layer
        registers and flat skew is 175.3 ps at SS (record 07). Record 06's
-       -201 ps came from tree nets that sign-off did not extract.
+       -201 ps came from tree nets that sign-off did not extract. Record 07's
+       misses came from views without wires (case G).
    * - DR-9
      - medium
      - In shift and capture, ports held to 4 ns against test_clk (2.5 ns) leave
@@ -213,6 +214,67 @@ A second review of the revised plan found the cases below.
        3, at both corners with OCV, and setup within the 2.0 ns budget. On the
        final netlists of record 07 hold is met by 1,437.4 ps at SS.
      - scan-enable timing script
-     - open: the script reads 4,222 ps against 2,000 ps (record 07); the
-       partition's flow does not time its scan-enable tree, which no mode
-       constrains
+     - open: the script reads 4,222 ps against 2,000 ps (record 07), and the
+       SDF scan simulation shows partitions 5 to 7 shifting in capture at SS
+       (record 10). Both levels now build a scan-enable tree and time it in
+       shift and capture (case I); the partition passes with it (record 11),
+       and the top is not yet measured
+   * - G
+     - high
+     - The partition's views were written after an in-session extraction,
+       which leaves the timer without wires. The slow view gave 109.5 to
+       130.1 ps of clock insertion against 151.2 to 191.8 ps, and test_mode
+       5.0 fF of pin load against 18.6 fF. The top balanced its columns to
+       the short figure and drove test_mode into seven partitions from one
+       BUFx4 (flat setup -119.4 ps, hold -69.6 ps, skew 175.3 ps).
+     - The views write the extraction and read it back, and the top's tree
+       matches the view's late insertion. The ECO's functional pass balances
+       the column clocks again on extracted wires.
+     - flat timing, flat skew, run record 11
+     - open: the top is not yet rebuilt to its final views
+   * - H
+     - medium
+     - The top's repair sessions read their SDC before any parasitics, so
+       at_mean_arrival chose as the port reference a register 56 ps after the
+       mean at global route, and every input path lost that much.
+     - The SDC is read again with the tree built once the stage's parasitics
+       exist.
+     - global-route gate, run record 11
+     - covered
+   * - I
+     - high
+     - repair_design buffers a scan-enable net as one long chain of slew
+       buffers (partition 1.8 ns from its pin), and no mode timed it.
+     - A tree of equal depth at both levels (flow/fanout_tree.tcl). The
+       partition's shift and capture give scan_en 900 ps of the 2.0 ns window
+       from its pin, and the top's test modes leave the internal enable free.
+     - partition sign-off in shift and capture (setup +370.9 ps, record 11),
+       scan-enable timing script
+     - covered at the partition; open at the top
+   * - J
+     - medium
+     - With the internal enable free, the timer launches it from the
+       retiming register at every test_clk edge and checks hold at every SE
+       pin against the phase edge at the same time. Only column 3 in shift
+       has such a launch. Capture hold repair added 7,395 buffers, and the
+       top's hold buffers reached 11.63% of cell area.
+     - None yet. The next pass constrains the false same-edge checks with a
+       proof, or clocks the retiming so that the timer sees its real launch.
+     - hold-buffer script (run record 11)
+     - open
+   * - K
+     - medium
+     - The lockup latches of a column hung on one BUFx4 (706 ps of clock
+       slew), and the top's leaf padding overshot by up to 55 ps.
+     - Each latch has its own run of buffers, padded on its own, and each
+       padding pass measures its own delay cells.
+     - tree stage reports (record 11), sign-off clocks and pulse width
+     - open: not yet signed off at the top
+   * - L
+     - medium
+     - The partition's chains crossed the block in stripes, leaving a 74 um
+       link at 329.6 ps of slew.
+     - Chains by vertical strip with a 2-opt pass, longest link 21.3 um.
+     - partition sign-off electrical, chain script (record 11)
+     - covered
+
