@@ -20,72 +20,73 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The design is not signed off. Both levels are routed to GDS and both have had
-a full sign-off run. The partition's run ends SIGNOFF OPEN: one SI pin is
-9.6 ps over the slew limit (run records 05 and 07). The top's run on the
-database of record 07 ends SIGNOFF OPEN as well. Its misses are the lockup
-latches' clock slew and pulse width, hold and setup misses of up to 44 ps,
-static IR drop at the functional peak (3.63% against the top's 1.8%),
-scan_out port buffers and apb_penable, which the RTL does not read. The
-crossing entries have since been rewritten, and sign-off's crossing check
-now passes on that database. Every miss stands in `signoff/pending`.
-
-A third pass (record 08) built the top again with a tree for the lockup
-latches, output port buffers and more setup margin in the ECO stage. Timed
-on that build, setup, pulse width, output hold and port buffers were met,
-but its ECO stage left 242 routing markers in the spine, so the change is
-kept beside the record and the flow stays that of record 07.
+The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS
+on its rebuilt database (run record 11). The top's last sign-off run is
+still that of record 07, which ended SIGNOFF OPEN. The top has since been
+rebuilt with the RTL changes below and a new flow, and it reached global
+route with hold met in every mode and setup within 27.5 ps at SS (record
+11). Its detailed route, ECO passes and sign-off have not run to the end, so
+every figure of the top in the table below is still that of record 07
+unless the row says otherwise. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| gather rate, standard shuffle | 100% | 100.00% | bench workload | 6d2d36c |
-| bubbles per tile swap | at most 64 cycles | 40 | bench workload | 6d2d36c |
+| gather rate, standard shuffle | 100% | 100.00% | bench workload | 2ff9f8c |
+| bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
-| partition setup and hold, signed off | met in three modes | setup +5.7 ps (SS), hold +4.2 ps (FF) | 05, 07 | 5955bbc |
+| partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup -7.1 ps (func, SS), hold -43.8 ps (shift, SS), pulse width -328 ps at the lockup latches | 07 | 5955bbc |
-| partition utilization | 54% | 54.0% (own script), 54.4% (sign-off) | 05, 07 | 5955bbc |
-| partition cells (planned) | 24,000 | 57,689 at synthesis | 05 | 6a42d75 |
-| top cells (planned) | 16,000 | 31,925 at synthesis | 06 | c17dbfd |
-| SLVT share | at most 28% a level | 27.2% partition, 21.4% top (own script) | 07 | 5955bbc |
-| skew within core_clk and each phase | at most 100 ps | partition 23.6 to 29.4 ps; flat across the levels 175.3 ps (core_clk, SS) | 05, 07 | 5955bbc |
-| hold buffers | under 10% of cell area | 1.09% partition, 3.97% top (own script) | 07 | 5955bbc |
-| static IR drop, functional peak | 3% (0.75% partition, 2.25% top; sign-off's bar 1.8% at the top) | partition 0.147%; top 3.63% (VSS), 3.18% (VDD) | 05, 07 | 5955bbc |
-| static IR drop, 1.25x shift | 3% (0.75% partition, 2.25% top) | partition 0.138%, top 1.555% | 05, 07 | 5955bbc |
-| scan chains | within 2%, under 1,500 cycles | 1,487 to 1,488 cycles, 0.07% | 07 | 5955bbc |
-| scan shift simulation, final netlists | every chain | PASS at both levels (top: 32 chains, 2,366 s) | 07 | 5955bbc |
+| top timing at global route (flow's own) | met | setup -27.5 ps (func, SS); hold +14.3, +14.6, +12.4 ps (func, shift, capture, FF) | 11 | 7c67593 |
+| partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
+| partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
+| partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
+| top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
+| SLVT share | at most 28% a level | 27.3% partition (11), 17.6% top at global route (11) | 11 | 7c67593 |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (11); flat across the levels 175.3 ps (core_clk, SS, 07) | 07, 11 | 97842eb |
+| hold buffers | under 10% of cell area | 1.01% partition (11); top 11.63% at global route (11) | 11 | 7c67593 |
+| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (11); top 3.63% (VSS), 3.18% (VDD) on the old grid (07) | 07, 11 | 97842eb |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133% (11), top 1.555% on the old grid (07) | 07, 11 | 97842eb |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (11); top 1,487 to 1,488 cycles (07) | 07, 11 | 97842eb |
+| scan shift simulation, final netlists | every chain | partition PASS at zero delay, SS and FF; top PASS at FF, FAIL at SS on 9 of 32 chains (record 07's netlists) | 10 | 82f51e6 |
 | four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 07 | 5955bbc |
-| internal scan-enable settling | 2.0 ns at SS | 4,222 ps (hold at column 3 +1,437.4 ps) | 07 | 5955bbc |
+| internal scan-enable settling | 2.0 ns at SS | 4,222 ps on record 07's netlists; partition share 900 ps met with +370.9 ps (11) | 07, 11 | 97842eb |
 
-The planned cell counts were missed by a factor of two: the requantizer's
-eight 24 x 16-bit lanes alone take 32,758 cells. The lane count stays at 16,
-as the specification requires, and sign-off's size check (1.5 times the
-specification's `cells`) still holds for both levels.
+The planned cell counts of the specification now come from synthesis of the
+frozen RTL, with a table by unit (specification, section Cell counts, made
+by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from
-records 07 and 08: the ECO stage's detailed route stalled at 242 markers
-once the lockup latches had their own tree and the ECO added 836 hold
-buffers, and that must be solved before the latch tree and the port buffers
-can join the flow; the latch tree itself still gives 136 ps of clock slew
-against 60 ps; the functional IR drop lies at the partitions' M5 pin stripes
-and needs denser M6 straps over the partitions in the power-grid stage; hold
-in shift and capture at the scan inputs (-36 to -44 ps at SS) needs the
-ECO's capture pass, which found the spine too congested; the internal
-scan-enable network settles in 4.2 ns against 2.0 ns; flat timing across the
-levels misses setup by 119 ps inside the far partitions and hold by 72 ps at
-their ports, with 175 ps of flat skew. At the partition, the ECO stage's
-slew repair is off: each form tried stopped in detailed routing on DRT-1231
-at one untouched pin.
+The main ones, each in `signoff/pending` with its figure:
+
+- The top has no sign-off run on its new flow. Its detailed route, the ECO
+  passes (one a mode, the functional one balancing the column clocks), GDS
+  and sign-off are the next run.
+- Hold-buffer area at the top is 11.63% at global route. With the internal
+  scan enable free in the test modes, the timer checks hold from its
+  retiming register at every SE pin against the same test_clk edge, which
+  only column 3 in shift really sees. Capture's repair added 7,395 buffers
+  for it. This needs a constraint with a proof, or a retiming clock that
+  the timer can follow (design review, case J).
+- The top's IR drop on the new grid (M6 every 2.7 um over the partitions),
+  the latch clocks, flat skew and flat timing, and the scan-enable window
+  are still unmeasured on a rebuilt top.
+- The SDF scan simulation of record 07's top fails at SS, since scan enable
+  settled in 3.1 ns there. It must run again on the rebuilt top.
+- Partition mutants 6, 95 and 101 differ only at the partition's own ports,
+  which the top's bench cannot see; they need a partition bench of their
+  own. Top mutants 22 and 91 are not visible at any top port (run record
+  09).
 
 ## RTL freeze
 
-The RTL is frozen at commit 6d2d36c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Two candidates
-stand: the tile-in beat's partition select reaches the load registers of the
-far columns in one cycle (-40.1 ps at global route in records 06 and 07, met
-after routing and the ECO stage), and sign-off's structure check finds
-apb_penable read by no logic (record 07).
+The RTL was frozen at commit 6d2d36c. Three changes have been made since, each
+named in its commit with the report behind it: the APB block starts a
+transfer in the access phase (d60c5b0, structure check of record 07), the
+tile-in data register loads every cycle (d60c5b0, setup -7.1 ps in record
+07), and the weight-load port's credits and beat buffer take values worked
+out from registers (2ff9f8c, setup -62.8 ps at global route in record 11).
+The bench passes on each.
 
 ## Tools
 
@@ -134,3 +135,30 @@ inputs changes.
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and layout pictures |
+| build/LEVEL/handoff/ | hand-off views of each level from its final database, written by `make views` and never committed |
+| build/LEVEL/handoff/reports/ | hand-off reports of each level, written by `make handoff-reports` |
+
+## Hand-off views
+
+`make views` writes the views of both levels from their final databases
+into `build/group_bank/handoff/` and `build/gconv_engine/handoff/`, and `make
+signoff` runs it after the GDS. `make handoff-reports` adds hold and IR-drop
+reports and layout pictures in `reports/` of the same folders. Setting
+`HANDOFF_BUILD` runs both on a copy of the build folder. A view that can't be
+written fails the target. The functional IR report of the hand-off assumes
+a toggle rate of 0.2 on every input and register output, which is heavier
+than the bench workload that sign-off uses, so its figures are not the
+sign-off's. Neither target has yet run on a signed-off top.
+
+| file in build/LEVEL/handoff/ | contents |
+|---|---|
+| LEVEL.gds | copy of the level's final GDS |
+| LEVEL.lef | abstract: the partition's is the one the top was built with, the top's is written from its final database |
+| LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib | timing models at SS, TT and FF from the final netlist and parasitics, under the func constraints without port drivers |
+| LEVEL.v, LEVEL_pg.v | gate-level netlist without supply pins (no taps, decap or fill) and with them (every cell) |
+| LEVEL_nominal.spef | parasitics from the platform's extraction rules, which hold one corner |
+| LEVEL_func.sdc, LEVEL_shift.sdc, LEVEL_capture.sdc | mode constraints as read on the final database with propagated clocks |
+| reports/hold_MODE_CORNER.txt | hold in func and shift at SS and FF: worst slack, endpoints in 25 ps bins, worst paths |
+| reports/ir_MODE.txt, reports/ir_MODE_VDD.png, reports/ir_MODE_VSS.png | static IR drop at TT in func and shift, per rail, with a map |
+| reports/placed.png, reports/routed.png | placed and routed layout |
+
