@@ -5,7 +5,8 @@ Run on 2026-12-23. The partition was rebuilt from its chain stage at commit
 0ccc0a8 (views rewritten at 97842eb) and signed off. The top was rebuilt from
 synthesis at commit 2ff9f8c with the flow of 7c67593. Its global route
 passed the routing gate, and detailed routing was still running when this
-record was written, so the top has no sign-off run in this pass.
+record was written. It routed without violations, and its ECO stage was
+running when the pass ended, so the top has no sign-off run in this pass.
 
 Partition
 ---------
@@ -169,11 +170,27 @@ shift has a real same-edge check. The next pass must constrain this with a
 proof, or clock the retiming so that the timer sees the real launch, before
 the top's tree stage runs again.
 
+Detailed route and the ECO's first pass
+---------------------------------------
+
+Detailed routing ended with no violation and no antenna violation. The
+ECO's functional pass then read the routed database on its own extraction
+and balanced the column clocks:
+
+.. code-block:: text
+
+   routed: setup WNS -33.3 ps, TNS -70.2 ps, hold WNS 6.5 ps, 223 pins over 310 ps
+   column 0: partition pins plus view 42.2 ps from the core registers (616.5 ps), -2 delay cells of 19.2 ps
+   column 1: partition pins plus view 51.8 ps from the core registers (598.3 ps), -3 delay cells of 19.7 ps
+
+Columns 2 and 3 were within 7 ps. Its repairs and detailed route, and the
+shift and capture passes after it, were still running when this record was
+written.
+
 What was not run
 ----------------
 
-The top's detailed route, ECO passes, GDS and sign-off did not finish in this
-pass. No own check of the top other than the hold-buffer area and SLVT share
+The top's ECO passes, GDS and sign-off did not finish in this pass. No own check of the top other than the hold-buffer area and SLVT share
 (17.6%, pass) ran on the new database. The IR drop of the new grid, the
 latch clock slew, flat skew and flat timing, and the scan-enable window are
 therefore unmeasured for the new top. The ECO's column balancing has run on

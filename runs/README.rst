@@ -23,11 +23,13 @@ run   record                                level         stage       WNS    TNS
 10    10_staggered_scan_simulation          both          final       \-     \-        \-      \-        \-     \-          82f51e6
 11    11_fourth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       97842eb
 11    11_fourth_pass                        gconv_engine  groute      -27.5  \-        +14.3   0         \-     6,261       7c67593
+11    11_fourth_pass                        gconv_engine  route       -33.3  -70.2     +6.5    0         0      \-          7c67593
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
 figures come from a partial sign-off run on a database with routing
-markers. Row 10 simulated record 07's netlists. The top's row 11 is the
-flow's own global-route timing, with hold the worst of its three modes at
-FF; that database has no sign-off run. Figures that rest on the fakerams' typical-only model are
+markers. Row 10 simulated record 07's netlists. The top's rows 11 are the
+flow's own timing: at global route hold is the worst of its three modes at
+FF, and after detailed route it is func on the ECO stage's extraction.
+Neither database has a sign-off run. Figures that rest on the fakerams' typical-only model are
 estimates.
