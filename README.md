@@ -25,7 +25,8 @@ on its rebuilt database (run record 11). The top's last sign-off run is
 still that of record 07, which ended SIGNOFF OPEN. The top has since been
 rebuilt with the RTL changes below and a new flow, and it reached global
 route with hold met in every mode and setup within 27.5 ps at SS (record
-11). Its detailed route, ECO passes and sign-off have not run to the end, so
+11), and it routed without violations. Its ECO passes and sign-off have not
+run to the end, so
 every figure of the top in the table below is still that of record 07
 unless the row says otherwise. Every miss stands in `signoff/pending`.
 
@@ -37,6 +38,7 @@ unless the row says otherwise. Every miss stands in `signoff/pending`.
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup -7.1 ps (func, SS), hold -43.8 ps (shift, SS), pulse width -328 ps at the lockup latches | 07 | 5955bbc |
 | top timing at global route (flow's own) | met | setup -27.5 ps (func, SS); hold +14.3, +14.6, +12.4 ps (func, shift, capture, FF) | 11 | 7c67593 |
+| top timing after detailed route (flow's own extraction) | met | setup -33.3 ps, hold +6.5 ps (func); no routing violation | 11 | 7c67593 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -59,7 +61,7 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 The main ones, each in `signoff/pending` with its figure:
 
-- The top has no sign-off run on its new flow. Its detailed route, the ECO
+- The top has no sign-off run on its new flow. It is routed; the ECO
   passes (one a mode, the functional one balancing the column clocks), GDS
   and sign-off are the next run.
 - Hold-buffer area at the top is 11.63% at global route. With the internal
