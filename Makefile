@@ -7,7 +7,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test signoff signoff-function own-checks \
-	four-state scan-shift
+	four-state scan-shift proof-scan-enable
 
 all: gconv_engine-place
 
@@ -30,6 +30,11 @@ cases-check: cases
 signoff-function:
 	signoff run signoff/group_bank.toml --only lock,design,bench
 	signoff run signoff/gconv_engine.toml --only lock,design,bench,mutants
+
+# Proof of the scan-enable launch edges that the shift and capture
+# constraints give the retiming register, and its failure on broken dividers
+proof-scan-enable:
+	bash scripts/prove_scan_enable_launch.sh
 
 # Floorplan targets
 check-floorplan-%: build/%/6_place.odb
@@ -62,7 +67,7 @@ OWN_CHECKS = check-floorplan-group_bank check-floorplan-gconv_engine \
 	check-chains-group_bank check-chains-gconv_engine \
 	check-skew-group_bank check-skew-gconv_engine \
 	check-scan-enable flat-timing ir-shift-group_bank ir-shift-gconv_engine \
-	four-state scan-shift test-checks
+	four-state scan-shift proof-scan-enable test-checks
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

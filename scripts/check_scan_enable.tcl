@@ -22,6 +22,15 @@ if {[llength $retimed] != 1} {
 }
 set launch [get_pins -of_objects $retimed -filter "lib_pin_name == CLK"]
 
+# The constraints clock the register by scan_en_launch, which rises 7.5 ns
+# into the 10 ns frame; arrivals count from that edge.
+set launch_clock [get_clocks -quiet scan_en_launch]
+if {[llength $launch_clock] != 1} {
+    puts "FAIL $check_name: no clock scan_en_launch in the shift constraints"
+    exit 1
+}
+set launch_edge [lindex [get_property $launch_clock waveform] 0]
+
 # Endpoints
 # Every scan flop, top and partitions, by its SE pin
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
@@ -32,9 +41,10 @@ if {[llength $enable_pins] == 0} {
 }
 
 # Settling at the slow corner
-# The only source of the SE network is the retiming register on test_clk, so
-# each pin's arrival counts from the test_clk edge that launches the change,
-# clock latency to the register included, late derate applied. The first
+# The only source of the SE network is the retiming register, so each pin's
+# arrival counts from the edge that launches the change (the arrival less
+# scan_en_launch's edge), clock latency to the register included, late derate
+# applied. The first
 # slack query builds the timing graph, which get_property needs.
 sta::worst_slack_cmd max
 set latest 0.0
@@ -52,6 +62,7 @@ foreach pin $enable_pins {
         lappend unreached [get_full_name $pin]
         continue
     }
+    set arrival [expr {$arrival - $launch_edge}]
     if {$arrival > $latest} {
         set latest $arrival
         set latest_pin [get_full_name $pin]

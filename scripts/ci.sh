@@ -28,6 +28,7 @@ verdict() {
 function_lane() {
     step model_selftest python3 model/test_model.py
     step cases_current make cases-check
+    step proof_scan_enable_launch make proof-scan-enable
     step signoff_group_bank_function verdict signoff run signoff/group_bank.toml --only lock,design,bench -j 4 --out build/signoff/ci_group_bank
     step signoff_gconv_engine_function verdict signoff run signoff/gconv_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_gconv_engine
 }

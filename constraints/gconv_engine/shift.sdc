@@ -16,19 +16,31 @@ create_generated_clock -name scan_ph2 -source [get_ports test_clk] -edges {5 6 1
 create_generated_clock -name scan_ph3 -source [get_ports test_clk] -edges {7 8 15} \
   [get_pins {u_scan_clock_divider/gen_phase\[3\].u_phase_gate/u_icg/GCLK}]
 
-# test_clk itself ends at the gate outputs, where the phases start; beyond
-# them only the phase clocks exist.
+# The scan-enable retiming register takes scan_en only on the test_clk edges
+# that end a count-3 cycle, where scan_ph3 rises in shift, so its output
+# changes only there: at 7.5 ns in this 10 ns frame. A clock of its own with
+# that edge lets the timer launch the internal enable only where it really
+# changes. The edges are proved on the divider's RTL
+# (formal/scan_enable_launch.sv, scripts/prove_scan_enable_launch.sh).
+create_generated_clock -name scan_en_launch -source [get_ports test_clk] -edges {7 8 15} \
+  [get_pins {u_scan_clock_divider/scan_en_retimed*/CLK}]
+
+# test_clk itself ends at the gate outputs, where the phases start, and at
+# the retiming register; beyond them only the phase clocks and scan_en_launch
+# exist.
 set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
-  [get_pins {u_scan_clock_divider/gen_phase*.u_phase_gate/u_icg/GCLK}]
+  [get_pins {u_scan_clock_divider/gen_phase*.u_phase_gate/u_icg/GCLK u_scan_clock_divider/scan_en_retimed*/CLK}]
 
 # Mode
 # test_mode high: column c runs on scan_phc, the top's logic on scan_ph0.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
-# The internal scan enable stays free: it leaves the retiming register on a
-# test_clk edge, so every SE pin is timed to the next phase edge, 2.5 ns
-# later, and column 3 for hold at the same edge.
+# The internal scan enable stays free. It leaves the retiming register on
+# scan_en_launch at 7.5 ns, so column 0's SE pins are timed to scan_ph0 at
+# 10 ns for setup, and column 3's for hold against scan_ph3 at the same edge,
+# the one real same-edge case (the shift's last column-3 pulse as scan_en
+# falls).
 
 source constraints/gconv_engine/common.sdc
 
