@@ -258,10 +258,16 @@ A second review of the revised plan found the cases below.
        pin against the phase edge at the same time. Only column 3 in shift
        has such a launch. Capture hold repair added 7,395 buffers, and the
        top's hold buffers reached 11.63% of cell area.
-     - None yet. The next pass constrains the false same-edge checks with a
-       proof, or clocks the retiming so that the timer sees its real launch.
-     - hold-buffer script (run record 11)
-     - open
+     - The retiming register gets a generated clock of its own in shift and
+       capture (scan_en_launch), which rises only on the test_clk edges that
+       end a count-3 cycle. A k-induction proof on the divider's RTL shows
+       that the retimed enable changes only on those edges and that phase N
+       opens only after a count-N cycle (count 0 in capture). Column 3 in
+       shift keeps its same-edge hold check, and every other SE pin is timed
+       from 7.5 ns to the next phase edge.
+     - formal/scan_enable_launch.sv (make proof-scan-enable), hold-buffer
+       script
+     - open: the top is not yet rebuilt with it
    * - K
      - medium
      - The lockup latches of a column hung on one BUFx4 (706 ps of clock
