@@ -27,7 +27,11 @@ estimate_parasitics -global_routing
 # chosen when the SDC is read with the tree built, so that reading comes on
 # these parasitics. Read before any, it chose a register that sat 56 ps
 # after the mean here. The first reading above names the clocks alone.
+# The clock nets get their wires only once the clocks are propagated, so the
+# estimate is made again and the SDC read once more on it.
 set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/func.sdc
+estimate_parasitics -global_routing
 read_sdc constraints/gconv_engine/func.sdc
 report_tns -max > $reports/9_route_global.rpt
 report_worst_slack -max >> $reports/9_route_global.rpt

@@ -63,7 +63,19 @@ update_parasitics
 # chosen when the SDC is read with the tree built, so that reading comes on
 # the stage's parasitics. Read before any, it chose a register 56 ps after
 # the mean at global route. The first reading above names the clocks alone.
+# The estimate skips the nets of an ideal clock, so the trees get their wires
+# only once the clocks are propagated: estimated with ideal clocks, a trunk
+# net read 1.7 fF instead of 18.4 fF and no wire delay, and hold repair then
+# chased column-clock skew that was not there. So the clock wires are
+# estimated after the second reading, and the SDC is read a third time for
+# the port reference on them.
 set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/$mode.sdc
+if {$parasitics eq "global"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_sdc constraints/gconv_engine/$mode.sdc
 set report [open $reports/${label}.txt w]
 puts $report [summary "before repair"]
