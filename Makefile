@@ -45,7 +45,7 @@ ci test:
 	bash scripts/ci.sh
 
 # Layout pictures for the run records
-runs/%.png: build/%.odb scripts/layout_png.tcl
+runs/%.png: build/%.odb scripts/layout_png.tcl scripts/common.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_png.tcl
 

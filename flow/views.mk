@@ -97,9 +97,9 @@ $$($(1)_HANDOFF)/stamps/sdc: handoff-content
 $$($(1)_HANDOFF)/stamps/hold: handoff-content
 	@scripts/stamp $$@ $$($(1)_TIMING_INPUTS) flow/handoff/hold.tcl
 $$($(1)_HANDOFF)/stamps/ir: handoff-content
-	@scripts/stamp $$@ $$($(1)_TIMING_INPUTS) flow/handoff/ir.tcl
+	@scripts/stamp $$@ $$($(1)_TIMING_INPUTS) flow/handoff/ir.tcl scripts/power_grid.tcl scripts/common.tcl
 $$($(1)_HANDOFF)/stamps/layout: handoff-content
-	@scripts/stamp $$@ flow/handoff/layout.tcl
+	@scripts/stamp $$@ flow/handoff/layout.tcl scripts/common.tcl
 
 # Layout
 $$($(1)_HANDOFF)/$(1).gds: $(HANDOFF_BUILD)/$(1)/final.gds | $(call HANDOFF_GDS_TARGET,$(1))

@@ -1,22 +1,13 @@
 # Hold-buffer area of a level against its cell area (limit under 10%)
 
+source scripts/common.tcl
 set level $::env(LEVEL)
 set limit 10.0
 
 # Database
 # Hold repair runs with the clock tree, so a level without a database from
 # that stage on cannot be judged.
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-    set database $::env(CHECK_DB)
-} else {
-    foreach stage {final 9_route 9_groute 8_cts} {
-        if {[file exists build/$level/$stage.odb]} {
-            set database build/$level/$stage.odb
-            break
-        }
-    }
-}
+set database [level_database $level 8_cts]
 if {$database eq "" || ![file exists $database]} {
     puts "FAIL $level hold buffers: no database after clock tree synthesis (final, 9_route, 9_groute or 8_cts)"
     exit 1
@@ -36,9 +27,7 @@ set hold_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [$master isPad]
-        || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
-        || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {[$master isBlock] || [$master isPad] || [is_filler $master]} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

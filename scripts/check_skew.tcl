@@ -1,6 +1,7 @@
 # Clock skew at register clock pins, one mode and one corner a session (limit 100 ps)
 # At the top the design is read flat, so partition registers count with the top's own.
 
+source scripts/common.tcl
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -16,17 +17,7 @@ if {$level eq "gconv_engine"} {
 } else {
     source flow/group_bank/platform.tcl
     set process [dict get $corner_process $corner]
-    set database ""
-    if {[info exists ::env(CHECK_DB)]} {
-        set database $::env(CHECK_DB)
-    } else {
-        foreach stage {final 9_route 9_groute 8_cts} {
-            if {[file exists build/$level/$stage.odb]} {
-                set database build/$level/$stage.odb
-                break
-            }
-        }
-    }
+    set database [level_database $level 8_cts]
     if {$database eq "" || ![file exists $database]} {
         puts "FAIL $check_name: no database after clock tree synthesis (final, 9_route, 9_groute or 8_cts)"
         exit 1

@@ -1,21 +1,12 @@
 # SLVT share of a level's standard cells (limit 28%)
 
+source scripts/common.tcl
 set level $::env(LEVEL)
 set limit 28.0
 
 # Database
 # The latest stage of the level is judged unless CHECK_DB names another.
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-    set database $::env(CHECK_DB)
-} else {
-    foreach stage {final 9_route 9_groute 8_cts 7_stitch 6_place} {
-        if {[file exists build/$level/$stage.odb]} {
-            set database build/$level/$stage.odb
-            break
-        }
-    }
-}
+set database [level_database $level 6_place]
 if {$database eq "" || ![file exists $database]} {
     puts "FAIL $level SLVT share: no database ($database)"
     exit 1
@@ -34,8 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock] || [$master isPad]} {
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
-        || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {[is_filler $master]} {
         incr skipped
         continue
     }

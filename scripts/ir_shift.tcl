@@ -1,5 +1,7 @@
 # Static IR drop in scan shift with random data, at 1.25 times the shift power
 
+source scripts/common.tcl
+source scripts/power_grid.tcl
 set level $::env(LEVEL)
 set check_name "$level shift IR drop"
 set output_dir build/checks/ir
@@ -46,17 +48,7 @@ proc run_step {what script} {
 }
 
 # Database
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-    set database $::env(CHECK_DB)
-} else {
-    foreach stage {final 9_route 9_groute 8_cts 7_stitch 6_place} {
-        if {[file exists build/$level/$stage.odb]} {
-            set database build/$level/$stage.odb
-            break
-        }
-    }
-}
+set database [level_database $level 6_place]
 if {$database eq "" || ![file exists $database]} {
     finish FAIL "no placed database ($database)"
 }
@@ -125,13 +117,8 @@ if {$largest_fanout <= 200} {
 }
 
 # Parasitics
-# The platform's layer values serve the placement estimate and the grid
-# alike. They stop at M7, and analyze_power_grid refuses a layer without
-# resistance (PSM-0021), so M8 and M9 take 0.01, a little above the
-# extraction rules' 8.4e-3 and 8.9e-3.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# The platform's layer values serve the placement estimate and the grid alike
+set_grid_layer_rc
 set spef build/signoff/$level/parasitics/TT.spef
 if {[file tail $database] eq "final.odb" && [file exists $spef]} {
     run_step "parasitics $spef" {
@@ -187,20 +174,13 @@ if {$level eq "gconv_engine"} {
 }
 
 run_step "power" {
-    set scene [sta::cmd_scene]
-    set groups [sta::design_power $scene]
-    set shift_mw [expr {1e3 * [lindex $groups 3]}]
-    dict for {name mw} $overrides {
-        set instance_mw [expr {1e3 * [lindex [sta::instance_power [get_cells $name] $scene] 3]}]
-        set shift_mw [expr {$shift_mw - $instance_mw + $mw}]
-        set_pdnsim_inst_power -inst $name -power [expr {$mw * 1e-3}]
-    }
+    lassign [design_power_mw $overrides] shift_mw group_mw
 }
 if {$shift_mw <= 0} {
     finish FAIL "no shift power"
 }
 note [format "timer: sequential %.3f, combinational %.3f, clock %.3f, macros %.3f mW (macros as their Liberty gives them)" \
-    {*}[lmap index {7 11 15 19} {expr {1e3 * [lindex $groups $index]}}]]
+    {*}$group_mw]
 note [format "shift power %.4f mW" $shift_mw]
 
 # Feed points
@@ -211,7 +191,6 @@ note [format "shift power %.4f mW" $shift_mw]
 # along those pins to the top's M6 straps is counted at the top.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set dbu [$block getDbUnitsPerMicron]
 set rail_sources {}
 if {$level eq "group_bank"} {
     foreach net {VDD VSS} {
@@ -233,41 +212,10 @@ for net in ("VDD", "VSS"):
     set counts {}
     foreach net {VDD VSS} {
         set source_file $output_dir/${level}_shift_$net.vsrc
-        set file [open $source_file w]
-        set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-        set straps {}
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach wire [$swire getWires] {
-                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-                    lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-                }
-            }
+        if {[catch {write_bump_sources $net $bumps $supply $source_file $configuration} count]} {
+            finish FAIL $count
         }
-        foreach {bump_net layer x y} $bumps {
-            if {$bump_net ne $net} {
-                continue
-            }
-            set px [expr {round($x * $dbu)}]
-            set py [expr {round($y * $dbu)}]
-            set size 0
-            foreach strap $straps {
-                lassign $strap x0 y0 x1 y1
-                if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-                    set size [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-                    break
-                }
-            }
-            if {$layer ne "M9" || $size == 0} {
-                close $file
-                finish FAIL "$net bump at ($x, $y) on $layer is off the M9 straps"
-            }
-            puts $file [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $voltage]
-            dict incr counts $net
-        }
-        close $file
-        if {![dict exists $counts $net]} {
-            finish FAIL "no $net bump in $configuration"
-        }
+        dict set counts $net $count
         dict set rail_sources $net [list -vsrc $source_file]
     }
     note "feed: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS bumps on M9, from $configuration"
@@ -295,19 +243,8 @@ foreach net {VDD VSS} {
     set drop_pct [expr {100.0 * $drop_mv / ($supply * 1e3)}]
 
     # Worst instance terminal
-    set worst_place "none"
-    set worst_drop -1
-    set file [open $output_dir/${level}_shift_$net.csv]
-    gets $file
-    while {[gets $file line] >= 0} {
-        lassign [split $line ,] instance terminal layer x y volts
-        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-        if {$drop > $worst_drop} {
-            set worst_drop $drop
-            set worst_place "$instance ($x, $y)"
-        }
-    }
-    close $file
+    lassign [worst_terminal $output_dir/${level}_shift_$net.csv $net $supply] instance terminal x y
+    set worst_place [expr {$instance eq "" ? "none" : "$instance ($x, $y)"}]
     dict set results $net [list $rail_mw $drop_mv $drop_pct $worst_place]
 }
 

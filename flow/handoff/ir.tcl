@@ -1,6 +1,7 @@
 # Static IR drop of a level in one mode at the typical corner, with maps of both rails
 
 source flow/handoff/level.tcl
+source scripts/power_grid.tcl
 set mode $::env(MODE)
 set toggle $::env(TOGGLE)
 set supply 0.7
@@ -77,25 +78,13 @@ if {$level eq "gconv_engine"} {
 }
 
 # Power
-set scene [sta::cmd_scene]
-set groups [sta::design_power $scene]
-set total_mw [expr {1e3 * [lindex $groups 3]}]
-dict for {name mw} $overrides {
-    set instance_mw [expr {1e3 * [lindex [sta::instance_power [get_cells $name] $scene] 3]}]
-    set total_mw [expr {$total_mw - $instance_mw + $mw}]
-    set_pdnsim_inst_power -inst $name -power [expr {$mw * 1e-3}]
-}
+lassign [design_power_mw $overrides] total_mw group_mw
 note [format "timer: sequential %.3f, combinational %.3f, clock %.3f, macros %.3f mW before the bank and partition figures" \
-    {*}[lmap index {7 11 15 19} {expr {1e3 * [lindex $groups $index]}}]]
+    {*}$group_mw]
 note [format "total power %.4f mW" $total_mw]
 
 # Grid resistance
-# The platform's values stop at M7, and analyze_power_grid refuses a layer
-# without resistance (PSM-0021), so M8 and M9 take 0.01, a little above the
-# extraction rules' 8.4e-3 and 8.9e-3.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+set_grid_layer_rc
 
 # Feed points
 # The partition is fed over its M5 supply pins, where the top's straps land.
@@ -105,8 +94,6 @@ set_layer_rc -layer M9 -resistance 0.01
 # drop shows on that row.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set rail_sources {}
 if {$level eq "group_bank"} {
     foreach net {VDD VSS} {
@@ -123,41 +110,8 @@ if {$level eq "group_bank"} {
     close $file
     set counts {}
     foreach net {VDD VSS} {
-        set straps {}
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach wire [$swire getWires] {
-                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-                    lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-                }
-            }
-        }
-        set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
         set source_file $solver_files/ir_${mode}_$net.vsrc
-        set file [open $source_file w]
-        foreach {bump_net layer x y} $bumps {
-            if {$bump_net ne $net} {
-                continue
-            }
-            set px [expr {round($x * $dbu)}]
-            set py [expr {round($y * $dbu)}]
-            set size 0
-            foreach strap $straps {
-                lassign $strap x0 y0 x1 y1
-                if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-                    set size [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-                    break
-                }
-            }
-            if {$layer ne "M9" || $size == 0} {
-                error "$net bump at ($x, $y) on $layer is off the M9 straps"
-            }
-            puts $file [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $voltage]
-            dict incr counts $net
-        }
-        close $file
-        if {![dict exists $counts $net]} {
-            error "no $net bump in $::env(BUMPS)"
-        }
+        dict set counts $net [write_bump_sources $net $bumps $supply $source_file $::env(BUMPS)]
         dict set rail_sources $net [list -vsrc $source_file]
     }
     note "feed: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS bumps on M9, from $::env(BUMPS)"
@@ -182,19 +136,8 @@ foreach net {VDD VSS} {
         error [format "%s carries %.4f mW in the solver against %.4f mW" $net $rail_mw $total_mw]
     }
 
-    set worst_place none
-    set worst_drop -1
-    set file [open $solver_files/ir_${mode}_$net.csv]
-    gets $file
-    while {[gets $file line] >= 0} {
-        lassign [split $line ,] instance terminal layer x y volts
-        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-        if {$drop > $worst_drop} {
-            set worst_drop $drop
-            set worst_place "$instance/$terminal ($x, $y)"
-        }
-    }
-    close $file
+    lassign [worst_terminal $solver_files/ir_${mode}_$net.csv $net $supply] instance terminal x y
+    set worst_place [expr {$instance eq "" ? "none" : "$instance/$terminal ($x, $y)"}]
     note [format "%-5s %9.3f %11.3f %8.1f %8.2f  %s" $net $total_mw [expr {$total_mw / $supply}] \
         [expr {$worst_volts * 1e3}] [expr {100.0 * $worst_volts / $supply}] $worst_place]
 }
