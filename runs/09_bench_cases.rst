@@ -200,3 +200,78 @@ build predate commit d60c5b0, and the new APB checks fail on any netlist
 whose register block still starts in the setup phase, as they should. The
 stitched-netlist side of the scan output check follows from the chain
 lengths and was not simulated. Coverage was not run.
+
+Partition bench
+---------------
+
+The partition now has a testbench of its own (``group_bank_tb``), which drives
+the partition's ports directly. It is an extra bench in the partition's
+sign-off configuration, so sign-off's mutant check runs it beside the top's
+bench, while the bench check runs the top's bench alone. It has five runs
+(ports, identity, shuffle, chain and reset).
+Every run first checks the scan outputs in test mode, then resets the
+partition and samples its outputs just after every clk edge.
+
+The bench plays the top's part in the gather pipeline. It drives a read of
+the source bank, takes read_data three cycles later, passes it through an
+emulated crossbar and drives the result on gather_data five cycles after the
+read, where Grouped-convolution engine specification, section Gather
+pipeline, places the partition's input register. Under the standard shuffle
+the lanes of the other seven sources come from words that the bench makes up,
+so any partition position can be run. The expected output words follow
+sections Permutations and Requantizer arithmetic of the same specification,
+and the bench reads them back from the destination bank once layer_done has
+risen. Inputs that no valid bit or layer_start qualifies take random values in
+every other cycle. layer_source_bank is held while a layer or a read-out runs,
+as Interface specification, section Read port, requires.
+
+=============================  ===============  ===============================================================
+check                          runs             what it checks
+=============================  ===============  ===============================================================
+scan outputs in test mode      every run        all four scan_out bits follow scan_in in test mode, or none
+                                                does. When all follow (the RTL's gates), scan_out is 0 whenever
+                                                test_mode is low
+read data holds                every run        read_data changes only two edges after the port register took
+                                                read_enable. Idle cycles carry random read_address and
+                                                read_rotate, so an extra bank read shows
+read port                      ports, and       read_data is the stored word rotated by read_rotate, in both
+                               after every      banks, back to back and with gaps
+                               layer
+layer levels                   every run        layer_start clears layer_ready and layer_done within four
+                                                cycles. They fall at no other time except in a reset.
+                                                layer_ready rises the same number of cycles after layer_start
+                                                in every layer and stays high while the layer runs, and
+                                                layer_done stays low until the last vector has been sent
+layer fields                   every run        the fields are valid only in the layer_start cycle and random in
+                                                all others, so a layer must run on the fields it took then
+layer outputs                  every run        every output word matches the model, at g = 2 to 16, P = 1 to 25,
+                                                weight images that wrap at address 256, identity, and the
+                                                shuffle at positions 0 and 2 to 7, with random idle cycles in
+                                                the gather stream and one after each vector when P = 1
+credits                        every run        load_credit never returns more credits than weight beats sent,
+                                                and all four are back after every load
+test mode                      ports            a bank beat in test mode writes nothing, and two weight beats
+                                                wait in the FIFO with no load_credit until test_mode falls.
+                                                Then exactly two credits return and a layer uses the two words
+chained layers                 chain            four layers in a row, each reading the bank that the previous
+                                                one wrote, with the next weight image loaded through the FIFO
+                                                while a layer runs
+reset                          reset            rst_n falls in the middle of a layer. One edge later the outputs
+                                                are unchanged, and from the second edge layer_done is 1,
+                                                layer_ready 0 and load_credit 0. The same layer then runs again
+                                                from the kept source bank. Weight beats held in the FIFO by test
+                                                mode are lost in a reset, so no credit returns and the next layer
+                                                still reads the old words
+=============================  ===============  ===============================================================
+
+In sign-off's mutant check the bench catches partition mutants 6, 95 and
+101, each in its ports run, with these first failures:
+
+.. code-block:: text
+
+   mutant 6:   BENCH FAIL scan_out bits 1110 follow scan_in in test mode and the others do not (run ports, cycle 34)
+   mutant 95:  BENCH FAIL ports layer output: bank 1 word 0 rotated by 5: expected 1ef07f7fc9f67f2bd05e1ef32c808048, got 11f07f7fe4f67f2b145e19f3c2808048 (run ports, cycle 382)
+   mutant 101: BENCH FAIL read_data changed without a read (ffffffffffffffffffffffffffffffff -> 163f74e74b8975967436f2722333d56c) (run ports, cycle 95)
+
+Partitions 4 and 8 still survive, since they are equivalent at the partition's
+ports for the reasons given above.

@@ -60,3 +60,9 @@ workload = "test=workload"
 from_ns = 5593.9
 to_ns = 5876.8
 macro_mw.fakeram_256x128 = 2.0
+
+# The partition's own bench, which drives its ports directly
+[[extra_bench]]
+top = "group_bank_tb"
+files = ["tb/group_bank_tb.sv"]
+plusargs = ["+test=ports", "+test=identity", "+test=shuffle", "+test=chain", "+test=reset"]

@@ -377,6 +377,8 @@ module gconv_engine_tb;
   int last_apb_waits = 0;
   int answer_waits_min = APB_WAIT_LIMIT;
   int answer_waits_max = 0;
+  longint access_cycle = 0;
+  longint ready_cycle = 0;
 
   // The request rises at the first edge of the access phase, and the core's acknowledge then
   // crosses two apb_clk flops before pready is registered. An answer therefore takes at least
@@ -392,21 +394,20 @@ module gconv_engine_tb;
       fail($sformatf("access to %h answered after %0d wait states, before the core's answer could cross", address, waits));
   endfunction
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
-    int waits;
-    if (!start_now) begin
-      @(posedge apb_clk);
-      #APB_DRIVE_NS;
-    end
+  // Setup phase
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : $urandom;
-    @(posedge apb_clk);
-    #APB_DRIVE_NS;
+  endtask
+
+  // Access phase, from penable to the apb_clk edge that takes pready
+  task automatic apb_access_phase(input string label, input logic [11:0] address, output logic [31:0] read_data,
+                                  output bit error, output int waits);
     apb_penable = 1'b1;
+    access_cycle = core_cycles;
     waits = 0;
     forever begin
       @(posedge apb_strobe);
@@ -414,17 +415,39 @@ module gconv_engine_tb;
         break;
       waits++;
       if (waits > APB_WAIT_LIMIT)
-        fatal($sformatf("APB %s of %h got no pready in %0d cycles", write ? "write" : "read", address, waits));
+        fatal($sformatf("%s got no pready in %0d cycles", label, waits));
     end
+    ready_cycle = core_cycles;
     read_data = apb_prdata;
     error = apb_pslverr;
-    last_apb_waits = waits;
     check_answer_waits(error, waits, address);
     @(posedge apb_clk);
     #APB_DRIVE_NS;
+  endtask
+
+  task automatic apb_release();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwdata = $urandom;
+  endtask
+
+  function automatic string apb_label(bit write, logic [11:0] address);
+    return $sformatf("APB %s of %h", write ? "write" : "read", address);
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
+    int waits;
+    if (!start_now) begin
+      @(posedge apb_clk);
+      #APB_DRIVE_NS;
+    end
+    apb_setup(write, address, data);
+    @(posedge apb_clk);
+    #APB_DRIVE_NS;
+    apb_access_phase(apb_label(write, address), address, read_data, error, waits);
+    last_apb_waits = waits;
+    apb_release();
   endtask
 
   // Transfers with no idle cycle between them: psel stays high into the next setup phase
@@ -435,28 +458,11 @@ module gconv_engine_tb;
     @(posedge apb_clk);
     #APB_DRIVE_NS;
     for (int index = 0; index < count; index++) begin
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      apb_pwrite = write[index];
-      apb_paddr = address[index];
-      apb_pwdata = write[index] ? data[index] : $urandom;
+      apb_setup(write[index], address[index], data[index]);
       @(posedge apb_clk);
       #APB_DRIVE_NS;
-      apb_penable = 1'b1;
-      waits = 0;
-      forever begin
-        @(posedge apb_strobe);
-        if (apb_pready)
-          break;
-        waits++;
-        if (waits > APB_WAIT_LIMIT)
-          fatal($sformatf("back-to-back transfer %0d got no pready", index));
-      end
-      read_data[index] = apb_prdata;
-      error[index] = apb_pslverr;
-      check_answer_waits(error[index], waits, address[index]);
-      @(posedge apb_clk);
-      #APB_DRIVE_NS;
+      apb_access_phase($sformatf("back-to-back transfer %0d", index), address[index], read_data[index],
+                       error[index], waits);
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1095,11 +1101,7 @@ module gconv_engine_tb;
     int waits;
     @(posedge apb_clk);
     #APB_DRIVE_NS;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
-    apb_paddr = ADDRESS_COMMAND;
-    apb_pwdata = command;
+    apb_setup(1'b1, ADDRESS_COMMAND, command);
     @(posedge apb_clk);
     #APB_DRIVE_NS;
     apb_penable = 1'b1;
@@ -1145,20 +1147,13 @@ module gconv_engine_tb;
   // APB3 transfer whose setup phase lasts 1 + setup_extra cycles. With abandon set, psel falls
   // after the setup phase and no access phase follows. pready must stay low through the setup
   // phase and the wait states, and be high for exactly one cycle.
-  longint access_cycle = 0;
-  longint ready_cycle = 0;
-
   task automatic apb_phased_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    input int setup_extra, input bit abandon,
                                    output logic [31:0] read_data, output bit error);
     int waits;
     @(posedge apb_clk);
     #APB_DRIVE_NS;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : $urandom;
+    apb_setup(write, address, data);
     for (int cycle = 0; cycle <= setup_extra; cycle++) begin
       @(posedge apb_strobe);
       if (apb_pready)
@@ -1169,8 +1164,7 @@ module gconv_engine_tb;
 
     // Setup phase alone
     if (abandon) begin
-      apb_psel = 1'b0;
-      apb_pwdata = $urandom;
+      apb_release();
       repeat (4) begin
         @(posedge apb_strobe);
         if (apb_pready)
@@ -1182,27 +1176,9 @@ module gconv_engine_tb;
     end
 
     // Access phase
-    apb_penable = 1'b1;
-    access_cycle = core_cycles;
-    waits = 0;
-    forever begin
-      @(posedge apb_strobe);
-      if (apb_pready)
-        break;
-      waits++;
-      if (waits > APB_WAIT_LIMIT)
-        fatal($sformatf("APB %s of %h got no pready in %0d cycles", write ? "write" : "read", address, waits));
-    end
-    ready_cycle = core_cycles;
-    read_data = apb_prdata;
-    error = apb_pslverr;
+    apb_access_phase(apb_label(write, address), address, read_data, error, waits);
     last_apb_waits = waits;
-    check_answer_waits(error, waits, address);
-    @(posedge apb_clk);
-    #APB_DRIVE_NS;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwdata = $urandom;
+    apb_release();
     @(posedge apb_strobe);
     if (apb_pready)
       fail($sformatf("access to %h: apb_pready high for more than one cycle", address));

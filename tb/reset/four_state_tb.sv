@@ -1,6 +1,40 @@
 // Four-state reset checks of both levels (Icarus, RTL or netlist)
 `timescale 1ns/1ps
 
+// Unknown outputs of one bench: samples per output and the first value seen
+module unknown_report #(parameter int OUTPUTS = 1);
+
+  string   output_name [OUTPUTS];
+  int      samples [OUTPUTS];
+  realtime first_seen [OUTPUTS];
+  string   first_value [OUTPUTS];
+  int      failures = 0;
+
+  initial foreach (samples[index]) samples[index] = 0;
+
+  task automatic unknown(input int index, input string name, input string value);
+    failures++;
+    if (samples[index] == 0) begin
+      output_name[index] = name;
+      first_seen[index] = $realtime;
+      first_value[index] = value;
+    end
+    samples[index]++;
+  endtask
+
+  task automatic summary(input string level);
+    foreach (samples[index]) begin
+      if (samples[index] != 0) begin
+        $display("FOUR_STATE X %0s = %0s first at %0.3f ns, %0d samples",
+                 output_name[index], first_value[index], first_seen[index], samples[index]);
+      end
+    end
+    if (failures == 0) $display("FOUR_STATE PASS %0s", level);
+    else $display("FOUR_STATE FAIL %0s: %0d unknown samples", level, failures);
+  endtask
+
+endmodule
+
 module four_state_top_tb;
 
   logic         core_clk = 1'b0;
@@ -32,35 +66,7 @@ module four_state_top_tb;
   wire [31:0]   scan_out;
   wire          scan_phase0;
 
-  gconv_engine dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .tile_in_valid(tile_in_valid),
-    .tile_in_ready(tile_in_ready),
-    .tile_in_data(tile_in_data),
-    .result_out_valid(result_out_valid),
-    .result_out_ready(result_out_ready),
-    .result_out_data(result_out_data),
-    .weight_load_valid(weight_load_valid),
-    .weight_load_ready(weight_load_ready),
-    .weight_load_data(weight_load_data),
-    .apb_clk(apb_clk),
-    .apb_rst_n(apb_rst_n),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .test_clk(test_clk),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .scan_phase0(scan_phase0)
-  );
+  gconv_engine dut (.*);
 
   // Clocks
   // test_clk stays stopped in functional mode, as in the functional bench runs.
@@ -71,41 +77,25 @@ module four_state_top_tb;
   always #1.25 if (test_clk_run) test_clk = ~test_clk;
 
   // Unknown-value report
-  localparam int OUTPUTS = 10;
-  string   output_name [OUTPUTS] = '{"tile_in_ready", "weight_load_ready", "result_out_valid", "apb_pready", "apb_pslverr", "scan_out", "scan_phase0", "result_out_data", "apb_prdata", "scan_phase0 in test mode"};
-  int      samples [OUTPUTS];
-  realtime first_seen [OUTPUTS];
-  string   first_value [OUTPUTS];
-  int      failures = 0;
-
-  initial foreach (samples[index]) samples[index] = 0;
-
-  task automatic unknown(input int index, input string value);
-    failures++;
-    if (samples[index] == 0) begin
-      first_seen[index] = $realtime;
-      first_value[index] = value;
-    end
-    samples[index]++;
-  endtask
+  unknown_report #(.OUTPUTS(10)) report ();
 
   // Functional checks, sampled mid-cycle in both domains
   logic checking = 1'b0;
 
   always @(negedge core_clk or negedge apb_clk) begin
     if (checking) begin
-      if ($isunknown(tile_in_ready)) unknown(0, $sformatf("%b", tile_in_ready));
-      if ($isunknown(weight_load_ready)) unknown(1, $sformatf("%b", weight_load_ready));
-      if ($isunknown(result_out_valid)) unknown(2, $sformatf("%b", result_out_valid));
-      if ($isunknown(apb_pready)) unknown(3, $sformatf("%b", apb_pready));
-      if ($isunknown(apb_pslverr)) unknown(4, $sformatf("%b", apb_pslverr));
-      if ($isunknown(scan_out)) unknown(5, $sformatf("%h", scan_out));
-      if ($isunknown(scan_phase0)) unknown(6, $sformatf("%b", scan_phase0));
+      if ($isunknown(tile_in_ready)) report.unknown(0, "tile_in_ready", $sformatf("%b", tile_in_ready));
+      if ($isunknown(weight_load_ready)) report.unknown(1, "weight_load_ready", $sformatf("%b", weight_load_ready));
+      if ($isunknown(result_out_valid)) report.unknown(2, "result_out_valid", $sformatf("%b", result_out_valid));
+      if ($isunknown(apb_pready)) report.unknown(3, "apb_pready", $sformatf("%b", apb_pready));
+      if ($isunknown(apb_pslverr)) report.unknown(4, "apb_pslverr", $sformatf("%b", apb_pslverr));
+      if ($isunknown(scan_out)) report.unknown(5, "scan_out", $sformatf("%h", scan_out));
+      if ($isunknown(scan_phase0)) report.unknown(6, "scan_phase0", $sformatf("%b", scan_phase0));
       if (result_out_valid !== 1'b0 && $isunknown(result_out_data)) begin
-        unknown(7, $sformatf("%h", result_out_data));
+        report.unknown(7, "result_out_data", $sformatf("%h", result_out_data));
       end
       if (apb_pready !== 1'b0 && $isunknown(apb_prdata)) begin
-        unknown(8, $sformatf("%h", apb_prdata));
+        report.unknown(8, "apb_prdata", $sformatf("%h", apb_prdata));
       end
     end
   end
@@ -138,7 +128,7 @@ module four_state_top_tb;
   always @(negedge test_clk) begin
     if (entry_checking) begin
       if ($isunknown(scan_phase0)) begin
-        unknown(9, $sformatf("%b", scan_phase0));
+        report.unknown(9, "scan_phase0 in test mode", $sformatf("%b", scan_phase0));
       end else if (!$isunknown(phase0_last) && scan_phase0 !== phase0_last) begin
         if (last_change >= 0 && entry_samples - last_change != 4) phase0_errors++;
         last_change = entry_samples;
@@ -175,19 +165,12 @@ module four_state_top_tb;
     repeat (32) @(posedge test_clk);
     #0.3 entry_checking = 1'b0;
     if (phase0_errors != 0 || phase0_changes < entry_samples / 4 - 1) begin
-      failures++;
+      report.failures++;
       $display("FOUR_STATE scan_phase0 toggled %0d times in %0d test_clk cycles, %0d at a wrong distance",
                phase0_changes, entry_samples, phase0_errors);
     end
 
-    foreach (samples[index]) begin
-      if (samples[index] != 0) begin
-        $display("FOUR_STATE X %0s = %0s first at %0.3f ns, %0d samples",
-                 output_name[index], first_value[index], first_seen[index], samples[index]);
-      end
-    end
-    if (failures == 0) $display("FOUR_STATE PASS gconv_engine");
-    else $display("FOUR_STATE FAIL gconv_engine: %0d unknown samples", failures);
+    report.summary("gconv_engine");
     $finish;
   end
 
@@ -223,63 +206,20 @@ module four_state_partition_tb;
   wire          layer_ready;
   wire          layer_done;
 
-  group_bank dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .load_valid(load_valid),
-    .load_target(load_target),
-    .load_address(load_address),
-    .load_data(load_data),
-    .load_credit(load_credit),
-    .read_enable(read_enable),
-    .read_address(read_address),
-    .read_rotate(read_rotate),
-    .read_data(read_data),
-    .gather_valid(gather_valid),
-    .gather_data(gather_data),
-    .layer_start(layer_start),
-    .layer_group_width(layer_group_width),
-    .layer_pixel_count(layer_pixel_count),
-    .layer_weight_base(layer_weight_base),
-    .layer_permutation(layer_permutation),
-    .layer_rotate(layer_rotate),
-    .layer_source_bank(layer_source_bank),
-    .layer_ready(layer_ready),
-    .layer_done(layer_done)
-  );
+  group_bank dut (.*);
 
   always #0.4715 clk = ~clk;
 
-  localparam int OUTPUTS = 4;
-  string   output_name [OUTPUTS] = '{"load_credit", "layer_ready", "layer_done", "scan_out"};
-  int      samples [OUTPUTS];
-  realtime first_seen [OUTPUTS];
-  string   first_value [OUTPUTS];
-  int      failures = 0;
-
-  initial foreach (samples[index]) samples[index] = 0;
-
-  task automatic unknown(input int index, input string value);
-    failures++;
-    if (samples[index] == 0) begin
-      first_seen[index] = $realtime;
-      first_value[index] = value;
-    end
-    samples[index]++;
-  endtask
+  unknown_report #(.OUTPUTS(4)) report ();
 
   logic checking = 1'b0;
 
   always @(negedge clk) begin
     if (checking) begin
-      if ($isunknown(load_credit)) unknown(0, $sformatf("%b", load_credit));
-      if ($isunknown(layer_ready)) unknown(1, $sformatf("%b", layer_ready));
-      if ($isunknown(layer_done)) unknown(2, $sformatf("%b", layer_done));
-      if ($isunknown(scan_out)) unknown(3, $sformatf("%b", scan_out));
+      if ($isunknown(load_credit)) report.unknown(0, "load_credit", $sformatf("%b", load_credit));
+      if ($isunknown(layer_ready)) report.unknown(1, "layer_ready", $sformatf("%b", layer_ready));
+      if ($isunknown(layer_done)) report.unknown(2, "layer_done", $sformatf("%b", layer_done));
+      if ($isunknown(scan_out)) report.unknown(3, "scan_out", $sformatf("%b", scan_out));
     end
   end
 
@@ -288,14 +228,7 @@ module four_state_partition_tb;
     #10 checking = 1'b1;
     #10 rst_n = 1'b1;
     #100;
-    foreach (samples[index]) begin
-      if (samples[index] != 0) begin
-        $display("FOUR_STATE X %0s = %0s first at %0.3f ns, %0d samples",
-                 output_name[index], first_value[index], first_seen[index], samples[index]);
-      end
-    end
-    if (failures == 0) $display("FOUR_STATE PASS group_bank");
-    else $display("FOUR_STATE FAIL group_bank: %0d unknown samples", failures);
+    report.summary("group_bank");
     $finish;
   end
 
