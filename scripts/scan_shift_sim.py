@@ -327,7 +327,7 @@ def stub_missing(netlists, defined_files, work):
 
 
 def read_chain_list(path):
-    """Chain members from the scan position lists: "chain position element [lockup]", a partition
+    """Chain members from the scan position lists: "chain position element [lockup or link um]", a partition
     segment written as "group_bank INSTANCE chain N" and given as a (instance, chain) pair"""
     chains = {}
     lockups = {}
@@ -338,8 +338,10 @@ def read_chain_list(path):
         chain, position, element = int(fields[0]), int(fields[1]), fields[2].strip()
         segment = re.fullmatch(r"group_bank\s+(\S+)\s+chain\s+(\d+)", element)
         chains.setdefault(chain, []).append((position, (segment.group(1), int(segment.group(2))) if segment else element))
-        if len(fields) > 3 and fields[3].strip() not in ("", "-"):
-            lockups.setdefault(chain, []).append(fields[3].strip())
+        # The partition's list gives each link's length in um there instead of a lockup
+        extra = fields[3].strip() if len(fields) > 3 else ""
+        if extra not in ("", "-") and not re.fullmatch(r"[0-9.]+", extra):
+            lockups.setdefault(chain, []).append(extra)
     ordered = {chain: [element for _, element in sorted(members)] for chain, members in sorted(chains.items())}
     return ordered, lockups
 
