@@ -253,21 +253,22 @@ A second review of the revised plan found the cases below.
      - covered at the partition; open at the top
    * - J
      - medium
-     - With the internal enable free, the timer launches it from the
-       retiming register at every test_clk edge and checks hold at every SE
-       pin against the phase edge at the same time. Only column 3 in shift
-       has such a launch. Capture hold repair added 7,395 buffers, and the
-       top's hold buffers reached 11.63% of cell area.
-     - The retiming register gets a generated clock of its own in shift and
-       capture (scan_en_launch), which rises only on the test_clk edges that
-       end a count-3 cycle. A k-induction proof on the divider's RTL shows
-       that the retimed enable changes only on those edges and that phase N
-       opens only after a count-N cycle (count 0 in capture). Column 3 in
-       shift keeps its same-edge hold check, and every other SE pin is timed
-       from 7.5 ns to the next phase edge.
-     - formal/scan_enable_launch.sv (make proof-scan-enable), hold-buffer
-       script
-     - open: the top is not yet rebuilt with it
+     - Capture's hold repair at the tree stage added 7,395 buffers, and the
+       top's hold buffers reached 11.63% of cell area. Record 11 put this
+       down to the internal scan enable, launched at every test_clk edge.
+       With that fixed the count was the same, and the paths read were
+       partition inputs in func and capture alike. The repair sessions had
+       estimated parasitics while the clocks were still ideal, which leaves
+       the clock nets without wires, so the core registers' clock came 160 ps
+       early against the padded column clocks at FF.
+     - The repair sessions estimate the clock wires once the clocks are
+       propagated. The scan-enable retiming register also gets a clock of its
+       own (scan_en_launch) at the edges that end a count-3 cycle, proved on
+       the divider's RTL, so the timer launches the internal enable only where
+       it really changes.
+     - hold-buffer script (3.10% at global route, record 12),
+       formal/scan_enable_launch.sv (make proof-scan-enable)
+     - covered
    * - K
      - medium
      - The lockup latches of a column hung on one BUFx4 (706 ps of clock
