@@ -45,7 +45,7 @@ endef
 
 .PHONY: gconv_engine-synth gconv_engine-floorplan gconv_engine-pdn gconv_engine-taps \
 	gconv_engine-scan gconv_engine-place gconv_engine-stitch gconv_engine-cts \
-	gconv_engine-groute gconv_engine-route gconv_engine-finish gconv_engine-gds gconv_engine-eco \
+	gconv_engine-groute gconv_engine-route gconv_engine-finish gconv_engine-gds gconv_engine-eco gconv_engine-vt \
 	gconv_engine-clean FORCE
 
 gconv_engine-synth: $(GCONV_BUILD)/1_synth.v
@@ -59,6 +59,7 @@ gconv_engine-cts: $(GCONV_BUILD)/8_cts.odb
 gconv_engine-groute: $(GCONV_BUILD)/9_groute.odb
 gconv_engine-route: $(GCONV_BUILD)/9_route.odb
 gconv_engine-eco: $(GCONV_BUILD)/10_eco.odb
+gconv_engine-vt: $(GCONV_BUILD)/10_vt.odb
 gconv_engine-finish: $(GCONV_BUILD)/final.odb
 gconv_engine-gds: $(GCONV_BUILD)/final.gds
 
@@ -99,6 +100,9 @@ $(GCONV_STAMPS)/route: FORCE
 $(GCONV_STAMPS)/eco: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl \
 		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+
+$(GCONV_STAMPS)/vt: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/finish: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl
@@ -180,7 +184,13 @@ $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW))
 	$(call gconv_eco,shift,10_eco_func,10_eco_shift,0)
 	$(call gconv_eco,capture,10_eco_shift,10_eco,0)
-$(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/finish
+# Setup by threshold-voltage swaps alone, on the ECO's own extraction
+$(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/vt
+	EXTRACT_DB=$(GCONV_BUILD)/10_eco.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_vt.log 2>&1
+	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef $(GCONV_OPENROAD) $(GCONV_FLOW)/eco_vt.tcl > $(GCONV_BUILD)/logs/10_vt.log 2>&1
+
+$(GCONV_BUILD)/final.odb: $(GCONV_BUILD)/10_vt.odb $(GCONV_STAMPS)/finish
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/finish.tcl > $(GCONV_BUILD)/logs/final.log 2>&1
 $(GCONV_BUILD)/final.gds: $(GCONV_BUILD)/final.odb $(GCONV_STAMPS)/gds
 	$(GCONV_FLOW)/gds.sh $(GCONV_BUILD) $(FLOW_HOME)/platforms/asap7 $(GCONV_VIEWS) \

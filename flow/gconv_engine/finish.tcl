@@ -1,7 +1,7 @@
 # Top finish: fill, supplies, final database, DEF and netlist
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/10_eco.odb
+read_db $build/10_vt.odb
 
 # Decap and fill went in ahead of detailed routing. Any gap left takes a
 # filler; decap cells stay out, since added after routing they can break

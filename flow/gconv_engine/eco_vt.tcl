@@ -1,0 +1,65 @@
+# Top setup repair on the routed database by threshold-voltage swaps alone
+#
+# The ECO passes judge their reroute on a global-route estimate, which read
+# setup +47.3 ps where the extraction then read -65.4 ps (run record 12). A
+# swap to a faster flavour keeps each cell's footprint and pins, so the wires
+# stay as routed and this stage needs no routing of its own.
+source [file dirname [info script]]/setup.tcl
+set reports $build/reports
+
+read_db $build/10_eco.odb
+read_both_corners
+set ::clock_tree_built 1
+read_sdc constraints/gconv_engine/func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(VT_SPEF)
+}
+read_sdc constraints/gconv_engine/func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+proc slack_ps {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc summary {step} {
+  set line $step:
+  foreach corner {slow fast} {
+    append line [format " %s setup %.1f hold %.1f," $corner [slack_ps max $corner] [slack_ps min $corner]]
+  }
+  return [string trimright $line ,]
+}
+
+set report [open $reports/eco_vt.txt w]
+puts $report [summary "routed"]
+report_checks -path_delay max -scenes slow -group_path_count 8 -format end -digits 1 > $reports/eco_vt_setup_before.txt
+
+# Swaps
+# swapMaster tells the global router of each touched net, which crashes
+# unless the router holds the design, so it is started here. Its incremental
+# routes are never finished, and the detailed wires stay as they are.
+set swapped 0
+if {[slack_ps max slow] < 5.0} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -match_cell_footprint -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
+  set swapped 1
+}
+puts $report [summary "after the swaps"]
+report_checks -path_delay max -scenes slow -group_path_count 8 -format end -digits 1 > $reports/eco_vt_setup_after.txt
+report_checks -path_delay min -scenes fast -group_path_count 8 -format end -digits 1 > $reports/eco_vt_hold_after.txt
+
+# A swap that costs hold is not kept: the stage fails instead.
+if {[slack_ps min fast] < 0.0 || [slack_ps min slow] < 0.0} {
+  close $report
+  error "hold missed after the swaps"
+}
+close $report
+puts [exec cat $reports/eco_vt.txt]
+write_db $build/10_vt.odb
