@@ -29,7 +29,8 @@ if {[llength $launch_clock] != 1} {
     puts "FAIL $check_name: no clock scan_en_launch in the shift constraints"
     exit 1
 }
-set launch_edge [lindex [get_property $launch_clock waveform] 0]
+set launch_edge [sta::time_sta_ui [lindex [$launch_clock waveform] 0]]
+puts [format "scan_en_launch rises %.1f ps into its period" $launch_edge]
 
 # Endpoints
 # Every scan flop, top and partitions, by its SE pin

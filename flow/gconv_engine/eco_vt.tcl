@@ -41,8 +41,13 @@ report_checks -path_delay max -scenes slow -group_path_count 8 -format end -digi
 
 # Swaps
 # swapMaster tells the global router of each touched net, which crashes
-# unless the router holds the design, so it is started here. Its incremental
-# routes are never finished, and the detailed wires stay as they are.
+# unless the router holds the design, so it is started here. The router then
+# drops those nets' detailed wires, so this session writes only the list of
+# swaps, and apply_swaps.py makes them on the routed database by odb alone.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set swapped 0
 if {[slack_ps max slow] < 5.0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -60,6 +65,20 @@ if {[slack_ps min fast] < 0.0 || [slack_ps min slow] < 0.0} {
   close $report
   error "hold missed after the swaps"
 }
+set swaps [open $::env(VT_SWAPS) w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    error "new instance $name after the swaps"
+  }
+  if {[dict get $masters $name] ne $master} {
+    puts $swaps "$name [dict get $masters $name] $master"
+    incr count
+  }
+}
+close $swaps
+puts $report "$count swaps"
 close $report
 puts [exec cat $reports/eco_vt.txt]
-write_db $build/10_vt.odb
