@@ -263,7 +263,7 @@ A second review of the revised plan found the cases below.
        early against the padded column clocks at FF.
      - The repair sessions estimate the clock wires once the clocks are
        propagated. The scan-enable retiming register also gets a clock of its
-       own (scan_en_launch) at the edges that end a count-3 cycle, proved on
+       own (scan_ph_enable) at the edges that end a count-3 cycle, proved on
        the divider's RTL, so the timer launches the internal enable only where
        it really changes.
      - hold-buffer script (3.10% at global route, record 12),

@@ -1,4 +1,4 @@
-// Proof behind the scan_en_launch clock of the shift and capture constraints.
+// Proof behind the scan_ph_enable clock of the shift and capture constraints.
 //
 // The constraints clock the scan-enable retiming register by a generated
 // clock that rises only on the test_clk edges that end a count-3 cycle, at

@@ -24,6 +24,9 @@ run   record                                level         stage       WNS    TNS
 11    11_fourth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       97842eb
 11    11_fourth_pass                        gconv_engine  groute      -27.5  \-        +14.3   0         \-     6,261       7c67593
 11    11_fourth_pass                        gconv_engine  route       -33.3  -70.2     +6.5    0         0      \-          7c67593
+12    12_fifth_pass (PASS)                  group_bank    final       +12.4  0         +4.1    0         0      7,712       78c58ba
+12    12_fifth_pass                         gconv_engine  groute      -44.0  -4241.4   +14.3   0         \-     \-          fa41858
+12    12_fifth_pass (FAIL: ir, sdc)         gconv_engine  final       +9.4   0         +5.3    0         \-     5,727       65c6021
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -31,5 +34,8 @@ figures come from a partial sign-off run on a database with routing
 markers. Row 10 simulated record 07's netlists. The top's rows 11 are the
 flow's own timing: at global route hold is the worst of its three modes at
 FF, and after detailed route it is func on the ECO stage's extraction.
-Neither database has a sign-off run. Figures that rest on the fakerams' typical-only model are
+Neither database has a sign-off run. Row 12's final top row is a sign-off
+run without drc, coverage and mutants (drc ran alone on the database before
+the threshold-voltage swaps), and its global-route TNS is the
+flow's figure before repair. Figures that rest on the fakerams' typical-only model are
 estimates.

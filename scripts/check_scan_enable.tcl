@@ -22,15 +22,15 @@ if {[llength $retimed] != 1} {
 }
 set launch [get_pins -of_objects $retimed -filter "lib_pin_name == CLK"]
 
-# The constraints clock the register by scan_en_launch, which rises 7.5 ns
+# The constraints clock the register by scan_ph_enable, which rises 7.5 ns
 # into the 10 ns frame; arrivals count from that edge.
-set launch_clock [get_clocks -quiet scan_en_launch]
+set launch_clock [get_clocks -quiet scan_ph_enable]
 if {[llength $launch_clock] != 1} {
-    puts "FAIL $check_name: no clock scan_en_launch in the shift constraints"
+    puts "FAIL $check_name: no clock scan_ph_enable in the shift constraints"
     exit 1
 }
 set launch_edge [sta::time_sta_ui [lindex [$launch_clock waveform] 0]]
-puts [format "scan_en_launch rises %.1f ps into its period" $launch_edge]
+puts [format "scan_ph_enable rises %.1f ps into its period" $launch_edge]
 
 # Endpoints
 # Every scan flop, top and partitions, by its SE pin
@@ -44,7 +44,7 @@ if {[llength $enable_pins] == 0} {
 # Settling at the slow corner
 # The only source of the SE network is the retiming register, so each pin's
 # arrival counts from the edge that launches the change (the arrival less
-# scan_en_launch's edge), clock latency to the register included, late derate
+# scan_ph_enable's edge), clock latency to the register included, late derate
 # applied. The first
 # slack query builds the timing graph, which get_property needs.
 sta::worst_slack_cmd max

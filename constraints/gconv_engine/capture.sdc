@@ -21,12 +21,13 @@ create_generated_clock -name scan_ph3 -source [get_ports test_clk] -edges {1 2 9
 # changes only there: at 7.5 ns in this 10 ns frame. A clock of its own with
 # that edge lets the timer launch the internal enable only where it really
 # changes. The edges are proved on the divider's RTL
-# (formal/scan_enable_launch.sv, scripts/prove_scan_enable_launch.sh).
-create_generated_clock -name scan_en_launch -source [get_ports test_clk] -edges {7 8 15} \
+# (formal/scan_enable_launch.sv, scripts/prove_scan_enable_launch.sh). Its
+# name falls under the specification's scan_ph* test clocks of 10 ns.
+create_generated_clock -name scan_ph_enable -source [get_ports test_clk] -edges {7 8 15} \
   [get_pins {u_scan_clock_divider/scan_en_retimed*/CLK}]
 
 # test_clk itself ends at the gate outputs, where the phases start, and at
-# the retiming register; beyond them only the phase clocks and scan_en_launch
+# the retiming register; beyond them only the phase clocks and scan_ph_enable
 # exist.
 set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
   [get_pins {u_scan_clock_divider/gen_phase*.u_phase_gate/u_icg/GCLK u_scan_clock_divider/scan_en_retimed*/CLK}]
@@ -37,7 +38,7 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en low for the capture pulse.
 set_case_analysis 0 [get_ports scan_en]
 # The internal scan enable stays free. It leaves the retiming register on
-# scan_en_launch at 7.5 ns, so every SE pin is timed to the capture pulse at
+# scan_ph_enable at 7.5 ns, so every SE pin is timed to the capture pulse at
 # 10 ns for setup and to the pulse at 0 ns for hold: no phase pulses on the
 # edge on which the enable changes in this mode.
 

@@ -21,14 +21,14 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 ## Targets and results
 
 The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS
-on its rebuilt database (run record 11). The top's last sign-off run is
-still that of record 07, which ended SIGNOFF OPEN. The top has since been
-rebuilt with the RTL changes below and a new flow, and it reached global
-route with hold met in every mode and setup within 27.5 ps at SS (record
-11), and it routed without violations. Its ECO passes and sign-off have not
-run to the end, so
-every figure of the top in the table below is still that of record 07
-unless the row says otherwise. Every miss stands in `signoff/pending`.
+on its rebuilt database (run record 12, the same figures as record 11). The
+top was rebuilt in record 12 and, for the first time, meets setup and hold
+in every mode and corner at sign-off, with its IR drop within its share.
+Its last sign-off run left out drc, coverage and mutants and ended SIGNOFF
+FAIL on two items that the configuration has since settled (a pending row
+for IR that no longer failed, and a clock name outside the specification's
+clock list). Clock slew at three pins and data slew at 22 pins stay open,
+with the own checks listed below. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -36,22 +36,22 @@ unless the row says otherwise. Every miss stands in `signoff/pending`.
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup -7.1 ps (func, SS), hold -43.8 ps (shift, SS), pulse width -328 ps at the lockup latches | 07 | 5955bbc |
-| top timing at global route (flow's own) | met | setup -27.5 ps (func, SS); hold +14.3, +14.6, +12.4 ps (func, shift, capture, FF) | 11 | 7c67593 |
-| top timing after detailed route (flow's own extraction) | met | setup -33.3 ps, hold +6.5 ps (func); no routing violation | 11 | 7c67593 |
+| top setup and hold, signed off | met in three modes | setup +9.4 ps, hold +5.3 ps, worst mode and corner; pulse width met (sign-off without drc, coverage and mutants) | 12 | 65c6021 |
+| top timing at global route (flow's own) | met | setup -44.0 ps (func, SS); hold +14.3 ps (FF), no overflow | 12 | fa41858 |
+| top timing after detailed route (flow's own extraction) | met | setup -39.4 ps, hold +7.4 ps (func); after the ECO passes and 16 threshold-voltage swaps +8.4 ps and +5.5 ps | 12 | 65c6021 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
-| SLVT share | at most 28% a level | 27.3% partition (11), 17.6% top at global route (11) | 11 | 7c67593 |
+| SLVT share | at most 28% a level | 27.3% partition, 20.7% top | 12 | 65c6021 |
 | skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (11); flat across the levels 175.3 ps (core_clk, SS, 07) | 07, 11 | 97842eb |
-| hold buffers | under 10% of cell area | 1.01% partition (11); top 11.63% at global route (11) | 11 | 7c67593 |
-| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (11); top 3.63% (VSS), 3.18% (VDD) on the old grid (07) | 07, 11 | 97842eb |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133% (11), top 1.555% on the old grid (07) | 07, 11 | 97842eb |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (11); top 1,487 to 1,488 cycles (07) | 07, 11 | 97842eb |
+| hold buffers | under 10% of cell area | 1.01% partition, 3.12% top | 12 | 65c6021 |
+| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121%, top 1.84% (VSS) and 1.78% (VDD) | 12 | 65c6021 |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 12 | 65c6021 |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08%; top 1,487 to 1,488 cycles, 0.07% | 12 | 65c6021 |
 | scan shift simulation, final netlists | every chain | partition PASS at zero delay, SS and FF; top PASS at FF, FAIL at SS on 9 of 32 chains (record 07's netlists) | 10 | 82f51e6 |
 | four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 07 | 5955bbc |
-| internal scan-enable settling | 2.0 ns at SS | 4,222 ps on record 07's netlists; partition share 900 ps met with +370.9 ps (11) | 07, 11 | 97842eb |
+| internal scan-enable settling | 2.0 ns at SS | 1,237 ps at SS, 828 ps at FF; column-3 hold +300.3 ps (SS) and +177.8 ps (FF) | 12 | 65c6021 |
 
 The planned cell counts of the specification now come from synthesis of the
 frozen RTL, with a table by unit (specification, section Cell counts, made
@@ -61,24 +61,20 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 The main ones, each in `signoff/pending` with its figure:
 
-- The top has no sign-off run on its new flow. It is routed; the ECO
-  passes (one a mode, the functional one balancing the column clocks), GDS
-  and sign-off are the next run.
-- Hold-buffer area at the top is 11.63% at global route. With the internal
-  scan enable free in the test modes, the timer checks hold from its
-  retiming register at every SE pin against the same test_clk edge, which
-  only column 3 in shift really sees. Capture's repair added 7,395 buffers
-  for it. This needs a constraint with a proof, or a retiming clock that
-  the timer can follow (design review, case J).
-- The top's IR drop on the new grid (M6 every 2.7 um over the partitions),
-  the latch clocks, flat skew and flat timing, and the scan-enable window
-  are still unmeasured on a rebuilt top.
-- The SDF scan simulation of record 07's top fails at SS, since scan enable
-  settled in 3.1 ns there. It must run again on the rebuilt top.
-- Partition mutants 6, 95 and 101 differ only at the partition's own ports,
-  which the top's bench cannot see; they need a partition bench of their
-  own. Top mutants 22 and 91 are not visible at any top port (run record
-  09).
+- The top has not had a full sign-off run on its final database. The run of
+  record 12 left out drc, coverage and mutants, and drc ran alone on the
+  database before the threshold-voltage swaps. The next run is the whole
+  command with `--record`, after the rebuild that the clock's new name
+  brings about.
+- Clock slew at the top: 3 of 5,898 clock pins are over 60 ps at TT, worst
+  the scan-enable retiming register on the untreed test_clk net (118.6 ps).
+- Data slew at the top: 22 pins over 320 ps at SS, worst the ECO's own slew
+  buffer that drives test_mode into seven partitions (736 ps). The ECO's
+  slew repair needs to build a tree for such nets.
+- Flat timing and flat skew across the levels, and the top's SDF scan
+  simulation, are listed with their figures in `signoff/pending`.
+- Top mutants 22 and 91 are not visible at any top port, and partition
+  mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
 ## RTL freeze
 
@@ -96,7 +92,7 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off: only `SIGNOFF PASS` from it counts as signed off. It also needs
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 `/opt/orfs/flow`), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout, Tcl and Python 3.
+KLayout, SymbiYosys with Yices (for the scan-enable proof), Tcl and Python 3.
 
 ## Building and testing
 
@@ -104,7 +100,8 @@ The test command is
 
     make ci
 
-It runs the model's self-check, regenerates the bench cases and compares them
+It runs the model's self-check, proves the scan-enable launch edges
+(`make proof-scan-enable`), regenerates the bench cases and compares them
 with the committed ones, runs `signoff run --only lock,design,bench` at both
 levels and the mutants and coverage at the top, takes the partition through
 placement (which fails on an unconstrained endpoint, an unmatched constraint,
