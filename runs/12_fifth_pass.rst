@@ -91,7 +91,24 @@ Own checks
 
 Hold buffers 3.12% of cell area, SLVT 20.7%, 32 chains of 1,487 to 1,488
 flops (0.07%), floorplan targets all pass, shift IR at 1.25x 0.854% against
-2.5%.
+2.5%. The scan-enable check reads 1,237 ps of settling at SS against 2.0 ns
+(828 ps at FF), with column-3 hold at +300.3 ps (SS) and +177.8 ps (FF). It
+now counts arrivals from the launch clock's edge, and its planted-fault test
+still fails it on an SE pin cut off the network.
+
+The SDF scan simulation passes every chain of both levels at SS and at FF:
+
+.. code-block:: text
+
+   scan shift group_bank (SS): PASS, 4 of 4 chains (compile 15 s, simulation 358 s)
+   scan shift group_bank (FF): PASS, 4 of 4 chains (compile 16 s, simulation 370 s)
+   scan shift gconv_engine (SS): PASS, 32 of 32 chains (compile 81 s, simulation 4272 s)
+   scan shift gconv_engine (FF): PASS, 32 of 32 chains (compile 82 s, simulation 4279 s)
+
+The top's run used the netlist and SDF from before the 16 swaps, which change
+no logic. The partition's chain list now gives each link's length in its
+fourth field, which the simulation first took for a lockup name. The reader
+now tells them apart (commit d8198cb).
 
 Sign-off
 --------
@@ -143,3 +160,20 @@ scan-enable settling, SS (limit 2.0 ns)    4,222 ps            1,237 ps
 column-3 scan-enable hold, SS / FF         +1,437.4 ps / \-    +300.3 / +177.8 ps
 verdict                                    OPEN                FAIL (ir, sdc)
 =========================================  ==================  ==================
+
+What was not run
+----------------
+
+- The top's full sign-off with ``--record``: drc ran alone on the database
+  before the swaps and had not ended when this record was written, and
+  coverage and mutants were left to CI. runs/signoff.csv still holds record
+  07's top figures.
+- The rename of the retiming clock makes the next build redo the top from
+  its tree stage. The database signed off here was built with the old name.
+- Flat timing and flat skew were started on the final netlists; their
+  figures are in signoff/pending as far as they had run.
+- The partition's sign-off run read its configuration before the
+  partition's own bench was added; that bench's effect was checked by a
+  mutant run of its own.
+- The hand-off views and reports (make views, make handoff-reports) were not
+  run on this database.
