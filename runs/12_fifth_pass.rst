@@ -170,8 +170,9 @@ What was not run
   07's top figures.
 - The rename of the retiming clock makes the next build redo the top from
   its tree stage. The database signed off here was built with the old name.
-- Flat timing and flat skew were started on the final netlists; their
-  figures are in signoff/pending as far as they had run.
+- Flat timing misses on the final netlists (func setup -80 ps at SS, hold
+  -9 ps at FF in func and -6 ps in shift and capture), and its paths were
+  not traced. Flat skew passes: 57.8 to 65.3 ps in core_clk and scan_ph0.
 - The partition's sign-off run read its configuration before the
   partition's own bench was added; that bench's effect was checked by a
   mutant run of its own.

@@ -44,7 +44,7 @@ with the own checks listed below. Every miss stands in `signoff/pending`.
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | SLVT share | at most 28% a level | 27.3% partition, 20.7% top | 12 | 65c6021 |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (11); flat across the levels 175.3 ps (core_clk, SS, 07) | 07, 11 | 97842eb |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps; flat across the levels 57.8 to 65.3 ps (core_clk and scan_ph0, SS and FF) | 12 | 65c6021 |
 | hold buffers | under 10% of cell area | 1.01% partition, 3.12% top | 12 | 65c6021 |
 | static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121%, top 1.84% (VSS) and 1.78% (VDD) | 12 | 65c6021 |
 | static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 12 | 65c6021 |
@@ -71,8 +71,9 @@ The main ones, each in `signoff/pending` with its figure:
 - Data slew at the top: 22 pins over 320 ps at SS, worst the ECO's own slew
   buffer that drives test_mode into seven partitions (736 ps). The ECO's
   slew repair needs to build a tree for such nets.
-- Flat timing and flat skew across the levels are listed with their
-  figures in `signoff/pending`.
+- Flat timing across the levels misses: func setup -80 ps at SS and hold
+  -9 ps at FF, test-mode hold -6 ps at FF, while the view-based sign-off of
+  the same top meets timing. The paths are not yet traced.
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
