@@ -102,7 +102,7 @@ $(GCONV_STAMPS)/eco: FORCE
 		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/vt: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/clock_report.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/finish: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl

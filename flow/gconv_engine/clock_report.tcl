@@ -94,3 +94,12 @@ proc report_clock_arrivals {corner} {
       [get_property $pin arrival_max_rise] $insertion [expr {[get_property $pin arrival_max_rise] + $insertion}]]
   }
 }
+
+# Worst slack in ps at one corner, 1e6 where nothing is timed
+proc slack_ps {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}

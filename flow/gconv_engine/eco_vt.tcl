@@ -5,6 +5,7 @@
 # swap to a faster flavour keeps each cell's footprint and pins, so the wires
 # stay as routed and this stage needs no routing of its own.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_report.tcl
 set reports $build/reports
 
 read_db $build/10_eco.odb
@@ -18,14 +19,6 @@ read_sdc constraints/gconv_engine/func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-
-proc slack_ps {min_max corner} {
-  set ends [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} {
-    return 1e6
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
-}
 
 proc summary {step} {
   set line $step:
@@ -48,13 +41,11 @@ set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set swapped 0
 if {[slack_ps max slow] < 5.0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 5 -match_cell_footprint -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
-  set swapped 1
 }
 puts $report [summary "after the swaps"]
 report_checks -path_delay max -scenes slow -group_path_count 8 -format end -digits 1 > $reports/eco_vt_setup_after.txt

@@ -36,14 +36,6 @@ proc update_parasitics {} {
   }
 }
 
-proc slack_ps {min_max corner} {
-  set ends [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} {
-    return 1e6
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
-}
-
 proc summary {step} {
   global mode
   set line [format "%s %s:" $mode $step]
