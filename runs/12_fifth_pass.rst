@@ -60,7 +60,9 @@ hold buffers, global route        11.63%           3.10%
 Global route, detailed route and ECO
 ------------------------------------
 
-Global route has no overflow (M2 20.9%, the highest), and the routing gate
+Global route has no overflow (M2 20.9%, the highest; picture
+``runs/gconv_engine/9_groute.png``, routed top in
+``runs/gconv_engine/final.png``), and the routing gate
 passed at setup -44.0 ps and hold +14.3 ps. This is worse than record 11's
 -27.5 ps, which was read on the trees without wires. The worst path runs
 from the tile-in beat registers to the weight-load data registers, with a
