@@ -3,7 +3,7 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 4
+THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test signoff signoff-function own-checks \

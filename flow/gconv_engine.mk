@@ -1,7 +1,7 @@
 # Top level: ORFS synthesis, then our own OpenROAD stages
 
-THREADS ?= 4
-ROUTE_THREADS ?= 8
+THREADS ?= 8
+ROUTE_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 
 GCONV_BUILD := build/gconv_engine

@@ -2,7 +2,7 @@
 # A stage reruns when the content of its scripts or sources changes, so a fresh
 # checkout beside an intact build/ rebuilds nothing.
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 GROUP_BANK_BUILD = build/group_bank

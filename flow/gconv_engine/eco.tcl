@@ -96,7 +96,34 @@ if {$unbalanced} {
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
 if {$repair_slew && [llength $slew_pins]} {
-    eco_buffer_far_loads $slew_pins $report
+    # One buffer beside the driver cannot serve loads spread over the block:
+    # for the seven partitions' test_mode pins it gave 736 ps (run record 12).
+    # Pins on nets with more than two loads over 15 um from the driver are
+    # left to the flow's repair and listed.
+    set near_pins {}
+    foreach pin_name $slew_pins {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            lappend near_pins $pin_name
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        set far 0
+        foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron]) > 15.0} {
+                incr far
+            }
+        }
+        if {$far > 2} {
+            puts $report "slew: $pin_name is on a net with $far far loads, left as it is"
+        } else {
+            lappend near_pins $pin_name
+        }
+    }
+    eco_buffer_far_loads $near_pins $report
 }
 if {!$timing_met} {
     # Timing repair adds cells, so the fillers come out and the new and

@@ -43,8 +43,18 @@ report_worst_slack -min >> $reports/9_route_global.rpt
 # the repairs; a full global route takes 15 s here.
 # A full reroute moves long nets, so the repair is repeated on the new
 # routes, at most three rounds, until setup is within 25 ps.
+# test_mode and scan_en are held by case analysis in func, which leaves their
+# nets out of the repair, so they are freed for it as at placement: the
+# test_mode net reached seven partitions through one placement repeater and
+# was over the slew limit once routed (run record 12). The margins cover the
+# difference between this estimate and extraction: 206 pins were over 310 ps
+# on the routed database of run record 12, the worst at 367 ps against 320.
 for {set round 1} {$round <= 3} {incr round} {
-  repair_design
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
   # Setup repair may use SLVT logic cells, as at the tree; hold buffers may not.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
   repair_timing -setup -repair_tns 100

@@ -123,7 +123,8 @@ if {$mode eq "shift" && $label eq "8_cts_shift"} {
 # Setup repair in func may use SLVT logic cells, as at the tree; hold buffers
 # may not. In the test modes setup repair serves the scan-enable network.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-repair_design
+# With the global-route stage's margins (see global_route.tcl)
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $hold_margin
