@@ -204,28 +204,6 @@ foreach port {core_clk apb_clk test_clk} {
     [expr {[$box xMax] / double($dbu) + 1.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# The divider sits about 87 um from the test_clk port. The port buffer alone
-# left 118.6 ps of slew at the divider's clock pins at TT against 60 ps (run
-# record 12), so a run of buffers at most 45 um apart carries test_clk to the
-# middle of the divider's clock pins, where the last buffer drives them.
-set test_port_buffer [find_inst test_clk_port_buffer]
-set test_net [[$test_port_buffer findITerm Y] getNet]
-set test_sinks [sink_iterms $test_net]
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $test_sinks {
-  lassign [inst_centre [$iterm getInst]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  $iterm disconnect
-}
-set test_end [run_to $test_net [inst_centre $test_port_buffer] \
-  [list [expr {$sum_x / [llength $test_sinks]}] [expr {$sum_y / [llength $test_sinks]}]] BUFx12f test_clk_run 45.0]
-foreach iterm $test_sinks {
-  $iterm connect $test_end
-}
-puts "test_clk run: [llength $test_sinks] divider clock pins behind [$test_end getName]"
-
 # Core tree trunk
 # A binary tree along the spine: sixteen strips of equal width, each fed over
 # the same number of buffers and about the same wire, so the strips start

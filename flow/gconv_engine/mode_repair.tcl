@@ -123,8 +123,14 @@ if {$mode eq "shift" && $label eq "8_cts_shift"} {
 # Setup repair in func may use SLVT logic cells, as at the tree; hold buffers
 # may not. In the test modes setup repair serves the scan-enable network.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
-# With the global-route stage's margins (see global_route.tcl)
-repair_design -slew_margin 15 -cap_margin 10
+# On global-route parasitics with that stage's margins (see global_route.tcl);
+# on placement parasitics, whose estimate is rougher, the margins added 493
+# buffers in shift alone, so there none are kept.
+if {$parasitics eq "global"} {
+  repair_design -slew_margin 15 -cap_margin 10
+} else {
+  repair_design
+}
 repair_timing -setup -repair_tns 100
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $hold_margin
