@@ -54,14 +54,61 @@ foreach line [split $annotation "\n"] {
 }
 puts "[llength $unannotated] loaded drivers without parasitics (counted up to 100) [lrange $unannotated 0 4]"
 
+# Port paths
+# The port budgets count from the register nearest the mean clock arrival,
+# which the sign-off's SDC helper picks among the registers that it sees. At
+# sign-off the partitions are views, so the reference is a top register; read
+# flat, every partition register counts as well, and the reference falls
+# inside a partition. On the netlists of run record 12 at FF it was
+# u_bank5/u_mac_array/accumulator_slot[1] at 326.3 ps, against 393.1 ps at
+# the tile-in registers that the inputs reach, and those inputs missed hold
+# by up to 9.3 ps here while sign-off met them. The paths from an input port
+# or to an output port are therefore reported on their own and not judged
+# here: sign-off judges them against the partitions' views. Every other path
+# (register to register and macro, across and inside the levels) is judged.
+group_path -name input_ports -from [all_inputs]
+group_path -name output_ports -to [all_outputs]
+
+# Worst slack (ns) of port paths and of all others, from the worst path of
+# each path group; a kind without a path reads "none".
+proc worst_by_kind {side} {
+    set worst [dict create port none internal none]
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained]} {
+            continue
+        }
+        # The data path's first pin: an input port, or a launching pin
+        set start [[[$path_end path] start_path] pin]
+        set kind [expr {[$start is_top_level_port] || [[$path_end pin] is_top_level_port] ? "port" : "internal"}]
+        set slack [expr {[$path_end slack] * 1e9}]
+        if {[dict get $worst $kind] eq "none" || $slack < [dict get $worst $kind]} {
+            dict set worst $kind $slack
+        }
+    }
+    return $worst
+}
+
+proc ns_text {value} {
+    if {$value eq "none"} {
+        return none
+    }
+    return [format %.3f $value]
+}
+
 # Slack
 set figures {}
 foreach {check side} {setup max hold min} {
     set wns [expr {[sta::worst_slack_cmd $side] * 1e9}]
     set tns [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
     set violations [sta::endpoint_violation_count $side]
-    dict set figures $check [list $wns $tns $violations]
-    puts [format "%s %s %s: WNS %.3f ns, TNS %.3f ns, %d violating endpoints" $mode $corner $check $wns $tns $violations]
+    set worst [worst_by_kind $side]
+    dict set figures $check [dict get $worst internal]
+    puts [format "%s %s %s: WNS %.3f ns, TNS %.3f ns, %d violating endpoints, all paths" $mode $corner $check $wns $tns $violations]
+    foreach kind {internal port} {
+        set value [dict get $worst $kind]
+        puts [format "%s %s %s: WNS %s ns, %s paths" $mode $corner $check [ns_text $value] \
+            [expr {$kind eq "port" ? "port (not judged here)" : "register"}]]
+    }
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $reports/flat_${mode}_${corner}_setup.rpt
@@ -69,20 +116,28 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
     > $reports/flat_${mode}_${corner}_hold.rpt
 
 # Verdict
-# Setup is closed at the slow corner, hold at both.
+# Setup is closed at the slow corner, hold at both, on the register paths.
+# A mode without a register path to judge fails.
 set failures {}
 if {[llength $unannotated]} {
     lappend failures "[llength $unannotated] loaded drivers without parasitics"
 }
-if {$corner eq "slow" && [lindex [dict get $figures setup] 0] < 0} {
-    lappend failures "setup"
+foreach check {setup hold} {
+    if {[dict get $figures $check] eq "none"} {
+        lappend failures "no register path for $check"
+    }
 }
-if {[lindex [dict get $figures hold] 0] < 0} {
-    lappend failures "hold"
+if {[llength $failures] == 0} {
+    if {$corner eq "slow" && [dict get $figures setup] < 0} {
+        lappend failures "setup"
+    }
+    if {[dict get $figures hold] < 0} {
+        lappend failures "hold"
+    }
 }
-lassign [dict get $figures setup] setup_wns setup_tns
-lassign [dict get $figures hold] hold_wns hold_tns
+set setup_wns [ns_text [dict get $figures setup]]
+set hold_wns [ns_text [dict get $figures hold]]
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns%s" $verdict $check_name \
-    $setup_wns $setup_tns $hold_wns $hold_tns [expr {[llength $failures] ? "; failing: [join $failures {, }]" : ""}]]
+puts [format "%s %s: register paths setup WNS %s, hold WNS %s ns%s" $verdict $check_name \
+    $setup_wns $hold_wns [expr {[llength $failures] ? "; failing: [join $failures {, }]" : ""}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
