@@ -26,11 +26,16 @@ create_generated_clock -name scan_ph3 -source [get_ports test_clk] -edges {1 2 9
 create_generated_clock -name scan_ph_enable -source [get_ports test_clk] -edges {7 8 15} \
   [get_pins {u_scan_clock_divider/scan_en_retimed*/CLK}]
 
-# test_clk itself ends at the gate outputs, where the phases start, and at
-# the retiming register; beyond them only the phase clocks and scan_ph_enable
-# exist.
+# test_clk itself ends where the phases enter the clock muxes and at the
+# phase-0 marker register, the only loads of the gates' outputs; beyond them
+# only the phase clocks exist. A stop at the gates' outputs and at the
+# retiming register's clock pin (run record 12) took the generated clocks'
+# source latency with it (STA-1062): each phase started at 0 ps at its gate's
+# output, which hid phase 0's gate delay of 153.5 ps against 60 ps for the
+# others, and scan_ph_enable launched 49 ps early at FF.
 set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
-  [get_pins {u_scan_clock_divider/gen_phase*.u_phase_gate/u_icg/GCLK u_scan_clock_divider/scan_en_retimed*/CLK}]
+  [get_pins {u_clock_mux_core/u_mux/B1 u_clock_mux_apb/u_mux/B1 gen_column*.u_clock_mux/u_mux/B1
+    u_scan_clock_divider/phase0_toggle*/CLK}]
 
 # Mode
 # test_mode high: every register captures on its phase clock.

@@ -204,6 +204,51 @@ foreach port {core_clk apb_clk test_clk} {
     [expr {[$box xMax] / double($dbu) + 1.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# The divider sits about 87 um from the test_clk port. The port buffer alone
+# left 118.6 ps of slew at the divider's clock pins at TT against 60 ps (run
+# record 12), so a run of buffers at most 45 um apart carries test_clk to the
+# middle of the divider's clock pins, where the last buffer drives them.
+set test_port_buffer [find_inst test_clk_port_buffer]
+set test_net [[$test_port_buffer findITerm Y] getNet]
+set test_sinks [sink_iterms $test_net]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $test_sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  $iterm disconnect
+}
+set test_end [run_to $test_net [inst_centre $test_port_buffer] \
+  [list [expr {$sum_x / [llength $test_sinks]}] [expr {$sum_y / [llength $test_sinks]}]] BUFx12f test_clk_run 45.0]
+foreach iterm $test_sinks {
+  $iterm connect $test_end
+}
+puts "test_clk run: [llength $test_sinks] divider clock pins behind [$test_end getName]"
+
+# Phase gates
+# Phase 0's gate drove the core, APB and column-0 muxes and the phase-0
+# marker, the APB mux 82 um away: 12.9 fF, 153.5 ps through the gate at SS
+# and 204 ps of slew, against 60 ps through each other phase's gate, which
+# drives one mux beside it (run record 13). Each gate now drives one buffer
+# beside it, and the APB mux is reached by a run of buffers at most 45 um
+# apart. The phases are matched at the muxes below, after the trees.
+set phase_buffers {}
+for {set phase 0} {$phase < 4} {incr phase} {
+  set gate [find_inst "u_scan_clock_divider/gen_phase\\\[$phase\\\].u_phase_gate/u_icg"]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lassign [inst_centre $gate] x y
+  dict set phase_buffers $phase [split_net $gate_net [sink_iterms $gate_net] BUFx12f phase_${phase}_buffer $x $y]
+}
+set apb_phase_pin [[find_inst u_clock_mux_apb/u_mux] findITerm B1]
+set phase0_net [dict get $phase_buffers 0]
+if {[$apb_phase_pin getNet] ne $phase0_net} {
+  error "the APB mux's phase input is not on phase 0's gate"
+}
+$apb_phase_pin disconnect
+$apb_phase_pin connect [run_to $phase0_net [inst_centre [find_inst phase_0_buffer]] \
+  [inst_centre [$apb_phase_pin getInst]] BUFx12f phase_0_apb_run 45.0]
+
 # Core tree trunk
 # A binary tree along the spine: sixteen strips of equal width, each fed over
 # the same number of buffers and about the same wire, so the strips start
@@ -554,6 +599,33 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# Phases at the muxes
+# In the test modes each mux passes its phase, and the trees behind the muxes
+# are those balanced on the functional clocks. So every mux's phase input
+# gets the same lead over its functional input, that of the latest, within
+# half a delay cell: the core and column muxes, on core_clk. The APB mux is
+# matched through its own tree below.
+set phase_muxes [list [find_inst u_clock_mux_core/u_mux]]
+for {set column 0} {$column < 4} {incr column} {
+  lappend phase_muxes [find_inst "gen_column\\\[$column\\\].u_clock_mux/u_mux"]
+}
+proc phase_lag {mux} {
+  return [expr {[get_property [pin_of [$mux findITerm B1]] arrival_max_rise] - \
+    [get_property [pin_of [$mux findITerm A1]] arrival_max_rise]}]
+}
+set latest_lag -1e30
+foreach mux $phase_muxes {
+  set latest_lag [expr {max($latest_lag, [phase_lag $mux])}]
+}
+foreach mux $phase_muxes {
+  set phase_pin [$mux findITerm B1]
+  set before [phase_lag $mux]
+  set after [pad_load $phase_pin [list $phase_pin] $latest_lag \
+    [expr {-[get_property [pin_of [$mux findITerm A1]] arrival_max_rise]}] phase_[string map {\\ {} [ _ ] _ . _ / _} [$mux getName]]]
+  puts [format "%s: phase input %.1f ps after the functional input, %.1f ps after padding, target %.1f ps" \
+    [$mux getName] $before $after $latest_lag]
+}
+
 # APB tree to the core tree's depth behind its mux, which both share in the
 # test modes through scan_ph0
 set core_depth [expr {[mean_arrival [clock_sinks_below $root_net]] - \
@@ -570,13 +642,13 @@ set arrival [pad_load [lindex [sink_iterms $apb_net] 0] $apb_sinks [expr {$core_
 puts [format "apb tree %.1f ps behind its mux, core tree %.1f ps, scan_ph0 %.1f ps later at the APB mux" \
   $arrival $core_depth $phase_skew]
 
-# The phase-0 marker flop sits on the clock gate's output directly; it gets
-# the mux and the core tree's depth, as every other phase-0 register sees.
-set phase_gate [find_inst "u_scan_clock_divider/gen_phase\\\[0\\\].u_phase_gate/u_icg"]
+# The phase-0 marker flop sits on phase 0's buffer beside the core mux; it
+# gets the mux and the core tree's depth behind the core mux's phase input,
+# as every other phase-0 register sees.
 set marker [find_inst "u_scan_clock_divider/phase0_toggle\$_SDFF_PN0_"]
 set mux_delay [expr {[get_property [pin_of [$core_mux findITerm Y]] arrival_max_rise] - \
   [get_property [pin_of [$core_mux findITerm A1]] arrival_max_rise]}]
-set marker_offset [expr {-[get_property [pin_of [$phase_gate findITerm GCLK]] arrival_max_rise]}]
+set marker_offset [expr {-[get_property [pin_of [$core_mux findITerm B1]] arrival_max_rise]}]
 set arrival [pad_load [$marker findITerm CLK] [list [$marker findITerm CLK]] \
   [expr {$core_depth + $mux_delay}] $marker_offset marker]
 puts [format "phase-0 marker %.1f ps behind its clock gate" $arrival]
