@@ -33,7 +33,7 @@ GCONV_PARTITION_VIEWS = $(wildcard $(GCONV_VIEWS)/*.lib) $(GCONV_PARTITION_LEF)
 GCONV_HOLD_MARGIN ?= 15
 define gconv_mode_repair
 	REPAIR_MODE=$(1) REPAIR_PARASITICS=$(2) REPAIR_INPUT=$(3) REPAIR_OUTPUT=$(4) REPAIR_GATE=$(5) \
-		REPAIR_LABEL=$(6) REPAIR_HOLD_MARGIN=$(GCONV_HOLD_MARGIN) \
+		REPAIR_LABEL=$(6) REPAIR_HOLD_MARGIN=$(GCONV_HOLD_MARGIN) REPAIR_CORNERS="$(or $(7),slow fast)" \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/mode_repair.tcl > $(GCONV_BUILD)/logs/$(6).log 2>&1
 endef
 
@@ -86,9 +86,12 @@ $(GCONV_STAMPS)/scan: FORCE
 $(GCONV_STAMPS)/place: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/place.tcl $(GCONV_SDC) $(GCONV_PARTITION_SLOW)
 
-$(GCONV_STAMPS)/cts: FORCE
+$(GCONV_STAMPS)/cts_tree: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/cts.tcl $(GCONV_FLOW)/clock_report.tcl flow/fanout_tree.tcl \
-		$(GCONV_FLOW)/mode_repair.tcl \
+		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+
+$(GCONV_STAMPS)/cts: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/mode_repair.tcl $(GCONV_FLOW)/clock_report.tcl \
 		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/groute: FORCE
@@ -146,10 +149,15 @@ $(GCONV_BUILD)/6_place.odb: $(GCONV_BUILD)/5_scan.odb $(GCONV_STAMPS)/place
 $(GCONV_BUILD)/7_stitch.odb: $(GCONV_BUILD)/6_place.odb $(GCONV_STAMPS)/stitch
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/stitch.tcl > $(GCONV_BUILD)/logs/7_stitch.log 2>&1
 
-$(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
+# The trees, then the mode repairs, each redone when its own inputs change
+$(GCONV_BUILD)/8_cts_func.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts_tree
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/cts.tcl > $(GCONV_BUILD)/logs/8_cts.log 2>&1
-	$(call gconv_mode_repair,shift,placement,8_cts_func,8_cts_shift,0,8_cts_shift)
-	$(call gconv_mode_repair,capture,placement,8_cts_shift,8_cts_capture,0,8_cts_capture)
+
+$(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/8_cts_func.odb $(GCONV_STAMPS)/cts
+	$(call gconv_mode_repair,shift,placement,8_cts_func,8_cts_shift_slow,0,8_cts_shift_slow,slow)
+	$(call gconv_mode_repair,shift,placement,8_cts_shift_slow,8_cts_shift,0,8_cts_shift_fast,fast)
+	$(call gconv_mode_repair,capture,placement,8_cts_shift,8_cts_capture_slow,0,8_cts_capture_slow,slow)
+	$(call gconv_mode_repair,capture,placement,8_cts_capture_slow,8_cts_capture,0,8_cts_capture_fast,fast)
 	$(call gconv_mode_repair,func,placement,8_cts_capture,8_cts,0,8_cts_guard)
 	$(call gconv_report,8_cts,slow,func,placement)
 	$(call gconv_report,8_cts,fast,func,placement)
@@ -160,8 +168,10 @@ $(GCONV_BUILD)/8_cts.odb: $(GCONV_BUILD)/7_stitch.odb $(GCONV_STAMPS)/cts
 # within 50 ps, which the global-route stage checks before it writes.
 $(GCONV_BUILD)/9_groute.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/groute
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/global_route.tcl > $(GCONV_BUILD)/logs/9_groute.log 2>&1
-	$(call gconv_mode_repair,shift,global,9_groute_func,9_groute_shift,0,9_groute_shift)
-	$(call gconv_mode_repair,capture,global,9_groute_shift,9_groute_capture,0,9_groute_capture)
+	$(call gconv_mode_repair,shift,global,9_groute_func,9_groute_shift_slow,0,9_groute_shift_slow,slow)
+	$(call gconv_mode_repair,shift,global,9_groute_shift_slow,9_groute_shift,0,9_groute_shift_fast,fast)
+	$(call gconv_mode_repair,capture,global,9_groute_shift,9_groute_capture_slow,0,9_groute_capture_slow,slow)
+	$(call gconv_mode_repair,capture,global,9_groute_capture_slow,9_groute_capture,0,9_groute_capture_fast,fast)
 	$(call gconv_mode_repair,func,global,9_groute_capture,9_groute,1,9_groute_guard)
 $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/route.tcl > $(GCONV_BUILD)/logs/9_route.log 2>&1
@@ -171,19 +181,23 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 # database on unchanged. Slew is repaired in the functional pass only.
 GCONV_ECO_SLEW ?= 1
 GCONV_ECO_SLEW_LIMIT ?= 310
+# The test modes take one corner a pass (see mode_repair.tcl): mode, input,
+# output, slew repair, corners, log name.
 define gconv_eco
 	EXTRACT_DB=$(GCONV_BUILD)/$(2).odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/$(2).spef \
-		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(1).log 2>&1
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(6).log 2>&1
 	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
-		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(1).log \
-		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) \
-		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(1).log 2>&1
+		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
+		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_CORNERS="$(5)" \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW))
-	$(call gconv_eco,shift,10_eco_func,10_eco_shift,0)
-	$(call gconv_eco,capture,10_eco_shift,10_eco,0)
+	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW),slow fast,func)
+	$(call gconv_eco,shift,10_eco_func,10_eco_shift_slow,0,slow,shift_slow)
+	$(call gconv_eco,shift,10_eco_shift_slow,10_eco_shift,0,fast,shift_fast)
+	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
+	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
 # Setup by threshold-voltage swaps alone, on the ECO's own extraction
 $(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/vt
 	EXTRACT_DB=$(GCONV_BUILD)/10_eco.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef \

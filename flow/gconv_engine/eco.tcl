@@ -9,9 +9,21 @@ set reports $build/reports
 # One pass a mode: ECO_MODE names the SDC, ECO_INPUT and ECO_OUTPUT the
 # databases, ECO_SPEF the input's own extraction.
 set mode $::env(ECO_MODE)
+# One corner a session in the test modes, whose clocks are generated at the
+# divider (see mode_repair.tcl); ECO_CORNERS names the corners.
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
 set prefix [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+if {[llength $corners] == 1} {
+    append prefix _$corners
+}
 read_db $::env(ECO_INPUT)
-read_both_corners
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner [lindex [glob $views/group_bank*${corner}*.lib] 0]
+}
 set ::clock_tree_built 1
 read_sdc constraints/gconv_engine/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -23,7 +35,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Parasitics
 # The stage's own extraction, written by a session of its own so that this
 # database keeps the router's patches.
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
@@ -41,8 +53,8 @@ set repair_slew [expr {$::env(ECO_SLEW) ? 1 : 0}]
 set report [open $reports/$prefix.txt w]
 puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over %s ps" \
     [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins] $::env(ECO_SLEW_LIMIT)]
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/${prefix}_setup_before.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/${prefix}_hold_before.txt
+report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 5 -digits 1 > $reports/${prefix}_setup_before.txt
+report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 5 -digits 1 > $reports/${prefix}_hold_before.txt
 
 # Sign-off read setup 7 ps worse than this extraction in run record 07, so
 # setup is repaired with 10 ps of margin. A hold margin of 10 ps added 1,342

@@ -14,8 +14,23 @@ set hold_margin $::env(REPAIR_HOLD_MARGIN)
 set label $::env(REPAIR_LABEL)
 set reports $build/reports
 
+# Corners
+# The test modes' clocks are generated at the divider, and with both corners
+# in one session a generated clock's latency takes the slow corner's delays
+# to its source pin at the fast corner too: at the tree stage scan_ph0 reached
+# its gate at 129.1 ps "at FF" against 63.4 ps for scan_ph1, and capture's
+# hold repair added 4,967 buffers for misses that one corner alone does not
+# have (run record 13). So the test modes repair one corner a session, as
+# sign-off times them; REPAIR_CORNERS names the corners (both by default).
+set corners [expr {[info exists ::env(REPAIR_CORNERS)] ? $::env(REPAIR_CORNERS) : "slow fast"}]
 read_db $build/$::env(REPAIR_INPUT).odb
-read_both_corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner [lindex [glob $views/group_bank*${corner}*.lib] 0]
+}
 set ::clock_tree_built 0
 read_sdc constraints/gconv_engine/$mode.sdc
 source $platform/setRC.tcl
@@ -37,9 +52,9 @@ proc update_parasitics {} {
 }
 
 proc summary {step} {
-  global mode
+  global mode corners
   set line [format "%s %s:" $mode $step]
-  foreach corner {slow fast} {
+  foreach corner $corners {
     append line [format " %s setup %.1f hold %.1f," $corner [slack_ps max $corner] [slack_ps min $corner]]
   }
   puts [string trimright $line ,]
@@ -90,7 +105,7 @@ proc mean_by_source {source} {
   return [expr {$total / $count}]
 }
 
-if {$mode eq "shift" && $label eq "8_cts_shift"} {
+if {$mode eq "shift" && $label eq "8_cts_shift_slow"} {
   set pads {}
   foreach inst [$block getInsts] {
     if {[regexp {^apb_pad_(\d+)$} [$inst getName] -> index]} {
@@ -140,9 +155,10 @@ global_connect
 update_parasitics
 puts $report [summary "after repair"]
 
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_hold_fast.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_hold_slow.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_setup_slow.rpt
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_hold_$corner.rpt
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${label}_setup_$corner.rpt
+}
 close $report
 puts [exec cat $reports/${label}.txt]
 
@@ -150,8 +166,12 @@ puts [exec cat $reports/${label}.txt]
 # above has already stopped the run on any overflow. The gate is 50 ps of
 # setup, since the ECO stage repairs setup again on extracted parasitics.
 if {[info exists ::env(REPAIR_GATE)] && $::env(REPAIR_GATE)} {
-  set setup_slack [expr {min([slack_ps max slow], [slack_ps max fast])}]
-  set hold_slack [expr {min([slack_ps min slow], [slack_ps min fast])}]
+  set setup_slack 1e6
+  set hold_slack 1e6
+  foreach corner $corners {
+    set setup_slack [expr {min($setup_slack, [slack_ps max $corner])}]
+    set hold_slack [expr {min($hold_slack, [slack_ps min $corner])}]
+  }
   puts [format "before detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
   if {$setup_slack < -50.0 || $hold_slack < -10.0} {
     write_db $build/$::env(REPAIR_OUTPUT)_rejected.odb
