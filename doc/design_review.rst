@@ -285,3 +285,43 @@ A second review of the revised plan found the cases below.
      - partition sign-off electrical, chain script (record 11)
      - covered
 
+   * - M
+     - high
+     - The shift and capture constraints stopped test_clk at the phase
+       gates' outputs and at the scan-enable retiming register's clock pin,
+       the source pins of the generated clocks. The timer then found no path
+       from test_clk to them, and every phase clock started at 0 ps at its
+       gate. That hid phase 0's gate, which drove four loads with the APB mux
+       82 um away (153.5 ps and 204 ps of slew, against 60 ps for the other
+       gates): in capture the partitions launched about 100 ps before the
+       top's registers captured (hold -47.0 ps at SS on record 12's
+       database).
+     - test_clk stops at the muxes' phase inputs and at the phase-0 marker.
+       Each phase gate drives one buffer, the APB mux is reached by a run of
+       buffers, and the tree stage matches each mux's phase input to its
+       functional input. The test modes repair one corner a session, since a
+       generated clock's latency mixes corners when both are loaded.
+     - sign-off slack and clocks in shift and capture, run record 13
+     - open: the rebuilt top is not yet signed off
+   * - N
+     - medium
+     - Flat timing failed setup by 80 ps inside partition 6 while the
+       partition alone met the path by 67.9 ps. The partition's test_mode
+       pin, a constant in func, read 3.6 ns of slew flat, and the timer
+       carried it into the path's gates. The top's func repair had left the
+       test_mode net out (case analysis holds it), and the ECO then drove
+       seven partitions from one slew buffer.
+     - The global-route repair frees test_mode and scan_en for repair_design,
+       as placement does, with slew and capacitance margins, and the ECO's
+       slew buffer takes only nets with one or two far loads.
+     - flat timing, sign-off electrical, run record 13
+     - open: the rebuilt top is not yet measured
+   * - O
+     - low
+     - Flat hold failed at the tile-in and weight-load inputs by up to
+       9.3 ps while sign-off met them: read flat, the port budgets'
+       reference register falls inside a partition.
+     - The flat script judges paths between registers and macros and
+       reports port paths apart; sign-off judges the ports on the views.
+     - flat timing, run record 13
+     - covered
