@@ -2,6 +2,9 @@
 
 THREADS ?= 8
 ROUTE_THREADS ?= 12
+# The ECO's detailed route stopped at 12 threads without a message in its
+# third pass (run record 13), so it runs at 8.
+ECO_ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 GCONV_BUILD := build/gconv_engine
@@ -189,7 +192,8 @@ define gconv_eco
 	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
 		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
 		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_CORNERS="$(5)" \
-		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
+		$(subst GCONV_ROUTE_THREADS=$(ROUTE_THREADS),GCONV_ROUTE_THREADS=$(ECO_ROUTE_THREADS),$(GCONV_OPENROAD)) \
+		$(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
