@@ -182,7 +182,10 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 # Timing ECO on the routed database, one pass a mode, each from its own
 # extraction of the pass before. A pass without a violation passes the
 # database on unchanged. Slew is repaired in the functional pass only.
-GCONV_ECO_SLEW ?= 1
+# The slew buffers are off: with the 60 that this ECO placed on record 13's
+# route, its detailed route stopped in the third pass without a message, at
+# 12 threads and again at 8 (run record 13).
+GCONV_ECO_SLEW ?= 0
 GCONV_ECO_SLEW_LIMIT ?= 310
 # The test modes take one corner a pass (see mode_repair.tcl): mode, input,
 # output, slew repair, corners, log name.
