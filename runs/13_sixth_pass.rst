@@ -173,3 +173,56 @@ register output each 943 ps cycle, heavier than the bench workload that
 sign-off's power check uses (0.121% at sign-off, record 12), so it is not
 the sign-off figure and exceeds the partition's 0.4% share only under that
 assumption.
+
+Top rebuild: tree, global route, detailed route
+-----------------------------------------------
+
+The tree stage's mode sessions, one corner each:
+
+.. code-block:: text
+
+   shift before repair: slow setup 878.8 hold -105.2,
+   shift after repair: slow setup 878.8 hold 15.3,
+   shift before repair: fast setup 1001.3 hold -41.7,
+   shift after repair: fast setup 1001.3 hold 15.0,
+   capture before repair: slow setup 878.8 hold 15.3,
+   capture before repair: fast setup 1001.3 hold 7.1,
+   capture after repair: fast setup 1001.3 hold 15.0,
+   func after repair: slow setup -30.1 hold 35.7, fast setup 152.4 hold 15.0,
+
+Global route, with repair_design at 15% slew and 10% capacitance margin and
+test_mode and scan_en freed for it, took three rounds (setup -55.9, -69.7,
+-24.1 ps; the first round's repair_design added 536 buffers in 332 nets).
+The test modes then read hold +3.4 ps (shift, FF) and +7.0 ps (capture, FF)
+before their repair, and the routing gate passed at setup -24.5 ps and hold
++15.0 ps (record 12: -44.0 ps and +14.3 ps), with no overflow (picture
+``runs/gconv_engine/9_groute.png``). Detailed routing at 12 threads ended
+with no violation. On the ECO's extraction of the routed top:
+
+.. code-block:: text
+
+   routed: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 6.7 ps, 122 pins over 310 ps
+   column 0: partition pins plus view +46.9 ps from the core registers
+   column 1: partition pins plus view +55.6 ps from the core registers
+
+Record 12 read setup -39.4 ps and 206 pins over 310 ps at this point. The
+test_mode net was not split by the margins: one BUFx24 repeater at
+(91.7, 166.7) still drives the seven partitions' pins, spread over 576 um,
+and the ECO now lists those pins and leaves them:
+
+.. code-block:: text
+
+   slew: u_bank1/test_mode is on a net with 7 far loads, left as it is
+   slew: u_gather_crossbar/_19133_/A is on a net with 63 far loads, left as it is
+
+The ECO's functional pass placed 60 slew buffers and then stopped in
+detailed routing, in the router's third pass with 35 violations left and no
+message from the router (``detailed route failed without a pin to free``,
+the stage's own words when no pin lacks access). Run again at 8 threads it
+stopped at the same point with the same counts (3,598, 146 and 89 violations
+after the first three passes), so the stop follows the edit, not the thread
+count. The ECO's slew buffers are now off by default (``GCONV_ECO_SLEW``),
+and the ECO's detailed route keeps 8 threads (``ECO_ROUTE_THREADS``). The
+router's error text is swallowed by the stage's retry loop, in the shared
+script of both levels, which was left unchanged here since a change to it
+would rebuild the signed partition; it is not known yet.

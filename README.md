@@ -21,14 +21,15 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 ## Targets and results
 
 The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS
-on its rebuilt database (run record 12, the same figures as record 11). The
-top was rebuilt in record 12 and, for the first time, meets setup and hold
-in every mode and corner at sign-off, with its IR drop within its share.
-Its last sign-off run left out drc, coverage and mutants and ended SIGNOFF
-FAIL on two items that the configuration has since settled (a pending row
-for IR that no longer failed, and a clock name outside the specification's
-clock list). Clock slew at three pins and data slew at 22 pins stay open,
-with the own checks listed below. Every miss stands in `signoff/pending`.
+on its database of run record 12 (the same figures as record 11). The top's
+last sign-off run (record 12) met setup and hold in every mode and corner,
+but record 13 found that the test modes' constraints hid the source latency
+of the generated clocks: every phase clock started at 0 ps at its gate, which
+hid phase 0's gate delay (153.5 ps against 60 ps) and a capture hold miss of
+47.0 ps at SS. Record 13 corrects the constraints and the tree, times the
+test modes one corner a session, and rebuilds the top; the figures of record
+12 below were read under the old constraints. Every miss stands in
+`signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -36,9 +37,9 @@ with the own checks listed below. Every miss stands in `signoff/pending`.
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup +9.4 ps, hold +5.3 ps, worst mode and corner; pulse width met (sign-off without drc, coverage and mutants) | 12 | 65c6021 |
-| top timing at global route (flow's own) | met | setup -44.0 ps (func, SS); hold +14.3 ps (FF), no overflow | 12 | fa41858 |
-| top timing after detailed route (flow's own extraction) | met | setup -39.4 ps, hold +7.4 ps (func); after the ECO passes and 16 threshold-voltage swaps +8.4 ps and +5.5 ps | 12 | 65c6021 |
+| top setup and hold, signed off | met in three modes | setup +9.4 ps, hold +5.3 ps, worst mode and corner; pulse width met (sign-off without drc, coverage and mutants, under the old test-mode constraints, which hid a capture hold miss of -47.0 ps at SS) | 12, 13 | 65c6021 |
+| top timing at global route (flow's own) | met | setup -24.5 ps (func, SS); hold +15.0 ps (FF), no overflow | 13 | 99aa720 |
+| top timing after detailed route (flow's own extraction) | met | no setup violation, hold +6.7 ps (func), before the ECO | 13 | 99aa720 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -61,19 +62,21 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 The main ones, each in `signoff/pending` with its figure:
 
-- The top has not had a full sign-off run on its final database. The run of
-  record 12 left out drc, coverage and mutants, and drc ran alone on the
-  database before the threshold-voltage swaps. The next run is the whole
-  command with `--record`, after the rebuild that the clock's new name
-  brings about.
-- Clock slew at the top: 3 of 5,898 clock pins are over 60 ps at TT, worst
-  the scan-enable retiming register on the untreed test_clk net (118.6 ps).
-- Data slew at the top: 22 pins over 320 ps at SS, worst the ECO's own slew
-  buffer that drives test_mode into seven partitions (736 ps). The ECO's
-  slew repair needs to build a tree for such nets.
-- Flat timing across the levels misses: func setup -80 ps at SS and hold
-  -9 ps at FF, test-mode hold -6 ps at FF, while the view-based sign-off of
-  the same top meets timing. The paths are not yet traced.
+- The top has no sign-off run on a database built under the corrected
+  test-mode constraints (run record 13), and none with `--record` since
+  record 07; `runs/signoff.csv` holds record 07's top figures.
+- The test_mode net at the top reaches seven partitions from one repeater
+  over 576 um, and its slew at the partition pins is over the limit; read
+  flat, that slew reaches a path inside each partition (flat setup -80 ps on
+  record 12's netlists). It needs a tree of its own, as the scan enable has.
+- Data slew at the top: 122 pins over 310 ps on the ECO's extraction of
+  record 13's route, before the ECO. The ECO's slew buffers are off, since
+  with them its detailed route stopped without a message (record 13); three
+  input ports on the top edge drive 124 um over a partition to their first
+  cell, which the specification's BUFx2 driving cell does not meet.
+- Flat timing now judges the paths between registers and macros and reports
+  port paths apart (record 13); on record 12's netlists it fails setup at SS
+  (-80 ps, the test_mode slew above).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
@@ -122,7 +125,17 @@ failing on a bad input. It takes hours and runs outside CI.
 Other targets: `make group_bank-gds`, `make gconv_engine-gds` (and every
 stage before them by name), `make cases`, `make model-test`. Every result
 is built under `build/`, and a stage reruns only when the content of its
-inputs changes.
+inputs changes. The layout tools run at fixed thread counts, so that a run
+repeats exactly: `THREADS` 8 at both levels, `ROUTE_THREADS` 12 for the
+top's detailed route and `ECO_ROUTE_THREADS` 8 for its ECO. Other counts
+give other, equally valid, layouts.
+
+Flat timing (`make flat-timing`) reads both levels' final netlists with
+sign-off's parasitics, one mode and corner a session, and judges every path
+between registers and macros, across and inside the levels. Paths from an
+input port or to an output port are reported apart and not judged: read
+flat, the port budgets' reference register falls inside a partition, and
+sign-off judges the ports on the partitions' views.
 
 | folder | contents |
 |---|---|
