@@ -226,3 +226,49 @@ and the ECO's detailed route keeps 8 threads (``ECO_ROUTE_THREADS``). The
 router's error text is swallowed by the stage's retry loop, in the shared
 script of both levels, which was left unchanged here since a change to it
 would rebuild the signed partition; it is not known yet.
+
+ECO without slew buffers
+------------------------
+
+With the slew buffers off, the functional pass only rebalanced the column
+clocks (two and three delay cells out of columns 0 and 1), rerouted 12 nets,
+and its detailed route ended with no violation:
+
+.. code-block:: text
+
+   nets rerouted: 12
+   after the ECO (global-route estimate): setup WNS 76.7 ps, hold WNS -142.8 ps, 0 slew violations
+
+The hold figure is the global-route estimate's, which record 12 showed to be
+unrelated to the extraction that follows. The shift pass at SS then found 40
+endpoints under its 5 ps hold margin, added 51 hold buffers and routed
+again. The session ended while that pass was routing, so the shift pass at
+FF, the capture passes, the threshold-voltage stage and the final database
+were not reached, and this record has no sign-off run, no own checks and no
+scan shift simulation on the rebuilt top.
+
+What was checked in this pass
+-----------------------------
+
+- ``signoff run --early`` on the top's synthesized netlist with the new
+  constraints: lock, constrained 26 of 26, sdc 31 of 31 and exceptions 3 of
+  3 pass.
+- The trial sign-off on record 12's database (``--only
+  sdc,constrained,exceptions,slack``), quoted above, with the constraints as
+  committed except for the false path that it showed to match nothing.
+- Flat timing in func at SS and FF on record 12's netlists with the new
+  script, quoted above. Shift and capture were not run with it.
+
+Not run: a sign-off of the rebuilt top, drc, the own checks and simulations
+on its netlists, and the hand-off views and reports of the top.
+
+Next
+----
+
+- Finish the rebuilt top (the ECO's test-mode passes, the swap stage, GDS),
+  then sign-off with ``--record``, drc in a run of its own, and the own
+  checks on its netlists.
+- Give the test_mode net a tree of its own in the tree stage, as the scan
+  enable has, and find what stops the ECO's detailed route with slew
+  buffers: the retry loop in ``flow/eco_slew.tcl`` discards the router's
+  error text.

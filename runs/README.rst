@@ -27,6 +27,8 @@ run   record                                level         stage       WNS    TNS
 12    12_fifth_pass (PASS)                  group_bank    final       +12.4  0         +4.1    0         0      7,712       78c58ba
 12    12_fifth_pass                         gconv_engine  groute      -44.0  -4241.4   +14.3   0         \-     \-          fa41858
 12    12_fifth_pass (FAIL: ir, sdc)         gconv_engine  final       +9.4   0         +5.3    0         \-     5,727       65c6021
+13    13_sixth_pass                         gconv_engine  groute      -24.5  -219.3    +14.3   0         \-     \-          99aa720
+13    13_sixth_pass                         gconv_engine  route       0      0         +6.7    0         0      \-          99aa720
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -37,5 +39,9 @@ FF, and after detailed route it is func on the ECO stage's extraction.
 Neither database has a sign-off run. Row 12's final top row is a sign-off
 run without drc, coverage and mutants (drc ran alone on the database before
 the threshold-voltage swaps), and its global-route TNS is the
-flow's figure before repair. Figures that rest on the fakerams' typical-only model are
+flow's figure before repair. Rows 13 are the flow's own timing under the
+corrected test-mode constraints, with the test modes one corner a session:
+the global-route row as for rows 11, and the route row on the ECO stage's
+extraction before the ECO, whose script reports no setup violation as 0.
+Neither has a sign-off run. Figures that rest on the fakerams' typical-only model are
 estimates.
