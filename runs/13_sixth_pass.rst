@@ -257,7 +257,18 @@ What was checked in this pass
   sdc,constrained,exceptions,slack``), quoted above, with the constraints as
   committed except for the false path that it showed to match nothing.
 - Flat timing in func at SS and FF on record 12's netlists with the new
-  script, quoted above. Shift and capture were not run with it.
+  script, quoted above, and in capture with the corrected constraints on
+  the same netlists, which shows record 12's layout missing capture hold
+  between partition 5 and the crossbar, as the trial sign-off did on the
+  views:
+
+  .. code-block:: text
+
+     capture slow hold: WNS -0.063 ns, TNS -8.091 ns, 433 violating endpoints, all paths
+     u_bank5/u_lane_rotator/rotated[24]$_DFFE_PP_ to u_gather_crossbar/crossbar_in[664]$_DFFE_PP_: -62.8 ps
+     capture fast hold: WNS -0.038 ns, TNS -7.940 ns, 445 violating endpoints, all paths
+
+  Shift was not run with it.
 
 Not run: a sign-off of the rebuilt top, drc, the own checks and simulations
 on its netlists, and the hand-off views and reports of the top.
