@@ -75,8 +75,9 @@ The main ones, each in `signoff/pending` with its figure:
   input ports on the top edge drive 124 um over a partition to their first
   cell, which the specification's BUFx2 driving cell does not meet.
 - Flat timing now judges the paths between registers and macros and reports
-  port paths apart (record 13); on record 12's netlists it fails setup at SS
-  (-80 ps, the test_mode slew above).
+  port paths apart (record 13); on record 12's netlists it fails func setup
+  at SS (-80 ps, the test_mode slew above) and, under the corrected
+  constraints, capture hold (-62.8 ps at SS).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
