@@ -240,12 +240,21 @@ and its detailed route ended with no violation:
    after the ECO (global-route estimate): setup WNS 76.7 ps, hold WNS -142.8 ps, 0 slew violations
 
 The hold figure is the global-route estimate's, which record 12 showed to be
-unrelated to the extraction that follows. The shift pass at SS then found 40
-endpoints under its 5 ps hold margin, added 51 hold buffers and routed
-again. The session ended while that pass was routing, so the shift pass at
-FF, the capture passes, the threshold-voltage stage and the final database
-were not reached, and this record has no sign-off run, no own checks and no
-scan shift simulation on the rebuilt top.
+unrelated to the extraction that follows. The test-mode passes, one corner
+each, on their own extractions:
+
+.. code-block:: text
+
+   shift, SS:   routed: setup WNS 888.4 ps, TNS 0.0 ps, hold WNS -28.4 ps, 122 pins over 310 ps
+                nets rerouted: 102    (51 hold buffers)
+   shift, FF:   routed: setup WNS 1012.9 ps, TNS 0.0 ps, hold WNS 7.3 ps, 59 pins over 310 ps
+                timing met, slew left to sign-off: the routed database passes unchanged
+   capture, SS: 4 endpoints under the 5 ps hold margin, 4 hold buffers, routing
+
+The session ended while the capture pass at SS was routing, so the capture
+pass at FF, the threshold-voltage stage and the final database were not
+reached, and this record has no sign-off run, no own checks and no scan
+shift simulation on the rebuilt top.
 
 What was checked in this pass
 -----------------------------
