@@ -205,7 +205,7 @@ foreach flavor $vt_tags {
 filler_placement $fill_masters
 global_connect
 
-set_thread_count $::env(GCONV_ROUTE_THREADS)
+set_thread_count $::env(ECO_ROUTE_THREADS)
 eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
 set_thread_count $::env(GCONV_THREADS)
 
