@@ -38,7 +38,7 @@ test modes one corner a session, and rebuilds the top; the figures of record
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +9.4 ps, hold +5.3 ps, worst mode and corner; pulse width met (sign-off without drc, coverage and mutants, under the old test-mode constraints, which hid a capture hold miss of -47.0 ps at SS) | 12, 13 | 65c6021 |
-| top timing at global route (flow's own) | met | setup -24.5 ps (func, SS); hold +15.0 ps (FF), no overflow | 13 | 99aa720 |
+| top timing at global route (flow's own) | met | setup -24.5 ps (func, SS); hold +14.3 ps (worst of the three modes, FF), no overflow | 13 | 99aa720 |
 | top timing after detailed route (flow's own extraction) | met | no setup violation, hold +6.7 ps (func), before the ECO | 13 | 99aa720 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
