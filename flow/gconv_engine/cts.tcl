@@ -175,6 +175,17 @@ lassign [build_fanout_tree [[[$enable_gate findITerm Y] getNet] getName] \
   8.0 6 scan_enable_tree] buffers depth
 puts "scan enable tree: $buffers buffers, $depth levels"
 
+# Test mode
+# test_mode reaches the clock muxes, the scan-out gates and all eight
+# partitions' test_mode pins, inside which it runs on unbuffered. Left to
+# repair, one repeater drove seven partitions over 576 um, and read flat the
+# pins' slew reached 3.6 ns (run record 13). The same tree as the scan enable
+# gives each partition pin a buffer of its own beside it.
+lassign [build_fanout_tree test_mode \
+  BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag \
+  8.0 6 test_mode_tree] buffers depth
+puts "test mode tree: $buffers buffers, $depth levels"
+
 # Spine
 set partitions {}
 foreach inst [$block getInsts] {
