@@ -10,11 +10,23 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-Most figures below come from the final databases of run record 07, which are
-the best routed databases of both levels. Neither level is signed off. The
-partition's sign-off run ends SIGNOFF OPEN on one pin over the slew limit, and
-the top's on timing, clock slew and IR drop (run record 07). The misses that
-matter to integration are named where they apply.
+The design is not signed off. The partition ends SIGNOFF PASS on its
+database of run record 12, which repeats the figures of run record 11. The
+top's last sign-off run, in run record 12, met setup and hold in every mode
+and corner. It ran without drc, coverage and mutants, failed on ir and sdc
+(both since settled in the configuration) and left clock slew and data slew
+open. Run record 13 then found that the shift and capture constraints of that
+run hid the source latency of the generated clocks, so record 12's test-mode
+timing was read under wrong constraints (section `Test`_). Record 13
+corrected the constraints and rebuilt the top through detailed route, but its
+session ended inside the ECO, so that top has no final database and no
+sign-off. The top is now being rebuilt in run record 14 with a buffer tree of
+its own for test_mode (commit 159d494). No figure of that run is given here.
+
+The figures below come from run records 11, 12 and 13. Where no later record
+has measured something, the older record (05, 07, 08 or 10) is named, and where
+no record has measured it at all, the text says so. The misses that matter
+to integration are named where they apply.
 
 
 Outline and pins
@@ -31,9 +43,9 @@ row (MX) if it is odd, so every port edge faces the spine.
 Signals use M1 to M7. M8 and M9 carry only power. Over the partitions the top
 routes on M6 and M7 only, because the partitions take M1 to M5.
 
-All pins are on the north and west edges. The positions below are those of
-the floorplan stage of run record 07's database, with the origin at the die's
-south-west corner.
+All pins are on the north and west edges. The positions below were read
+from the floorplan stage of run record 07's database, with the origin at the
+die's south-west corner. The later runs used the same floorplan stage.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +87,7 @@ follows.
 
    * - item
      - specification
-     - run record 07
+     - built (run record 07)
    * - partition outline
      - 180.58 x 119.88 um
      - 180.252 x 119.88 um
@@ -113,13 +125,25 @@ Clocks
 The constraints assume 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% on-chip variation. The SoC's clock must be balanced to the
 engine's insertion delay, because the port budgets count from the clock at
-the engine's registers. The tree stage of run record 07 gives the core
-registers of column 0 a mean of 662.6 ps at SS (634.8 to 706.7 ps) and the
-partitions' clock pins 647.1 to 678.2 ps.
+the engine's registers. The last finished top is that of run record 12. Its
+ECO stage read the mean clock arrival at the core registers at SS as
+617.4 ps in column 0 and 598.4 ps in column 1, on its extraction of the
+routed top, and then took two and three delay cells out of those columns'
+partition clocks, which arrived 41.5 and 53.7 ps later (view included).
+The record gives no such figure for columns 2 and 3, and no record gives
+the insertion delay of record 13's top, which did not reach its final
+database.
 
-Skew across the levels is not yet within the specification's 100 ps. Timed
-flat, it is 175.3 ps within core_clk and 175.2 ps within scan_ph0 at SS (run
-record 07).
+Skew is within the specification's 100 ps at both levels. The partition
+alone reads 22.6 to 29.4 ps (run records 11 and 12). Timed flat across the
+levels on record 12's netlists, core_clk and scan_ph0 read 57.8 to 65.3 ps
+(run record 12), where record 07's read 175.3 ps. Flat skew has not been
+measured on record 13's top.
+
+Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
+TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on
+the test_clk net from its port buffer to the divider. Record 13's tree adds
+a run of buffers there, and no sign-off has read it yet.
 
 test_mode switches the clock muxes, which are plain cells rather than
 glitch-free switches, so a change of test_mode while core_clk or apb_clk runs
@@ -166,34 +190,49 @@ Every port's budget is listed in Interface specification, section Top-level
 ports, and the test-mode rules in its section Test ports. The budgets are the
 external delays that the constraints assume, counted from the clock edge at
 the engine's registers (the register nearest the mean arrival of the clock
-tree) at each corner. The minimum external delay is 0, so hold is checked for
-a change right at the edge. Inputs are assumed driven by a BUFx2_ASAP7_75t_R
-cell and outputs loaded with 5 fF. The weight-load budget is larger than the
-others because the L2 sits across the die.
-
-Run record 07 leaves these misses at the ports:
+tree) at each corner. Sign-off picks that register among the top's own
+registers, since it sees the partitions as views. The minimum external delay
+is 0, so hold is checked for a change right at the edge. Inputs are assumed
+driven by a BUFx2_ASAP7_75t_R cell and outputs loaded with 5 fF. The
+weight-load budget is larger than the others because the L2 sits across the
+die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 40 30
 
-   * - path
-     - miss
-     - note
-   * - tile_in_valid into the tile-in data registers, func, SS
-     - setup -7.1 ps
-     - The RTL now loads the tile-in data register every cycle, which takes
-       those 128 registers off tile_in_valid. No run has timed that change.
-   * - scan_in[7] into partition 1's chain, shift and capture, SS
-     - hold -43.8 ps
-     - Four endpoints. Until it is closed, scan_in must stay stable for
-       44 ps after its phase edge.
-   * - apb_prdata[11] and five more, shift and capture, FF
-     - output hold -0.8 ps
-     -
+   * - ports
+     - result
+     - run record
+   * - every port, func
+     - Setup and hold met at every corner in sign-off.
+     - 12
+   * - every port, shift and capture
+     - Met in record 12's sign-off, but under the old test-mode
+       constraints, which started every phase clock at its gate (section
+       `Test`_). No finished top has been timed under the corrected
+       constraints.
+     - 12, 13
    * - scan_out[31:0] and scan_phase0
-     - no port buffer
-     - Each port is driven by its AND2x2 gate directly.
+     - A port buffer behind each output gate, which record 07 lacked.
+     - 11
+   * - three inputs on the north edge
+     - Each runs over a partition to its first cell, a wire too long for
+       the specification's BUFx2 driving cell to keep within the slew
+       limit. The open items
+       list them among the 122 pins over 310 ps of slew that record 13 read
+       on its routed top before the ECO.
+     - 13
+
+Over the whole top and every mode and corner, record 12's sign-off read
+setup +9.4 ps and hold +5.3 ps at worst. The misses that record 07 left at the
+ports (tile_in_valid setup -7.1 ps in func, scan_in[7] hold -43.8 ps and
+apb_prdata output hold -0.8 ps in the test modes) did not recur there.
+
+Read flat, the reference register can fall inside a partition, which made
+the flat hold misses of up to -9.3 ps at the tile-in and weight-load inputs
+on record 12's netlists. Flat timing therefore reports port paths without
+judging them, and sign-off judges the ports (run record 13).
 
 
 Running one tile
@@ -271,23 +310,82 @@ test_mode while test_clk is stopped. The first test_clk edge after that is
 phase 0. Otherwise scan_phase0 marks phase 0, since it toggles just after
 each phase-0 edge. The first four test_clk edges in test mode leave the chains
 undefined, so a test begins with a full load of all chains. The chains hold
-1,487 to 1,488 flops (run record 07), so a full load takes 1,488 shift cycles
+1,487 to 1,488 flops (run record 12), so a full load takes 1,488 shift cycles
 of 10 ns.
 
 The port rules (inputs may change 0 to 4 ns after their phase edge, outputs are
 stable from 6 ns after the phase-0 edge) count from the phase clock at the
 engine's registers, not from the test_clk pin, so the tester must add the
-phase clocks' insertion delay inside the engine. Interface specification,
-section Test ports, gives the rule for each port and the capture sequence.
+phase clocks' insertion delay inside the engine. That delay runs from the
+test_clk pin through the divider's phase gates and the clock muxes to the
+registers. No record has measured it under the corrected constraints, so the
+tester's timing against test_clk cannot yet be given. Interface
+specification, section Test ports, gives the rule for each port and the
+capture sequence.
+
+Record 12's test-mode timing left part of that delay out. Its shift and
+capture constraints stopped test_clk at the phase gates' outputs and at the
+scan-enable retiming register's clock pin, the source pins of the generated
+clocks. The timer then found no path from test_clk to them and started every
+phase clock at 0 ps at its gate's output, which hid the gates' own delay
+(run record 13). On record 12's database phase 0's gate drove the core, APB
+and column-0 muxes and the phase-0 marker, and took 153.5 ps with 204 ps of
+slew, against 60 ps for the other gates. Because all four phases pulse
+together in capture, the partitions on phases 1 to 3 launched about 100 ps
+before the top's registers on phase 0 captured. With the constraints
+corrected, record 13 read these capture hold misses on record 12's layout,
+the worst at SS between partition 5 and the crossbar:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run on record 12's layout
+     - SS
+     - FF
+   * - trial sign-off (views)
+     - -47.0 ps, 247 of 20,083 endpoints
+     - not reported
+   * - flat timing
+     - -62.8 ps, 433 endpoints
+     - -38 ps, 445 endpoints
+
+Record 12's figures for shift and capture, those at the ports included, are
+therefore not to be relied on. The constraints now stop test_clk at the
+muxes' phase inputs and at the phase-0 marker. Record 13's tree puts a
+buffer behind each phase gate and a run of buffers to the APB mux, and
+matches each mux's phase input to its functional input. Its top stopped in
+the ECO, so no sign-off has timed the test modes on it.
 
 The internal scan enable changes just after a phase-3 edge and must settle at
 every scan flop before the next phase-0 edge, one test_clk period later. The
-specification budgets 2.0 ns for it at the slow corner. The final netlists of
-run record 07 settle in 4,222 ps at SS and 2,686 ps at FF, so at the slow
-corner a capture on those netlists is reliable only with test_clk slowed to
-a period above 4.2 ns around each change of scan_en. The flow has since
-gained a scan-enable tree at both levels, and the shift and capture
-constraints now time the network, but no recorded run has measured it yet.
+specification's budget for it is 2.0 ns at the slow corner. Both levels now
+build a tree for it. On record 12's netlists it settles in 1,237 ps at SS and
+828 ps at FF, with hold at column 3 met by 300.3 ps at SS and 177.8 ps at FF
+(run record 12). Record 07's netlists took 4,222 ps at SS. Note that the
+check reads the shift constraints, so these figures, too, were read under the
+old ones, with the clocks starting at the retiming register and at the phase
+gates. No run has read them under the corrected constraints.
+
+The scan shift simulation takes its delays from the extracted layout (SDF)
+rather than from the constraints. It finds phase 0 from scan_phase0, as a
+tester would, and shifts every chain through its whole length, captures once
+and shifts again. On record 12's netlists, before the 16 threshold-voltage swaps
+that change no logic, it passed all 32 chains at SS and at FF (run record
+12). On record 07's netlists partitions 5 to 7 had shifted instead of
+capturing at SS (run record 10). The simulator makes no timing checks, so
+this shows that the delays leave the logic intact, not how much margin
+remains.
+
+test_mode reaches every partition, where it holds the macros' ce_in low. It
+is constant in func, but the timer still carries its slew into the gates
+that it feeds. On record 12's netlists the ECO's one slew buffer drove the
+seven partitions' test_mode pins, and read flat, partition 6's pin saw
+3,622.8 ps of rise slew, which took a path from its sequencer into its
+weight bank to setup -79.8 ps at SS, against +67.9 ps for the partition
+alone (run record 13). On record 13's route one repeater still drove those
+pins over 576 um. The rebuild of run record 14 gives test_mode a buffer tree
+of its own (commit 159d494).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
 scan neither tests nor disturbs them.
@@ -298,12 +396,9 @@ Power grid
 
 The top's grid runs from M1 rails up to M9 straps, which are the block's
 supply pins. The layers and pitches below are those of the power-grid stage's
-script. The grid over the partitions is being redesigned in this release
-cycle. The script now puts M6 straps every 2.7 um over the partitions, in
-place of the top grid's M6 there, and centres the bump rows in the core, but
-no recorded run has built that grid yet. The positions and measured figures
-in this section and the next come from run record 07, whose grid had the top
-grid's M6 over the partitions.
+script. Since run record 11 the grid puts M6 straps every 2.7 um over the
+partitions, in place of the top grid's M6 there, and centres the bump rows
+in the core. Record 12 measured this grid.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +438,21 @@ the core's height, and the VDD columns sit 25 um east of the VSS columns, 15
 columns of each. The bump sites lie on the straps every 50 um in y, seven rows
 of each supply. The script centres the rows in the core with the VSS rows
 23 um above the VDD rows, so that both outer rows sit half a 16 um pad inside
-the core. In run record 07 the VSS straps lay at x = 11.16, 15.16 and
-19.16 um and the VDD straps at x = 36.16, 40.16 and 44.16 um, each plus
-multiples of 50 um, and the rows were 25 um apart, VDD from y = 14.66 um and
-VSS from y = 39.66 um. Sign-off feeds the grid at a point on each of the
-three straps under a bump, 315 points a supply. The power-grid stage writes
-the sites of each build to build/gconv_engine/bumps.csv, and the SoC's bump
-array must land on those of the final build.
+the core. Sign-off feeds the grid at a point on each of the three straps
+under a bump, 315 points a supply. The power-grid stage writes the sites of
+each build to build/gconv_engine/bumps.csv, and the SoC's bump array must
+land on those of the final build. No run record lists the sites of the
+current grid.
 
 Each partition's supply pins are M5 stripes over its full height, 60 for
 each supply, 0.12 um wide at 2.976 um pitch. The top's M6 straps cross them
 and join them with vias at every crossing.
 
-Power at the functional peak is 386.4 mW for the whole block, 358.5 mW of it in
-the eight partitions (run record 07), and 44.81 mW for one partition, of which
-13.12 mW is in its three SRAMs (run record 05). These figures are estimates
+Power at the functional peak is 354.85 mW for the whole block (run record
+12) and 40.45 mW for one partition (the sign-off figures that run record 11
+recorded). Record 12 does not give the partitions' share of the block's
+power. Run record 05 put 13.12 mW of the partition's power in its three
+SRAMs, and no later record gives that share. These figures are estimates
 (section `Estimates`_).
 
 
@@ -371,43 +466,67 @@ add, so the specification shares the 2.4% out as 0.4% in the partition (from
 its M5 pins to its cells) and 2.0% at the top (from the bumps to the
 partitions' pins and the top's own cells). Sign-off checks each level against
 its share at 1.0 times functional peak. The project's own script checks shift
-at 1.25 times shift power.
+at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 16 22 14
+   :widths: 28 20 26 26
 
    * - case
-     - limit
-     - partition
-     - top
-     - run record
+     - limit, partition and top
+     - partition (run records 11 and 12)
+     - top (run record 12)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
-     - 0.147%
-     - 3.18% VDD, 3.63% VSS
-     - 05, 07
+     - 0.121%
+     - 1.78% VDD, 1.84% VSS
    * - shift, 1.25 times
-     - 3% in sum
-     - 0.138%
-     - 1.555% VSS
-     - 07
+     - 0.5% and 2.5%
+     - 0.133%
+     - 0.854%
 
-The top misses its share at the functional peak, so the block is not yet
-within 3% at 1.25 times. Run record 08 found that the top's own cells see at
-most 0.9% and that the drop lies at the partitions' nodes, 18.4 to 25.4 mV,
-because each M5 pin stripe takes its current at its middle, about 5 um from
-the nearest M6 strap. The power-grid script has since taken the two changes
-that record proposed, M6 straps at 2.7 um over the partitions and bump rows
-half a pad inside the core, and no recorded run has measured them yet.
+Both levels are within their shares. On record 07's grid the top read 3.18%
+on VDD and 3.63% on VSS. Run record 08 found that the top's own cells saw at
+most 0.9% and that the drop lay at the partitions' nodes, because each M5 pin
+stripe took its current at its middle, about 5 um from the nearest M6 strap.
+Record 12's grid has the two changes that record 08 proposed, M6 straps at
+2.7 um over the partitions and bump rows half a pad inside the core. The IR
+drop of record 13's top has not been measured.
+
+The partition's hand-off IR report (run record 13, on record 12's
+database) reads higher than sign-off, because it assumes a toggle rate of 0.2 on every input and
+register output in each 943 ps cycle, which is heavier than the bench
+workload that sign-off uses. It is not the sign-off figure, and it exceeds
+the partition's 0.4% share only under that assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode, at TT
+     - toggle rate
+     - power
+     - VDD
+     - VSS
+   * - func
+     - 0.20
+     - 78.3 mW
+     - 0.39%
+     - 0.45%
+   * - shift
+     - 0.50
+     - 15.0 mW
+     - 0.09%
+     - 0.11%
 
 
 Partition abstract
 ==================
 
 The top reads the partition as a hard macro from its abstract (LEF) and its
-timing views (Liberty at slow, typical and fast). In run record 07 the
-abstract is a block of 180.252 x 119.88 um with these contents.
+timing views (Liberty at slow, typical and fast). The abstract of the
+signed-off partition (run records 11 and 12) is a block of 180.252 x
+119.88 um (21,608.6 um2) with these contents.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +546,12 @@ abstract is a block of 180.252 x 119.88 um with these contents.
      - M1 to M5 over the whole core, so the top routes over the partition on
        M6 and up only
    * - timing views
-     - Written from the final database and its own extraction, one corner a
-       session, with the mode pins free so that clk reaches scan_out, and
-       with the port drivers left out. The clock source latency is 0, and
-       the top adds its own.
+     - Written from the final database with its own extraction written out
+       and read back, one corner a session, with the mode pins free so that
+       clk reaches scan_out, and with the port drivers left out. The clock
+       source latency is 0, and the top adds its own. The slow view gives
+       the clock tree 151.2 to 191.8 ps of insertion and test_mode a pin
+       load of 18.6 fF (run record 11).
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
 so lane l of each partition lies at the same offset in its column.
@@ -443,14 +564,15 @@ The SRAMs are the platform's fakeram macros. Their Liberty has a typical view
 only, and the platform ships no layout for them. These figures rest on that
 model and are estimates:
 
-- the partition's setup (+5.7 ps at SS) and hold (+4.2 ps at FF) in run
-  record 05, since the paths into and out of the macros are timed on the
-  typical view at every corner, with 10% derating instead of 5%
-- the flat setup miss of run record 07 (-119.4 ps at SS), whose paths end at
-  the weight bank
+- the partition's setup (+12.4 ps at SS) and hold (+4.1 ps at FF) in run
+  records 11 and 12, and its hand-off hold reports in run record 13, since the paths into and out of the macros are timed
+  on the typical view at every corner, with 10% derating instead of 5%
+- the flat setup miss on record 12's netlists (-79.8 ps at SS, run record
+  13), whose path ends at partition 6's weight bank
 - power at both levels, since each macro's power is the Liberty's, raised to
   the specification's 5 mW (256x128) and 3 mW (256x64)
-- IR drop at both levels, which follows from that power
+- IR drop at both levels, which follows from that power, the partition's
+  hand-off IR report included
 
 The macros are empty cells in the GDS of both levels, so DRC and LVS do not
 see inside them, and the SoC must merge their layout.
@@ -461,7 +583,9 @@ Hand-off views
 
 ``make views`` builds the hand-off views of both levels from their final
 databases and writes each level's views into build/LEVEL/handoff/, where
-LEVEL is group_bank or gconv_engine. The folder names stay as they are.
+LEVEL is group_bank or gconv_engine. ``make handoff-reports`` adds hold and
+IR-drop reports and layout pictures in reports/ of the same folders. The
+folder names stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +604,48 @@ LEVEL is group_bank or gconv_engine. The folder names stay as they are.
    * - Verilog
      - final gate-level netlist, once with supply pins and once without
    * - SPEF
-     - parasitics of the final layout, one file per extraction corner
+     - parasitics of the final layout from the platform's extraction rules
    * - SDC
-     - constraints of the level, one file per mode (func, shift, capture)
+     - constraints of the level, one file per mode (func, shift, capture), as
+       read on the final database with propagated clocks
+   * - reports
+     - hold in func and shift at SS and FF, static IR drop at TT in func and
+       shift with maps, and the placed and routed layout
 
 The corners are SS at 0.63 V and 100 C (slow), TT (typical) and FF at 0.77 V
 and 0 C (fast). The platform's extraction rules hold one model, so there is
-one extraction corner, and the timing models read it at every corner. The
-partition's LEF is the abstract that the top was built with.
+one extraction corner and one SPEF file, and the timing models read it at
+every corner. The partition's LEF is the abstract that the top was built
+with.
+
+Run record 13 wrote the partition's 11 views and 12 reports from its
+signed-off database (that of record 12). Its hold reports, on the hand-off's
+own extraction, find no endpoint below zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - worst hold slack
+     - endpoints
+   * - func
+     - SS
+     - 8.8 ps
+     - 10,923
+   * - func
+     - FF
+     - 4.1 ps
+     - 10,923
+   * - shift
+     - SS
+     - 8.8 ps
+     - 16,165
+   * - shift
+     - FF
+     - 4.1 ps
+     - 16,165
+
+The top's views and reports have not been written, either from record 12's
+top or from record 13's.
