@@ -29,6 +29,9 @@ run   record                                level         stage       WNS    TNS
 12    12_fifth_pass (FAIL: ir, sdc)         gconv_engine  final       +9.4   0         +5.3    0         \-     5,727       65c6021
 13    13_sixth_pass                         gconv_engine  groute      -24.5  -219.3    +14.3   0         \-     \-          99aa720
 13    13_sixth_pass                         gconv_engine  route       0      0         +6.7    0         0      \-          99aa720
+14    14_seventh_pass (A, FAIL)             gconv_engine  final       +10.7  0         +4.8    0         \-     5,780       7d0ca57
+14    14_seventh_pass (B)                   gconv_engine  groute      -69.8  -398.0    +12.5   0         \-     \-          159d494
+14    14_seventh_pass (B)                   gconv_engine  route       -5.5   -8.7      +7.5    0         0      5,799       159d494
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -43,5 +46,9 @@ flow's figure before repair. Rows 13 are the flow's own timing under the
 corrected test-mode constraints, with the test modes one corner a session:
 the global-route row as for rows 11, and the route row on the ECO stage's
 extraction before the ECO, whose script reports no setup violation as 0.
-Neither has a sign-off run. Figures that rest on the fakerams' typical-only model are
+Neither has a sign-off run. Row 14 A is record 13's top finished and
+signed off without drc, coverage and mutants (only the stale clock-slew
+pending row failed); rows 14 B are the rebuild with the test_mode tree, the
+route row on the ECO's extraction before the ECO, with its area from the
+final database. Figures that rest on the fakerams' typical-only model are
 estimates.

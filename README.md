@@ -21,15 +21,15 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 ## Targets and results
 
 The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS
-on its database of run record 12 (the same figures as record 11). The top's
-last sign-off run (record 12) met setup and hold in every mode and corner,
-but record 13 found that the test modes' constraints hid the source latency
-of the generated clocks: every phase clock started at 0 ps at its gate, which
-hid phase 0's gate delay (153.5 ps against 60 ps) and a capture hold miss of
-47.0 ps at SS. Record 13 corrects the constraints and the tree, times the
-test modes one corner a session, and rebuilds the top; the figures of record
-12 below were read under the old constraints. Every miss stands in
-`signoff/pending`.
+on its database of run record 12 (the same figures as record 11). Record 13
+found that the old test-mode constraints hid the generated clocks' source
+latency and corrected them. The top built under the corrected constraints
+(record 14, top A) meets setup and hold in every mode and corner at sign-off
+(+10.7 ps, +4.8 ps), with clock slew and IR drop passing, and is left open
+on data slew (20 pins over 320 ps at SS). That run left out drc, coverage
+and mutants. A rebuild with a buffer tree for test_mode (record 14, top B)
+is routed and finished, and its sign-off had not ended when the record was
+written. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -37,22 +37,22 @@ test modes one corner a session, and rebuilds the top; the figures of record
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup +9.4 ps, hold +5.3 ps, worst mode and corner; pulse width met (sign-off without drc, coverage and mutants, under the old test-mode constraints, which hid a capture hold miss of -47.0 ps at SS) | 12, 13 | 65c6021 |
-| top timing at global route (flow's own) | met | setup -24.5 ps (func, SS); hold +14.3 ps (worst of the three modes, FF), no overflow | 13 | 99aa720 |
-| top timing after detailed route (flow's own extraction) | met | no setup violation, hold +6.7 ps (func), before the ECO | 13 | 99aa720 |
+| top setup and hold, signed off | met in three modes | setup +10.7 ps, hold +4.8 ps, worst mode and corner, under the corrected test-mode constraints; pulse width met (sign-off without drc, coverage and mutants) | 14 (top A) | 7d0ca57 |
+| top timing at global route (flow's own) | met | setup -69.8 ps (func, SS), -29.5 ps after the test-mode repairs' guard; hold +12.5 ps (worst of the three modes, FF), no overflow | 14 (top B) | 159d494 |
+| top timing after detailed route (flow's own extraction) | met | setup -5.5 ps before the ECO, +7.9 ps after it (SS); hold +6.1 ps (FF) | 14 (top B) | 159d494 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
-| SLVT share | at most 28% a level | 27.3% partition, 20.7% top | 12 | 65c6021 |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps; flat across the levels 57.8 to 65.3 ps (core_clk and scan_ph0, SS and FF) | 12 | 65c6021 |
-| hold buffers | under 10% of cell area | 1.01% partition, 3.12% top | 12 | 65c6021 |
-| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121%, top 1.84% (VSS) and 1.78% (VDD) | 12 | 65c6021 |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 12 | 65c6021 |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08%; top 1,487 to 1,488 cycles, 0.07% | 12 | 65c6021 |
+| SLVT share | at most 28% a level | 27.3% partition (12), 20.6% top | 14 (top B) | 159d494 |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels: core_clk 58.9 and 66.9 ps, scan_ph0 64.0 ps at FF and 100.0 ps at SS (fails, the phase-0 marker register) | 14 (top A) | 7d0ca57 |
+| hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 14 (top B) | 159d494 |
+| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (VSS) and 1.78% (VDD) | 14 (top A) | 7d0ca57 |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 14 (top A) | 7d0ca57 |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 14 (top B) | 159d494 |
 | scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains (the top before its 16 threshold-voltage swaps) | 12 | 65c6021 |
-| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 07 | 5955bbc |
-| internal scan-enable settling | 2.0 ns at SS | 1,237 ps at SS, 828 ps at FF; column-3 hold +300.3 ps (SS) and +177.8 ps (FF) | 12 | 65c6021 |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 14 (top A) | 7d0ca57 |
+| internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 795 ps at FF; column-3 hold +124.1 ps (SS) and +78.4 ps (FF) | 14 (top A) | 7d0ca57 |
 
 The planned cell counts of the specification now come from synthesis of the
 frozen RTL, with a table by unit (specification, section Cell counts, made
@@ -62,22 +62,20 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 The main ones, each in `signoff/pending` with its figure:
 
-- The top has no sign-off run on a database built under the corrected
-  test-mode constraints (run record 13), and none with `--record` since
-  record 07; `runs/signoff.csv` holds record 07's top figures.
-- The test_mode net at the top reaches seven partitions from one repeater
-  over 576 um, and its slew at the partition pins is over the limit; read
-  flat, that slew reaches a path inside each partition (flat setup -80 ps on
-  record 12's netlists). It needs a tree of its own, as the scan enable has.
-- Data slew at the top: 122 pins over 310 ps on the ECO's extraction of
-  record 13's route, before the ECO. The ECO's slew buffers are off, since
-  with them its detailed route stopped without a message (record 13); three
-  input ports on the top edge drive 124 um over a partition to their first
-  cell, which the specification's BUFx2 driving cell does not meet.
-- Flat timing now judges the paths between registers and macros and reports
-  port paths apart (record 13); on record 12's netlists it fails func setup
-  at SS (-80 ps, the test_mode slew above) and, under the corrected
-  constraints, capture hold (-62.8 ps at SS).
+- The top's last full sign-off with `--record` is record 07's, and no top
+  run has used drc since; `runs/signoff.csv` holds record 07's top figures.
+  Top B's sign-off had not ended when record 14 was written.
+- Data slew at the top: 20 pins over 320 ps at SS on top A, each a long
+  spine net (88 to 205 um) from a weak driver, or one of three north-edge
+  inputs 124 um from the port. The fix belongs in the global-route repair (a
+  wire length limit and stronger drivers) and is not tried yet. The ECO's
+  slew buffers are off, since with them its detailed route stopped without a
+  message (record 13).
+- Flat timing on top A fails func setup at SS (-70.6 ps) inside partition 6,
+  where the top's one test_mode repeater brings its slew to a NOR2 of the
+  path. Top B has a buffer tree for test_mode and has not been read flat yet.
+  Flat skew of scan_ph0 at SS lies on the limit (100.0 ps, the phase-0 marker
+  register).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
