@@ -107,14 +107,30 @@ Own checks on top B's database: SLVT share 20.6%, hold buffers 2.98% of
 cell area (172.9 of 5,798.8 um2), 32 chains of 1,487 to 1,488 flops. The
 layout picture is ``runs/gconv_engine/final.png``.
 
+Top B: sign-off, in part
+------------------------
+
+Top B's full sign-off (``--record``, -j 11) was still running at the stop.
+Its timing checks had ended, and one flat-timing corner was run by hand:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 898 s
+   OPEN  electrical   10 of 19 items passed, 898 s
+           fail slew/func/SS: 29 pins over; worst u_weight_load_port/_06224_/Y 0.3875 ns (at most 0.32)
+           fail slew/func/FF: 5 pins over; worst u_weight_load_port/place19393/A 0.3326 ns (at most 0.32)
+   timing reports, worst slack:  func SS setup +7.3 ps, FF hold +6.1 ps; shift and capture SS hold +5.3 ps
+   PASS flat timing func slow: register paths setup WNS 0.012, hold WNS 0.024 ns
+
+So the test_mode tree clears the flat setup miss (-70.6 ps on top A, +12 ps
+here). Data slew is the same class as top A's, with 29 pins at SS.
+
 What was not run
 ----------------
 
-- Top B's sign-off (full, with ``--record``) had started when this record
-  was written and had passed lock, size, structure, placement, design,
-  equiv and grid. Its flat timing, skew, scan-enable and scan shift
-  simulation had not ended, so whether the test_mode tree clears the flat
-  setup miss is not known.
+- Top B's full sign-off had not ended (drc, coverage, mutants and the later
+  groups), and of its own checks only flat timing in func at SS was run.
+  Its skew, scan-enable and scan shift simulation did not run.
 - No run of the top has used drc since record 07, nor coverage and mutants.
 - The slew fix at global route above was not tried.
 

@@ -28,8 +28,9 @@ latency and corrected them. The top built under the corrected constraints
 (+10.7 ps, +4.8 ps), with clock slew and IR drop passing, and is left open
 on data slew (20 pins over 320 ps at SS). That run left out drc, coverage
 and mutants. A rebuild with a buffer tree for test_mode (record 14, top B)
-is routed and finished, and its sign-off had not ended when the record was
-written. Every miss stands in `signoff/pending`.
+is routed and finished. Its sign-off, not ended at the stop, met timing in
+every mode (63 of 63), and read flat its func setup at SS passes (+12 ps,
+against -70.6 ps on top A). Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -64,7 +65,7 @@ The main ones, each in `signoff/pending` with its figure:
 
 - The top's last full sign-off with `--record` is record 07's, and no top
   run has used drc since; `runs/signoff.csv` holds record 07's top figures.
-  Top B's sign-off had not ended when record 14 was written.
+  Top B's sign-off had not ended at the stop (drc, coverage and mutants).
 - Data slew at the top: 20 pins over 320 ps at SS on top A, each a long
   spine net (88 to 205 um) from a weak driver, or one of three north-edge
   inputs 124 um from the port. The fix belongs in the global-route repair (a
@@ -73,7 +74,8 @@ The main ones, each in `signoff/pending` with its figure:
   message (record 13).
 - Flat timing on top A fails func setup at SS (-70.6 ps) inside partition 6,
   where the top's one test_mode repeater brings its slew to a NOR2 of the
-  path. Top B has a buffer tree for test_mode and has not been read flat yet.
+  path. Top B, with a buffer tree for test_mode, passes func at SS flat
+  (+12 ps), and its other flat corners were not run.
   Flat skew of scan_ph0 at SS lies on the limit (100.0 ps, the phase-0 marker
   register).
 - Top mutants 22 and 91 are not visible at any top port, and partition
