@@ -182,10 +182,14 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 # Timing ECO on the routed database, one pass a mode, each from its own
 # extraction of the pass before. A pass without a violation passes the
 # database on unchanged. Slew is repaired in the functional pass only.
-# The slew buffers are off: with the 60 that this ECO placed on record 13's
-# route, its detailed route stopped in the third pass without a message, at
-# 12 threads and again at 8 (run record 13).
-GCONV_ECO_SLEW ?= 0
+# The slew repair is repair_design on the pass's own extraction, with its
+# cells legalized as the timing repair's are (see eco.tcl). Its first form,
+# a buffer in filler space beside each driver, stopped the detailed route in
+# its third pass (run record 13).
+GCONV_ECO_SLEW ?= 1
+# The spacing rule for the north-edge inputs is off: applied in the ECO it
+# stalled the detailed route (run record 15).
+GCONV_ECO_DMA_SPACING ?= 0
 GCONV_ECO_SLEW_LIMIT ?= 310
 # The test modes take one corner a pass (see mode_repair.tcl): mode, input,
 # output, slew repair, corners, log name.
@@ -194,7 +198,7 @@ define gconv_eco
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(6).log 2>&1
 	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
 		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
-		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_CORNERS="$(5)" ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_DMA_SPACING=$(GCONV_ECO_DMA_SPACING) ECO_CORNERS="$(5)" ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
