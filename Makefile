@@ -7,6 +7,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test signoff signoff-function own-checks \
+	signoff-run-group_bank signoff-run-gconv_engine \
 	four-state scan-shift proof-scan-enable
 
 all: gconv_engine-place
@@ -69,19 +70,33 @@ OWN_CHECKS = check-floorplan-group_bank check-floorplan-gconv_engine \
 	check-scan-enable flat-timing ir-shift-group_bank ir-shift-gconv_engine \
 	four-state scan-shift proof-scan-enable test-checks
 
+# OWN_CHECKS_SKIP names checks that a caller has already run.
+OWN_CHECKS_SKIP ?=
+
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do \
+	@status=0; for check in $(filter-out $(OWN_CHECKS_SKIP),$(OWN_CHECKS)); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks.
 # The top reads the partition's final views, so the levels are built in turn.
+# The views, both sign-off runs and the scan shift simulation (about an hour
+# a corner at the top) then run side by side, and the own checks that read
+# sign-off's parasitics come after them.
+SIGNOFF_SIDE_BY_SIDE := views signoff-run-group_bank signoff-run-gconv_engine scan-shift
+SIGNOFF_CORES_group_bank := 4
+SIGNOFF_CORES_gconv_engine := 6
+
+signoff-run-group_bank:
+	signoff run signoff/group_bank.toml -j $(SIGNOFF_CORES_group_bank)
+
+signoff-run-gconv_engine:
+	signoff run signoff/gconv_engine.toml -j $(SIGNOFF_CORES_gconv_engine)
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory group_bank-gds group_bank-final-views || status=1; \
 	$(MAKE) --no-print-directory gconv_engine-gds || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/group_bank.toml -j 8 || status=1; \
-	signoff run signoff/gconv_engine.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_SIDE_BY_SIDE) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_SKIP=scan-shift || status=1; \
 	exit $$status

@@ -24,18 +24,33 @@ for level in group_bank gconv_engine; do
     fi
 done
 
-status=0
+# The corners run side by side, each in a work area of its own, since the
+# top takes about an hour a corner (run record 10). Each corner's output is
+# kept in its own log and printed when all have ended.
+pids=()
 for corner in $corners; do
-    for level in $levels; do
-        partition=()
-        if [ "$level" = gconv_engine ]; then
-            partition=(--partition-netlist "$source/group_bank/final.v"
-                       --partition-chains "$source/group_bank/reports/scan_chains.txt"
-                       --partition-sdf "$build/sdf/group_bank/$corner.sdf")
-        fi
-        python3 scripts/scan_shift_sim.py "$level" --build "$build" --corner "$corner" \
-            --netlist "$source/$level/final.v" --chains "$source/$level/reports/scan_chains.txt" \
-            --sdf "$build/sdf/$level/$corner.sdf" "${partition[@]}" || status=1
-    done
+    (
+        corner_status=0
+        for level in $levels; do
+            partition=()
+            if [ "$level" = gconv_engine ]; then
+                partition=(--partition-netlist "$source/group_bank/final.v"
+                           --partition-chains "$source/group_bank/reports/scan_chains.txt"
+                           --partition-sdf "$build/sdf/group_bank/$corner.sdf")
+            fi
+            python3 scripts/scan_shift_sim.py "$level" --build "$build/$corner" --corner "$corner" \
+                --netlist "$source/$level/final.v" --chains "$source/$level/reports/scan_chains.txt" \
+                --sdf "$build/sdf/$level/$corner.sdf" "${partition[@]}" || corner_status=1
+        done
+        exit $corner_status
+    ) > "$build/scan_$corner.log" 2>&1 &
+    pids+=($!)
+done
+status=0
+for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+done
+for corner in $corners; do
+    cat "$build/scan_$corner.log"
 done
 exit $status

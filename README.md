@@ -115,8 +115,10 @@ placed partition and on the top's synthesized netlist, and holds the placed
 partition to its floorplan targets. It ends with a line `N passed, M failed`.
 
 `make signoff` builds the partition to GDS and its final views, then the top
-to GDS, runs `signoff run` on both levels and then `make own-checks`, the
-project's own scripts for what sign-off does not measure: floorplan targets,
+to GDS. It then runs the hand-off views (`make views`), `signoff run` on both
+levels and the scan shift simulation side by side, and last the rest of
+`make own-checks`, the project's own scripts for what sign-off does not
+measure: floorplan targets,
 SLVT share, hold-buffer area, chain balance and length, skew flat across the
 levels, the scan-enable window, flat timing in every mode and corner, IR drop
 in scan shift at 1.25 times, the four-state reset simulation, the scan shift
