@@ -87,11 +87,14 @@ SIGNOFF_SIDE_BY_SIDE := views signoff-run-group_bank signoff-run-gconv_engine sc
 SIGNOFF_CORES_group_bank := 4
 SIGNOFF_CORES_gconv_engine := 6
 
+# Each run's figures go to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
+
 signoff-run-group_bank:
-	signoff run signoff/group_bank.toml -j $(SIGNOFF_CORES_group_bank)
+	signoff run signoff/group_bank.toml -j $(SIGNOFF_CORES_group_bank) $(SIGNOFF_FLAGS)
 
 signoff-run-gconv_engine:
-	signoff run signoff/gconv_engine.toml -j $(SIGNOFF_CORES_gconv_engine)
+	signoff run signoff/gconv_engine.toml -j $(SIGNOFF_CORES_gconv_engine) $(SIGNOFF_FLAGS)
 
 signoff:
 	@status=0; \

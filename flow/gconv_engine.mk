@@ -182,14 +182,13 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 # Timing ECO on the routed database, one pass a mode, each from its own
 # extraction of the pass before. A pass without a violation passes the
 # database on unchanged. Slew is repaired in the functional pass only.
-# The slew repair is repair_design on the pass's own extraction, with its
-# cells legalized as the timing repair's are (see eco.tcl). Its first form,
-# a buffer in filler space beside each driver, stopped the detailed route in
-# its third pass (run record 13).
-GCONV_ECO_SLEW ?= 1
-# The spacing rule for the north-edge inputs is off: applied in the ECO it
-# stalled the detailed route (run record 15).
-GCONV_ECO_DMA_SPACING ?= 0
+# The slew buffers are off: with the 60 that this ECO placed on record 13's
+# route, its detailed route stopped in the third pass without a message, at
+# 12 threads and again at 8 (run record 13). repair_design on the pass's
+# own extraction buffered 102 long spine nets, and their reroute left the
+# detailed route at 5,311 violations after its first pass (run record 15).
+# Slew is taken by the threshold-voltage stage below instead.
+GCONV_ECO_SLEW ?= 0
 GCONV_ECO_SLEW_LIMIT ?= 310
 # The test modes take one corner a pass (see mode_repair.tcl): mode, input,
 # output, slew repair, corners, log name.
@@ -198,7 +197,7 @@ define gconv_eco
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(6).log 2>&1
 	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
 		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
-		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_DMA_SPACING=$(GCONV_ECO_DMA_SPACING) ECO_CORNERS="$(5)" ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_CORNERS="$(5)" ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
@@ -208,11 +207,13 @@ $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,shift,10_eco_shift_slow,10_eco_shift,0,fast,shift_fast)
 	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
 	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
-# Setup by threshold-voltage swaps alone, on the ECO's own extraction
+# Setup and slew by threshold-voltage swaps alone, on the ECO's own
+# extraction; the slew limit is the ECO's (see eco_vt.tcl)
+GCONV_VT_SLEW_LIMIT ?= 310
 $(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/vt
 	EXTRACT_DB=$(GCONV_BUILD)/10_eco.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_vt.log 2>&1
-	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt \
+	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt VT_SLEW_LIMIT=$(GCONV_VT_SLEW_LIMIT) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco_vt.tcl > $(GCONV_BUILD)/logs/10_vt.log 2>&1
 	GCONV_BUILD=$(GCONV_BUILD) VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt \
 		openroad -python -no_splash -exit $(GCONV_FLOW)/apply_swaps.py >> $(GCONV_BUILD)/logs/10_vt.log 2>&1

@@ -107,79 +107,45 @@ if {$unbalanced} {
     column_rebalance $offsets 12.0 $report
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
-# Slew, in the functional pass (ECO_SLEW)
-# The pins over the limit at sign-off of run record 14 were of two kinds,
-# and both come from coupling that the global-route estimate leaves out:
-# - Spine nets from weak drivers (INVx1, BUFx5) read 264 to 282 ps at global
-#   route and 380 to 388 ps at sign-off. repair_design on this stage's own
-#   extraction sees the coupling, and resizes or buffers them.
-# - The north-edge DMA inputs cross the upper-row partition on M6 and M7,
-#   packed beside their neighbours: tile_in_data[2] had 33.2 fF, 27.4 fF of
-#   it coupling to two neighbours over 124 um, against 14.1 fF for
-#   tile_in_data[3]. No cell can stand over the partition, so a spacing
-#   rule (three times the minimum on M6 and M7) for these nets is the fix,
-#   with repair_design leaving them (it would only add a cell at the spine).
-#   Applied here to 200-odd rerouted nets (ECO_DMA_SPACING = 1), it left the
-#   detailed route at 5,814 violations after its first pass and 3,432
-#   halfway through the second, against 126 and 50 without it (run record
-#   15), so it is off and belongs before global routing.
-set ndr_nets {}
-if {$repair_slew && $::env(ECO_DMA_SPACING)} {
-    set die_top [[$block getDieArea] yMax]
-    set tech [[ord::get_db] getTech]
-    create_ndr -name dma_spacing -spacing "*3"
-    set ndr [$block findNonDefaultRule dma_spacing]
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        set rule [$ndr getLayerRule $layer]
-        if {$rule ne "NULL" && [lsearch -exact {M6 M7} [$layer getName]] < 0} {
-            $rule setSpacing 0
+if {$repair_slew && [llength $slew_pins]} {
+    # One buffer beside the driver cannot serve loads spread over the block:
+    # for the seven partitions' test_mode pins it gave 736 ps (run record 12).
+    # Pins on nets with more than two loads over 15 um from the driver are
+    # left to the flow's repair and listed.
+    set near_pins {}
+    foreach pin_name $slew_pins {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            lappend near_pins $pin_name
+            continue
         }
-    }
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-        set north 0
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[$box yMax] >= $die_top} {
-                    set north 1
-                }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        set far 0
+        foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron]) > 15.0} {
+                incr far
             }
         }
-        if {$north} {
-            lappend ndr_nets [[$bterm getNet] getName]
+        if {$far > 2} {
+            puts $report "slew: $pin_name is on a net with $far far loads, left as it is"
+        } else {
+            lappend near_pins $pin_name
         }
     }
-    foreach name $ndr_nets {
-        assign_ndr -ndr dma_spacing -net $name
-    }
-    puts $report "slew: [llength $ndr_nets] north-edge input nets take the spacing rule dma_spacing (M6, M7 at three times the minimum)"
-    if {[llength $ndr_nets]} {
-        set_dont_touch [get_nets $ndr_nets]
-    }
-}
-set add_cells [expr {!$timing_met || ($repair_slew && [llength $slew_pins])}]
-if {$add_cells} {
-    # Repairs add cells, so the fillers come out and the new and resized
-    # cells are legalized; every other cell is locked meanwhile.
-    remove_fillers
-}
-if {$repair_slew && [llength $slew_pins]} {
-    repair_design
-    puts $report [format "slew: repair_design on the extracted parasitics, %d pins over %s ps after it" \
-        [sta::max_slew_violation_count] $::env(ECO_SLEW_LIMIT)]
-}
-if {[llength $ndr_nets]} {
-    unset_dont_touch [get_nets $ndr_nets]
+    eco_buffer_far_loads $near_pins $report
 }
 if {!$timing_met} {
+    # Timing repair adds cells, so the fillers come out and the new and
+    # resized cells are legalized; every other cell is locked meanwhile.
+    remove_fillers
     # Setup repair may use SLVT logic cells, as at global route; hold buffers may not.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
     repair_timing -setup -setup_margin 10 -skip_last_gasp
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
     repair_timing -hold -hold_margin 5
-}
-if {$add_cells} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -219,9 +185,6 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-foreach name $ndr_nets {
-    dict set touched $name 1
-}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -242,15 +205,6 @@ foreach flavor $vt_tags {
 filler_placement $fill_masters
 global_connect
 
-# The shared retry loop catches the router's error without its text (run
-# record 13), so the text is written to the log here first.
-rename detailed_route detailed_route_unlogged
-proc detailed_route {args} {
-    if {[catch {detailed_route_unlogged {*}$args} message options]} {
-        puts "detailed_route stopped: $message"
-        return -options $options $message
-    }
-}
 set_thread_count $::env(ECO_ROUTE_THREADS)
 eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
 set_thread_count $::env(GCONV_THREADS)

@@ -41,13 +41,75 @@ set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 if {[slack_ps max slow] < 5.0} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 5 -match_cell_footprint -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
 }
 puts $report [summary "after the swaps"]
+
+# Slew by swaps
+# The pins over 320 ps at sign-off of run record 14 are loads of long spine
+# nets from weak drivers (INVx1, INVx2, BUFx5), which read 264 to 282 ps at
+# global route and 380 to 388 ps at sign-off: the estimate leaves out the
+# coupling between parallel spine wires. repair_design on the ECO's
+# extraction buffered 102 such nets, and rerouting them across the spine
+# left the ECO's detailed route at 5,311 violations after its first pass
+# (run record 15). A faster flavour of the driver keeps its footprint and
+# wires, so each cell that drives a pin over VT_SLEW_LIMIT (ps, inside the
+# Liberty's 320 ps for the difference between this extraction and
+# sign-off's) goes to LVT, then to SLVT, in at most two rounds. Pins driven
+# by a port or a partition are listed and left.
+proc slew_pins {} {
+  tee -variable text {report_check_types -max_slew -violators -digits 1}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set_max_transition $::env(VT_SLEW_LIMIT) [current_design]
+set left {}
+for {set round 1} {$round <= 2} {incr round} {
+  set pins [slew_pins]
+  puts $report "slew round $round: [llength $pins] pins over $::env(VT_SLEW_LIMIT) ps"
+  set drivers {}
+  set left {}
+  foreach pin_name $pins {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      lappend left "$pin_name (a port drives it)"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
+      lappend left "$pin_name ($master drives it)"
+      continue
+    }
+    dict set drivers [get_full_name $cell] $stem[dict get {R L L SL} $flavor]
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {cell_name master} $drivers {
+    replace_cell [get_cells $cell_name] $master
+  }
+  puts $report "slew round $round: [dict size $drivers] drivers swapped"
+}
+set pins [slew_pins]
+puts $report "slew: [llength $pins] pins over $::env(VT_SLEW_LIMIT) ps after the swaps"
+foreach pin_name $pins {
+  puts $report "  $pin_name"
+}
+foreach entry $left {
+  puts $report "  left: $entry"
+}
+puts $report [summary "after the slew swaps"]
 report_checks -path_delay max -scenes slow -group_path_count 8 -format end -digits 1 > $reports/eco_vt_setup_after.txt
 report_checks -path_delay min -scenes fast -group_path_count 8 -format end -digits 1 > $reports/eco_vt_hold_after.txt
 
