@@ -80,12 +80,13 @@ own-checks:
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks.
 # The top reads the partition's final views, so the levels are built in turn.
-# The views, both sign-off runs and the scan shift simulation (about an hour
+# The views, the sign-off runs and the scan shift simulation (about an hour
 # a corner at the top) then run side by side, and the own checks that read
-# sign-off's parasitics come after them.
-SIGNOFF_SIDE_BY_SIDE := views signoff-run-group_bank signoff-run-gconv_engine scan-shift
-SIGNOFF_CORES_group_bank := 4
-SIGNOFF_CORES_gconv_engine := 6
+# sign-off's parasitics come after them. The top's sign-off waits for the
+# partition's, since its check 'levels' reads that run's verdict.
+SIGNOFF_SIDE_BY_SIDE := views signoff-run-gconv_engine scan-shift
+SIGNOFF_CORES_group_bank := 8
+SIGNOFF_CORES_gconv_engine := 8
 
 # Each run's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
@@ -93,7 +94,7 @@ SIGNOFF_FLAGS ?= --record
 signoff-run-group_bank:
 	signoff run signoff/group_bank.toml -j $(SIGNOFF_CORES_group_bank) $(SIGNOFF_FLAGS)
 
-signoff-run-gconv_engine:
+signoff-run-gconv_engine: signoff-run-group_bank
 	signoff run signoff/gconv_engine.toml -j $(SIGNOFF_CORES_gconv_engine) $(SIGNOFF_FLAGS)
 
 signoff:
