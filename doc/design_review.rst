@@ -214,11 +214,12 @@ A second review of the revised plan found the cases below.
        3, at both corners with OCV, and setup within the 2.0 ns budget. On the
        final netlists of record 07 hold is met by 1,437.4 ps at SS.
      - scan-enable timing script
-     - open: the script reads 4,222 ps against 2,000 ps (record 07), and the
-       SDF scan simulation shows partitions 5 to 7 shifting in capture at SS
-       (record 10). Both levels now build a scan-enable tree and time it in
-       shift and capture (case I); the partition passes with it (record 11),
-       and the top is not yet measured
+     - covered: the script read 4,222 ps against 2,000 ps (record 07), and
+       the SDF scan simulation showed partitions 5 to 7 shifting in capture
+       at SS (record 10). Both levels now build a scan-enable tree and time
+       it in shift and capture (case I). The partition passes with it
+       (record 11), and record 15's top C settles in 1,196 ps at SS and
+       794 ps at FF, with column-3 hold +124.6 ps and +79.2 ps
    * - G
      - high
      - The partition's views were written after an in-session extraction,
@@ -231,7 +232,8 @@ A second review of the revised plan found the cases below.
        matches the view's late insertion. The ECO's functional pass balances
        the column clocks again on extracted wires.
      - flat timing, flat skew, run record 11
-     - open: the top is not yet rebuilt to its final views
+     - covered: on record 15's top C flat timing passes in every mode and
+       corner and flat skew is at most 96.3 ps
    * - H
      - medium
      - The top's repair sessions read their SDC before any parasitics, so
@@ -250,7 +252,7 @@ A second review of the revised plan found the cases below.
        from its pin, and the top's test modes leave the internal enable free.
      - partition sign-off in shift and capture (setup +370.9 ps, record 11),
        scan-enable timing script
-     - covered at the partition; open at the top
+     - covered at both levels (top: scan-enable script, record 15)
    * - J
      - medium
      - Capture's hold repair at the tree stage added 7,395 buffers, and the
@@ -276,7 +278,7 @@ A second review of the revised plan found the cases below.
      - Each latch has its own run of buffers, padded on its own, and each
        padding pass measures its own delay cells.
      - tree stage reports (record 11), sign-off clocks and pulse width
-     - open: not yet signed off at the top
+     - covered: sign-off clocks pass at the top (records 14 and 15)
    * - L
      - medium
      - The partition's chains crossed the block in stripes, leaving a 74 um
@@ -302,7 +304,8 @@ A second review of the revised plan found the cases below.
        functional input. The test modes repair one corner a session, since a
        generated clock's latency mixes corners when both are loaded.
      - sign-off slack and clocks in shift and capture, run record 13
-     - open: the rebuilt top is not yet signed off
+     - covered: slack (63 of 63) and clocks pass at the top in records 14
+       and 15
    * - N
      - medium
      - Flat timing failed setup by 80 ps inside partition 6 while the
@@ -315,7 +318,8 @@ A second review of the revised plan found the cases below.
        as placement does, with slew and capacitance margins, and the ECO's
        slew buffer takes only nets with one or two far loads.
      - flat timing, sign-off electrical, run record 13
-     - open: the rebuilt top is not yet measured
+     - covered by the test_mode tree of record 14: flat timing passes in
+       every mode and corner on record 15's top C
    * - O
      - low
      - Flat hold failed at the tile-in and weight-load inputs by up to
@@ -325,3 +329,17 @@ A second review of the revised plan found the cases below.
        reports port paths apart; sign-off judges the ports on the views.
      - flat timing, run record 13
      - covered
+   * - P
+     - medium
+     - The top's data slew read 264 to 282 ps at global route and 356 to
+       388 ps at sign-off on the same nets (29 pins over 320 ps at SS): the
+       global-route estimate leaves out the coupling between parallel spine
+       wires, and the north-edge inputs cross the upper-row partition packed
+       beside their neighbours (27.4 of 33.2 fF is coupling on
+       tile_in_data[2]). Buffering the nets in the ECO left its detailed
+       route at over 5,000 violations.
+     - The threshold-voltage stage swaps the drivers of pins over 310 ps to
+       LVT, then SLVT, keeping footprints and wires.
+     - sign-off electrical, run record 15
+     - open: 14 pins over at SS on top C (29 on top B); a spacing rule and a
+       coupling margin at global route are not yet run

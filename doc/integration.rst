@@ -11,19 +11,20 @@ registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
 The design is not signed off. The partition ends SIGNOFF PASS on its
-database of run record 12, which repeats the figures of run record 11. The
-top's last sign-off run, in run record 12, met setup and hold in every mode
-and corner. It ran without drc, coverage and mutants, failed on ir and sdc
-(both since settled in the configuration) and left clock slew and data slew
-open. Run record 13 then found that the shift and capture constraints of that
-run hid the source latency of the generated clocks, so record 12's test-mode
-timing was read under wrong constraints (section `Test`_). Record 13
-corrected the constraints and rebuilt the top through detailed route, but its
-session ended inside the ECO, so that top has no final database and no
-sign-off. The top is now being rebuilt in run record 14 with a buffer tree of
-its own for test_mode (commit 159d494). No figure of that run is given here.
+database of run record 12, with the figures of run record 11, and does so
+again in run record 15. Run record 13 found that the shift and
+capture constraints of record 12 hid the source latency of the generated
+clocks, so record 12's test-mode timing was read under wrong constraints
+(section `Test`_), and corrected them. The current top (top C of run record
+15, commit ed7bd4c) is record 14's rebuild with a buffer tree of its own for
+test_mode, finished with threshold-voltage swaps for data slew. Its sign-off
+met setup and hold in every mode and corner (setup +7.3 ps, hold +5.3 ps,
+63 of 63 slack items) and passed drc, clocks and IR drop. It is left open on
+data slew, with 14 pins over 320 ps at SS. The run also failed the check
+levels, but only because it started before the partition's run had ended,
+and levels passes when run afterwards (run record 15).
 
-The figures below come from run records 11, 12 and 13. Where no later record
+The figures below come from run records 11 to 15. Where no later record
 has measured something, the older record (05, 07, 08 or 10) is named, and where
 no record has measured it at all, the text says so. The misses that matter
 to integration are named where they apply.
@@ -125,25 +126,28 @@ Clocks
 The constraints assume 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% on-chip variation. The SoC's clock must be balanced to the
 engine's insertion delay, because the port budgets count from the clock at
-the engine's registers. The last finished top is that of run record 12. Its
-ECO stage read the mean clock arrival at the core registers at SS as
+the engine's registers. On the top of run record 12 the ECO stage read the
+mean clock arrival at the core registers at SS as
 617.4 ps in column 0 and 598.4 ps in column 1, on its extraction of the
 routed top, and then took two and three delay cells out of those columns'
 partition clocks, which arrived 41.5 and 53.7 ps later (view included).
-The record gives no such figure for columns 2 and 3, and no record gives
-the insertion delay of record 13's top, which did not reach its final
-database.
+The record gives no such figure for columns 2 and 3, and no later record
+gives the insertion delay of the current top.
 
 Skew is within the specification's 100 ps at both levels. The partition
-alone reads 22.6 to 29.4 ps (run records 11 and 12). Timed flat across the
-levels on record 12's netlists, core_clk and scan_ph0 read 57.8 to 65.3 ps
-(run record 12), where record 07's read 175.3 ps. Flat skew has not been
-measured on record 13's top.
+alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
+the levels on top C, core_clk reads 57.7 ps at SS and 64.4 ps at FF, and
+scan_ph0 96.3 ps at SS and 63.0 ps at FF (run record 15), where record 07's
+read 175.3 ps. scan_ph0 at SS is 3.7 ps inside the limit, and its latest
+register is the phase-0 marker, which the tree pads to the core mux (run
+records 14 and 15).
 
 Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
 TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on
 the test_clk net from its port buffer to the divider. Record 13's tree adds
-a run of buffers there, and no sign-off has read it yet.
+a run of buffers there, which took the worst clock slew to 42.6 ps (run
+record 14), and every clock check of top C's sign-off passes (run record
+15).
 
 test_mode switches the clock muxes, which are plain cells rather than
 glitch-free switches, so a change of test_mode while core_clk or apb_clk runs
@@ -206,26 +210,24 @@ die.
      - run record
    * - every port, func
      - Setup and hold met at every corner in sign-off.
-     - 12
+     - 15
    * - every port, shift and capture
-     - Met in record 12's sign-off, but under the old test-mode
-       constraints, which started every phase clock at its gate (section
-       `Test`_). No finished top has been timed under the corrected
-       constraints.
-     - 12, 13
+     - Setup and hold met at every corner in sign-off, under the corrected
+       test-mode constraints (section `Test`_).
+     - 15
    * - scan_out[31:0] and scan_phase0
      - A port buffer behind each output gate, which record 07 lacked.
      - 11
    * - three inputs on the north edge
-     - Each runs over a partition to its first cell, a wire too long for
-       the specification's BUFx2 driving cell to keep within the slew
-       limit. The open items
-       list them among the 122 pins over 310 ps of slew that record 13 read
-       on its routed top before the ECO.
-     - 13
+     - Each runs over a partition to its first cell, a wire of 124 um
+       packed beside its neighbours, too long for the specification's BUFx2
+       driving cell to keep within the slew limit. Two of them stay over
+       320 ps at SS in top C's sign-off (tile_in_data[2] at 347.3 ps,
+       weight_load_data[26] at 329.1 ps), and the open items list them.
+     - 15
 
-Over the whole top and every mode and corner, record 12's sign-off read
-setup +9.4 ps and hold +5.3 ps at worst. The misses that record 07 left at the
+Over the whole top and every mode and corner, top C's sign-off read
+setup +7.3 ps and hold +5.3 ps at worst (run record 15). The misses that record 07 left at the
 ports (tile_in_valid setup -7.1 ps in func, scan_in[7] hold -43.8 ps and
 apb_prdata output hold -0.8 ps in the test modes) did not recur there.
 
@@ -310,7 +312,7 @@ test_mode while test_clk is stopped. The first test_clk edge after that is
 phase 0. Otherwise scan_phase0 marks phase 0, since it toggles just after
 each phase-0 edge. The first four test_clk edges in test mode leave the chains
 undefined, so a test begins with a full load of all chains. The chains hold
-1,487 to 1,488 flops (run record 12), so a full load takes 1,488 shift cycles
+1,487 to 1,488 flops (run record 15), so a full load takes 1,488 shift cycles
 of 10 ns.
 
 The port rules (inputs may change 0 to 4 ns after their phase edge, outputs are
@@ -318,8 +320,9 @@ stable from 6 ns after the phase-0 edge) count from the phase clock at the
 engine's registers, not from the test_clk pin, so the tester must add the
 phase clocks' insertion delay inside the engine. That delay runs from the
 test_clk pin through the divider's phase gates and the clock muxes to the
-registers. No record has measured it under the corrected constraints, so the
-tester's timing against test_clk cannot yet be given. Interface
+registers. No record has measured it from the test_clk pin under the
+corrected constraints, so the tester's timing against test_clk cannot yet
+be given. Interface
 specification, section Test ports, gives the rule for each port and the
 capture sequence.
 
@@ -354,18 +357,19 @@ Record 12's figures for shift and capture, those at the ports included, are
 therefore not to be relied on. The constraints now stop test_clk at the
 muxes' phase inputs and at the phase-0 marker. Record 13's tree puts a
 buffer behind each phase gate and a run of buffers to the APB mux, and
-matches each mux's phase input to its functional input. Its top stopped in
-the ECO, so no sign-off has timed the test modes on it.
+matches each mux's phase input to its functional input. Top C, which has
+this tree, meets setup and hold in shift and capture at every corner in
+sign-off, and its flat timing reads capture hold at +5 ps at SS and +7 ps
+at FF (run record 15).
 
 The internal scan enable changes just after a phase-3 edge and must settle at
 every scan flop before the next phase-0 edge, one test_clk period later. The
 specification's budget for it is 2.0 ns at the slow corner. Both levels now
-build a tree for it. On record 12's netlists it settles in 1,237 ps at SS and
-828 ps at FF, with hold at column 3 met by 300.3 ps at SS and 177.8 ps at FF
-(run record 12). Record 07's netlists took 4,222 ps at SS. Note that the
-check reads the shift constraints, so these figures, too, were read under the
-old ones, with the clocks starting at the retiming register and at the phase
-gates. No run has read them under the corrected constraints.
+build a tree for it. On top C, under the corrected shift constraints, it
+settles in 1,196 ps at SS and 794 ps at FF, with hold at column 3 met by
+124.6 ps at SS and 79.2 ps at FF (run record 15). Record 12's netlists,
+read under the old constraints, took 1,237 ps at SS, and record 07's took
+4,222 ps.
 
 The scan shift simulation takes its delays from the extracted layout (SDF)
 rather than from the constraints. It finds phase 0 from scan_phase0, as a
@@ -385,7 +389,10 @@ seven partitions' test_mode pins, and read flat, partition 6's pin saw
 weight bank to setup -79.8 ps at SS, against +67.9 ps for the partition
 alone (run record 13). On record 13's route one repeater still drove those
 pins over 576 um. The rebuild of run record 14 gives test_mode a buffer tree
-of its own (commit 159d494).
+of its own (66 buffers in 7 levels, commit 159d494), which clears the flat
+setup miss (-70.6 ps on record 13's top once finished, +12 ps on the
+rebuild, run record 14). Top C keeps the tree and passes flat timing in
+every mode and corner (run record 15).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
 scan neither tests nor disturbs them.
@@ -448,10 +455,11 @@ Each partition's supply pins are M5 stripes over its full height, 60 for
 each supply, 0.12 um wide at 2.976 um pitch. The top's M6 straps cross them
 and join them with vias at every crossing.
 
-Power at the functional peak is 354.85 mW for the whole block (run record
-12) and 40.45 mW for one partition (the sign-off figures that run record 11
-recorded). Record 12 does not give the partitions' share of the block's
-power. Run record 05 put 13.12 mW of the partition's power in its three
+Power at the functional peak is 355.1 mW for the whole block (top A of run
+record 14) and 40.45 mW for one partition (the sign-off figures that run
+record 11 recorded). Top C's sign-off in run record 15 counted no partition
+power, so its 31.5 mW is not the block's. Run records 12 and 14 do not give
+the partitions' share of the block's power. Run record 05 put 13.12 mW of the partition's power in its three
 SRAMs, and no later record gives that share. These figures are estimates
 (section `Estimates`_).
 
@@ -475,7 +483,7 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - case
      - limit, partition and top
      - partition (run records 11 and 12)
-     - top (run record 12)
+     - top (run record 14)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
@@ -490,8 +498,10 @@ on VDD and 3.63% on VSS. Run record 08 found that the top's own cells saw at
 most 0.9% and that the drop lay at the partitions' nodes, because each M5 pin
 stripe took its current at its middle, about 5 um from the nearest M6 strap.
 Record 12's grid has the two changes that record 08 proposed, M6 straps at
-2.7 um over the partitions and bump rows half a pad inside the core. The IR
-drop of record 13's top has not been measured.
+2.7 um over the partitions and bump rows half a pad inside the core. The
+top's figures above are those of top A in run record 14, whose run counted
+the partition's power. Top C's sign-off passes IR drop, but its run counted
+no partition power (run record 15), so we keep record 14's figures.
 
 The partition's hand-off IR report (run record 13, on record 12's
 database) reads higher than sign-off, because it assumes a toggle rate of 0.2 on every input and
@@ -518,6 +528,12 @@ the partition's 0.4% share only under that assumption.
      - 15.0 mW
      - 0.09%
      - 0.11%
+
+The top's hand-off IR report on top C (run record 15) makes the same
+assumption and reads 3.43% on VDD and 3.56% on VSS in func (650.3 mW), and
+0.66% and 0.68% in shift (125.1 mW, toggle rate 0.5 at scan_ph0). The
+functional figure is not the sign-off figure either. Its map puts the drop
+on the row where each partition's current enters its M5 pins.
 
 
 Partition abstract
@@ -565,7 +581,7 @@ only, and the platform ships no layout for them. These figures rest on that
 model and are estimates:
 
 - the partition's setup (+12.4 ps at SS) and hold (+4.1 ps at FF) in run
-  records 11 and 12, and its hand-off hold reports in run record 13, since the paths into and out of the macros are timed
+  records 11, 12 and 15, and its hand-off hold reports in run record 13, since the paths into and out of the macros are timed
   on the typical view at every corner, with 10% derating instead of 5%
 - the flat setup miss on record 12's netlists (-79.8 ps at SS, run record
   13), whose path ends at partition 6's weight bank
@@ -647,5 +663,8 @@ own extraction, find no endpoint below zero:
      - 4.1 ps
      - 16,165
 
-The top's views and reports have not been written, either from record 12's
-top or from record 13's.
+Run record 15 wrote the 11 views of each level from the final databases,
+the top's from top C. The top's hold reports find no endpoint below zero,
+with a worst slack of 6.1 ps in func at FF (14,430 endpoints) and 5.3 ps in
+shift at SS (20,303 endpoints). Its IR reports are given in section
+`IR drop`_.

@@ -32,6 +32,9 @@ run   record                                level         stage       WNS    TNS
 14    14_seventh_pass (A, FAIL)             gconv_engine  final       +10.7  0         +4.8    0         \-     5,780       7d0ca57
 14    14_seventh_pass (B)                   gconv_engine  groute      -69.8  -398.0    +12.5   0         \-     \-          159d494
 14    14_seventh_pass (B)                   gconv_engine  route       -5.5   -8.7      +7.5    0         0      5,799       159d494
+15    15_eighth_pass (B, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       159d494
+15    15_eighth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       ed7bd4c
+15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       ed7bd4c
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -50,5 +53,9 @@ Neither has a sign-off run. Row 14 A is record 13's top finished and
 signed off without drc, coverage and mutants (only the stale clock-slew
 pending row failed); rows 14 B are the rebuild with the test_mode tree, the
 route row on the ECO's extraction before the ECO, with its area from the
-final database. Figures that rest on the fakerams' typical-only model are
-estimates.
+final database. Rows 15 are full sign-off runs with drc, coverage and
+mutants: top B, the partition's database of record 12 run again, and top C
+(top B with the slew swaps). Both tops failed only the check levels, which
+found no partition run when they started (it passes run afterwards), and
+are open on data slew (29 and 14 pins over 320 ps at SS). Figures that
+rest on the fakerams' typical-only model are estimates.

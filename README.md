@@ -20,17 +20,18 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS
-on its database of run record 12 (the same figures as record 11). Record 13
-found that the old test-mode constraints hid the generated clocks' source
-latency and corrected them. The top built under the corrected constraints
-(record 14, top A) meets setup and hold in every mode and corner at sign-off
-(+10.7 ps, +4.8 ps), with clock slew and IR drop passing, and is left open
-on data slew (20 pins over 320 ps at SS). That run left out drc, coverage
-and mutants. A rebuild with a buffer tree for test_mode (record 14, top B)
-is routed and finished. Its sign-off, not ended at the stop, met timing in
-every mode (63 of 63), and read flat its func setup at SS passes (+12 ps,
-against -70.6 ps on top A). Every miss stands in `signoff/pending`.
+The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS,
+run again in record 15 on its database of record 12. The top (`gconv_engine`,
+record 15, top C) passes every sign-off check but one: it meets setup and
+hold in every mode and corner (+7.3 ps, +5.3 ps), and passes drc, clocks, IR
+drop, coverage and mutants. It is left open on data slew, 14 pins over 320 ps
+at SS, each on a long spine net or a north-edge input (29 on top B before
+the threshold-voltage swaps). Its full run reported FAIL on the check
+`levels` as well, because it started before the partition's run had ended;
+`levels` alone, run after it, passes, and `make signoff` now runs the levels
+in turn. Flat timing in every mode and corner, flat skew, the scan-enable
+window and the scan shift simulation of the partition pass. Every miss
+stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -38,22 +39,22 @@ against -70.6 ps on top A). Every miss stands in `signoff/pending`.
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup +10.7 ps, hold +4.8 ps, worst mode and corner, under the corrected test-mode constraints; pulse width met (sign-off without drc, coverage and mutants) | 14 (top A) | 7d0ca57 |
+| top setup and hold, signed off | met in three modes | setup +7.3 ps, hold +5.3 ps, worst mode and corner; every other sign-off check passes but data slew (electrical) | 15 (top C) | ed7bd4c |
 | top timing at global route (flow's own) | met | setup -69.8 ps (func, SS), -29.5 ps after the test-mode repairs' guard; hold +12.5 ps (worst of the three modes, FF), no overflow | 14 (top B) | 159d494 |
 | top timing after detailed route (flow's own extraction) | met | setup -5.5 ps before the ECO, +7.9 ps after it (SS); hold +6.1 ps (FF) | 14 (top B) | 159d494 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
-| SLVT share | at most 28% a level | 27.3% partition (12), 20.6% top | 14 (top B) | 159d494 |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels: core_clk 58.9 and 66.9 ps, scan_ph0 64.0 ps at FF and 100.0 ps at SS (fails, the phase-0 marker register) | 14 (top A) | 7d0ca57 |
-| hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 14 (top B) | 159d494 |
+| SLVT share | at most 28% a level | 27.3% partition (12), 20.7% top | 15 (top C) | ed7bd4c |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels: core_clk 57.7 ps (SS) and 64.4 ps (FF), scan_ph0 96.3 ps (SS) and 63.0 ps (FF), phases 1 to 3 at most 29.6 ps | 15 (top C) | ed7bd4c |
+| hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 15 (top C) | ed7bd4c |
 | static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (VSS) and 1.78% (VDD) | 14 (top A) | 7d0ca57 |
 | static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 14 (top A) | 7d0ca57 |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 14 (top B) | 159d494 |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 15 (top C) | ed7bd4c |
 | scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains (the top before its 16 threshold-voltage swaps) | 12 | 65c6021 |
 | four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 14 (top A) | 7d0ca57 |
-| internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 795 ps at FF; column-3 hold +124.1 ps (SS) and +78.4 ps (FF) | 14 (top A) | 7d0ca57 |
+| internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 794 ps at FF; column-3 hold +124.6 ps (SS) and +79.2 ps (FF) | 15 (top C) | ed7bd4c |
 
 The planned cell counts of the specification now come from synthesis of the
 frozen RTL, with a table by unit (specification, section Cell counts, made
@@ -63,21 +64,21 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 The main ones, each in `signoff/pending` with its figure:
 
-- The top's last full sign-off with `--record` is record 07's, and no top
-  run has used drc since; `runs/signoff.csv` holds record 07's top figures.
-  Top B's sign-off had not ended at the stop (drc, coverage and mutants).
-- Data slew at the top: 20 pins over 320 ps at SS on top A, each a long
-  spine net (88 to 205 um) from a weak driver, or one of three north-edge
-  inputs 124 um from the port. The fix belongs in the global-route repair (a
-  wire length limit and stronger drivers) and is not tried yet. The ECO's
-  slew buffers are off, since with them its detailed route stopped without a
-  message (record 13).
-- Flat timing on top A fails func setup at SS (-70.6 ps) inside partition 6,
-  where the top's one test_mode repeater brings its slew to a NOR2 of the
-  path. Top B, with a buffer tree for test_mode, passes func at SS flat
-  (+12 ps), and its other flat corners were not run.
-  Flat skew of scan_ph0 at SS lies on the limit (100.0 ps, the phase-0 marker
-  register).
+- Data slew at the top (record 15, top C): 14 pins over 320 ps at SS, 5 at
+  TT and 2 at FF (worst 351.7 ps). They are loads of long spine nets whose
+  drivers are already SLVT, one net from a partition pin, and two
+  north-edge inputs that cross the upper-row partition packed beside their
+  neighbours. The global-route estimate leaves out that coupling (282 ps
+  there, 388 ps at sign-off on one net). Buffering the nets in the ECO
+  stalled its detailed route, so the fix is a spacing rule and a coupling
+  margin at global route, which needs the top rebuilt from global route.
+- The top's last full run failed the check `levels` only because it started
+  before the partition's run had ended; `levels` alone passes afterwards,
+  and `make signoff` now runs the levels in turn. No full top run has yet
+  been made in that order.
+- Release 1.0 is not marked: the design is not signed off, and `make
+  signoff` from an empty build folder (both levels from synthesis) has not
+  been run.
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
