@@ -196,7 +196,17 @@ SS and FF. The partition's passed:
    scan shift group_bank (SS): PASS, 4 of 4 chains (compile 25 s, simulation 421 s)
    scan shift group_bank (FF): PASS, 4 of 4 chains (compile 22 s, simulation 449 s)
 
-TOP_SCAN
+The top, both corners side by side (``scripts/scan_shift_corners.sh``), on
+top C's final netlists with their SDF:
+
+.. code-block:: text
+
+   scan shift gconv_engine (SS): PASS, 32 of 32 chains (compile 93 s, simulation 4941 s)
+   scan shift gconv_engine (FF): PASS, 32 of 32 chains (compile 87 s, simulation 5064 s)
+   longest chain 1488 shift cycles for a full load (target under 1,500); lengths 1487 to 1488
+
+Each corner took about 85 minutes of wall clock, with the two side by side
+and sign-off running beside them.
 
 Hand-off views and reports
 --------------------------

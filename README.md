@@ -30,7 +30,7 @@ the threshold-voltage swaps). Its full run reported FAIL on the check
 `levels` as well, because it started before the partition's run had ended;
 `levels` alone, run after it, passes, and `make signoff` now runs the levels
 in turn. Flat timing in every mode and corner, flat skew, the scan-enable
-window and the scan shift simulation of the partition pass. Every miss
+window and the scan shift simulation of both levels at SS and FF pass. Every miss
 stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
@@ -52,7 +52,7 @@ stands in `signoff/pending`.
 | static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (VSS) and 1.78% (VDD) | 14 (top A) | 7d0ca57 |
 | static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 14 (top A) | 7d0ca57 |
 | scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 15 (top C) | ed7bd4c |
-| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains (the top before its 16 threshold-voltage swaps) | 12 | 65c6021 |
+| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 15 (top C) | ed7bd4c |
 | four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 14 (top A) | 7d0ca57 |
 | internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 794 ps at FF; column-3 hold +124.6 ps (SS) and +79.2 ps (FF) | 15 (top C) | ed7bd4c |
 
