@@ -177,6 +177,10 @@ Own checks on top C
    PASS gconv_engine hold buffers 2.98% of cell area (2372 buffers), limit under 10%
    PASS gconv_engine scan chains: 32 chains of 1487 to 1488 flops, balance 0.07%
    PASS group_bank skew: 22.6 to 29.4 ps in func and shift at SS and FF
+   PASS gconv_engine shift IR drop: worst 0.854% (5.975 mV, VSS) at 1.25x shift power, limit 2.50%
+   PASS group_bank shift IR drop: worst 0.133% (0.933 mV, VSS) at 1.25x shift power, limit 0.50%
+   four-state group_bank final: PASS (12 s)
+   four-state gconv_engine final: PASS (146 s)
 
 Flat timing, flat skew and the scan-enable window all pass, so the pending
 rows flat_timing and flat_skew come out. scan_ph0 at SS is 3.7 ps inside

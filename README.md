@@ -50,10 +50,10 @@ stands in `signoff/pending`.
 | skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels: core_clk 57.7 ps (SS) and 64.4 ps (FF), scan_ph0 96.3 ps (SS) and 63.0 ps (FF), phases 1 to 3 at most 29.6 ps | 15 (top C) | ed7bd4c |
 | hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 15 (top C) | ed7bd4c |
 | static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (VSS) and 1.78% (VDD) | 14 (top A) | 7d0ca57 |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 14 (top A) | 7d0ca57 |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 15 (top C) | ed7bd4c |
 | scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 15 (top C) | ed7bd4c |
 | scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 15 (top C) | ed7bd4c |
-| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 14 (top A) | 7d0ca57 |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 15 (top C) | ed7bd4c |
 | internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 794 ps at FF; column-3 hold +124.6 ps (SS) and +79.2 ps (FF) | 15 (top C) | ed7bd4c |
 
 The planned cell counts of the specification now come from synthesis of the
