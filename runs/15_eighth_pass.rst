@@ -238,12 +238,25 @@ partition's current enters its M5 pins. The shift map is
 What was not run
 ----------------
 
+- No full top run was made after the partition's, so top C has no run
+  whose only open item is data slew. Its figures above are from the run
+  that failed levels, and levels alone passes.
+- The ``make signoff`` run above ended with exit status 1 after 3 h 36 min.
+  It failed on the partition's first sign-off attempt (the hand-copied
+  folder), on the top's scan simulation (the missing chain list, both run
+  again by hand above) and on the top's levels. Every own check in it
+  passed: floorplan, SLVT, hold buffers, chains and skew at both levels,
+  the scan-enable window, flat timing in every mode and corner, shift IR at
+  both levels, the four-state simulation, the scan-enable launch proof, and
+  test-checks (each check seen to fail on its bad input). The run started
+  from top C's build folder, not from an empty one, so it rebuilt no stage.
 - The spacing rule for the north-edge inputs was not tried before global
   routing, where the router plans for it.
 
 Next
 ----
 
-- Give the long spine buses and the north-edge inputs their spacing at
-  global route, and let repair_design see the coupling there (a slew margin
-  from this record's table, about 40%), judged at global route.
+- Rebuild the top from global route with a spacing rule for the north-edge
+  inputs and the long spine buses, and a slew margin that covers the
+  coupling (about 40% on this record's table), judged at global route.
+- Run ``make signoff`` from an empty build folder, both levels in turn.

@@ -30,7 +30,8 @@ the threshold-voltage swaps). Its full run reported FAIL on the check
 `levels` as well, because it started before the partition's run had ended;
 `levels` alone, run after it, passes, and `make signoff` now runs the levels
 in turn. Flat timing in every mode and corner, flat skew, the scan-enable
-window and the scan shift simulation of both levels at SS and FF pass. Every miss
+window and the scan shift simulation of both levels at SS and FF pass, as
+does every other own check in that record's `make signoff` run. Every miss
 stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
