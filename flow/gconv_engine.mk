@@ -108,7 +108,7 @@ $(GCONV_STAMPS)/eco: FORCE
 		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/vt: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/clock_report.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl flow/eco_slew.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/clock_report.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/finish: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/finish.tcl
@@ -208,12 +208,11 @@ $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
 	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
 # Setup and slew by threshold-voltage swaps alone, on the ECO's own
-# extraction; the slew limit is the ECO's (see eco_vt.tcl)
-GCONV_VT_SLEW_LIMIT ?= 310
+# extraction, with the ECO's slew limit (see eco_vt.tcl)
 $(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/vt
 	EXTRACT_DB=$(GCONV_BUILD)/10_eco.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_vt.log 2>&1
-	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt VT_SLEW_LIMIT=$(GCONV_VT_SLEW_LIMIT) \
+	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt VT_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco_vt.tcl > $(GCONV_BUILD)/logs/10_vt.log 2>&1
 	GCONV_BUILD=$(GCONV_BUILD) VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt \
 		openroad -python -no_splash -exit $(GCONV_FLOW)/apply_swaps.py >> $(GCONV_BUILD)/logs/10_vt.log 2>&1

@@ -6,6 +6,7 @@
 # stay as routed and this stage needs no routing of its own.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/../eco_slew.tcl
 set reports $build/reports
 
 read_db $build/10_eco.odb
@@ -61,20 +62,9 @@ puts $report [summary "after the swaps"]
 # Liberty's 320 ps for the difference between this extraction and
 # sign-off's) goes to LVT, then to SLVT, in at most two rounds. Pins driven
 # by a port or a partition are listed and left.
-proc slew_pins {} {
-  tee -variable text {report_check_types -max_slew -violators -digits 1}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
 set_max_transition $::env(VT_SLEW_LIMIT) [current_design]
-set left {}
 for {set round 1} {$round <= 2} {incr round} {
-  set pins [slew_pins]
+  set pins [eco_slew_pins]
   puts $report "slew round $round: [llength $pins] pins over $::env(VT_SLEW_LIMIT) ps"
   set drivers {}
   set left {}
@@ -101,7 +91,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts $report "slew round $round: [dict size $drivers] drivers swapped"
 }
-set pins [slew_pins]
+set pins [eco_slew_pins]
 puts $report "slew: [llength $pins] pins over $::env(VT_SLEW_LIMIT) ps after the swaps"
 foreach pin_name $pins {
   puts $report "  $pin_name"
