@@ -155,6 +155,9 @@ this run count no partition power for the same reason; record 14's top A,
 with the partition's run in place, read 355.1 mW and 1.84%. Setup, hold
 and drc are the same as top B's: the swaps touched no path that limits.
 
+The layout picture is ``gconv_engine/final.png``, drawn from top C's final
+database. The swaps change no shape, so it is also top B's.
+
 Own checks on top C
 -------------------
 
