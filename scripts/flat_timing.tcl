@@ -115,8 +115,49 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $reports/flat_${mode}_${corner}_hold.rpt
 
+# Slew across the levels
+# Sign-off times the top with the partitions as Liberty views, whose input
+# pins carry no slew limit, and each partition alone with a BUFx2 driving
+# each input and no wire. Neither sees the pins inside a partition that a
+# long top net feeds, such as the first cell behind a scan input. Read flat,
+# every cell pin has its library's limit: on top C of run record 15, 61 such
+# pins were over 320 ps at SS in shift, up to 3.0 ns (run record 16).
+# FLAT_SLEW_LIMIT (ps) sets a limit of its own, for the check's own test.
+if {[info exists ::env(FLAT_SLEW_LIMIT)]} {
+    set_max_transition $::env(FLAT_SLEW_LIMIT) [current_design]
+}
+report_check_types -max_slew -violators -digits 1 > $reports/flat_${mode}_${corner}_slew.rpt
+set slew_pins {}
+set slew_file [open $reports/flat_${mode}_${corner}_slew.rpt]
+while {[gets $slew_file line] >= 0} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+        lappend slew_pins [list $pin $slew]
+    }
+}
+close $slew_file
+set slew_count [sta::max_slew_violation_count]
+if {$slew_count != [llength $slew_pins]} {
+    puts "FAIL $check_name: the slew report lists [llength $slew_pins] pins, the timer counts $slew_count"
+    exit 1
+}
+set inside 0
+foreach item $slew_pins {
+    set instance [file dirname [lindex $item 0]]
+    set owner [lindex [split $instance /] 0]
+    if {[llength [split $instance /]] > 1 && [get_cells -quiet $owner] ne "" \
+            && [get_property [get_cells $owner] ref_name] eq "group_bank"} {
+        incr inside
+    }
+}
+set slew_text [format "%d pins over their slew limit (%d inside partitions)" $slew_count $inside]
+if {$slew_count} {
+    append slew_text [format ", worst %s %s ps" {*}[lindex $slew_pins 0]]
+}
+puts "$mode $corner slew: $slew_text"
+
 # Verdict
-# Setup is closed at the slow corner, hold at both, on the register paths.
+# Setup is closed at the slow corner, hold at both, on the register paths;
+# slew at every corner on every pin.
 # A mode without a register path to judge fails.
 set failures {}
 if {[llength $unannotated]} {
@@ -133,6 +174,9 @@ if {[llength $failures] == 0} {
     }
     if {[dict get $figures hold] < 0} {
         lappend failures "hold"
+    }
+    if {$slew_count} {
+        lappend failures "slew, $slew_text"
     }
 }
 set setup_wns [ns_text [dict get $figures setup]]
