@@ -5,6 +5,16 @@ read_db $build/9_groute.odb
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# North-edge inputs
+# Their spacing rule (north_inputs.tcl) is given here, after the repairs of
+# the global-route stage, and the design is routed globally once more so
+# that the detailed route's guides leave the rule's room.
+source [file dirname [info script]]/north_inputs.tcl
+set block [ord::get_db_block]
+assign_north_spacing $block [north_input_nets $block]
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/9_route_congestion_spacing.rpt -verbose
+
 # Antennas
 # The kit's technology LEF has no antenna rules, so this is a check only.
 check_antennas -report_file $reports/9_route_antennas.rpt
