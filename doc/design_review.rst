@@ -339,7 +339,25 @@ A second review of the revised plan found the cases below.
        tile_in_data[2]). Buffering the nets in the ECO left its detailed
        route at over 5,000 violations.
      - The threshold-voltage stage swaps the drivers of pins over 310 ps to
-       LVT, then SLVT, keeping footprints and wires.
-     - sign-off electrical, run record 15
-     - open: 14 pins over at SS on top C (29 on top B); a spacing rule and a
-       coupling margin at global route are not yet run
+       LVT, then SLVT, keeping footprints and wires. The global-route stage
+       repairs the long nets a second time on an estimate with 1.5 times the
+       wire capacitance, which read within 2.5% of sign-off on the worst
+       spine pins, and the route stage gives the north-edge inputs a spacing
+       rule of three times the minimum on M6 and M7 (run record 16).
+     - sign-off electrical, run records 15 and 16
+     - open: 14 pins over at SS on top C (29 on top B); the fix at global
+       route (top D) has no sign-off run yet
+   * - Q
+     - medium
+     - Read flat, 61 cell pins inside the partitions were over 320 ps at SS,
+       up to 3.0 ns behind a scan input that a 541 um top net from one
+       BUFx6f drives. Sign-off judges neither side: the top reads the
+       partitions' views, whose input pins carry no slew limit, and each
+       partition alone assumes a BUFx2 and no wire at its inputs. The top's
+       repairs saw no limit at those pins either.
+     - The top's global-route stage sets the kit's 320 ps as a design-wide
+       limit, which covers the partitions' pins, and the own flat-timing
+       check judges slew on every pin of both levels.
+     - flat timing, run record 16
+     - open: the check fails on top C (75 pins, 61 inside the partitions);
+       top D, with the limit, has no flat run yet

@@ -35,6 +35,7 @@ run   record                                level         stage       WNS    TNS
 15    15_eighth_pass (B, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       159d494
 15    15_eighth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       ed7bd4c
 15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       ed7bd4c
+16    16_ninth_pass (D)                     gconv_engine  groute      -17.6  \-        +14.9   0         \-     \-          89cb87d
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -58,4 +59,7 @@ mutants: top B, the partition's database of record 12 run again, and top C
 (top B with the slew swaps). Both tops failed only the check levels, which
 found no partition run when they started (it passes run afterwards), and
 are open on data slew (29 and 14 pins over 320 ps at SS). Figures that
-rest on the fakerams' typical-only model are estimates.
+rest on the fakerams' typical-only model are estimates. Row 16 is top D, top C's tree database
+with the long-net slew repair at global route, the flow's own figures
+before detailed routing (hold the worst of the three modes at FF); it has
+no sign-off run.

@@ -29,10 +29,21 @@ at SS, each on a long spine net or a north-edge input (29 on top B before
 the threshold-voltage swaps). Its full run reported FAIL on the check
 `levels` as well, because it started before the partition's run had ended;
 `levels` alone, run after it, passes, and `make signoff` now runs the levels
-in turn. Flat timing in every mode and corner, flat skew, the scan-enable
-window and the scan shift simulation of both levels at SS and FF pass, as
-does every other own check in that record's `make signoff` run. Every miss
-stands in `signoff/pending`.
+in turn. Flat setup and hold in every mode and corner, flat skew, the
+scan-enable window and the scan shift simulation of both levels at SS and FF
+pass, as did every other own check in that record's `make signoff` run. The
+own flat-timing check has since (record 16) judged slew on every pin of both
+levels read flat, and it fails on top C: 61 pins inside the partitions,
+behind long top nets into their inputs, are over 320 ps (up to 3.0 ns),
+where neither level's sign-off looks. Every sign-off miss stands in
+`signoff/pending`.
+
+Run record 16 moved the data-slew fix to global route (a second repair of
+the long nets on an estimate with the wire capacitance at 1.5 times, a
+spacing rule for the north-edge inputs at the route stage) and added a
+design-wide slew limit that covers the partitions' input pins. That top (D)
+was being rebuilt from its tree database when this record was written, and
+has no sign-off run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -71,8 +82,20 @@ The main ones, each in `signoff/pending` with its figure:
   north-edge inputs that cross the upper-row partition packed beside their
   neighbours. The global-route estimate leaves out that coupling (282 ps
   there, 388 ps at sign-off on one net). Buffering the nets in the ECO
-  stalled its detailed route, so the fix is a spacing rule and a coupling
-  margin at global route, which needs the top rebuilt from global route.
+  stalled its detailed route. Record 16 moved the fix to global route: a
+  second repair of the long nets on an estimate with 1.5 times the wire
+  capacitance (within 2.5% of sign-off on the worst spine pins) and a
+  spacing rule for the north-edge inputs at the route stage. On top D's
+  global route the worst spine pins read 76 ps (268 ps on top C's) and
+  setup is -17.6 ps before detailed routing (top B: -29.5 ps); top D has
+  not been finished or signed off.
+- Slew across the levels (record 16): read flat, 61 cell pins inside the
+  partitions are over 320 ps on top C, each behind a partition input that a
+  long top net drives (gather_data 25, scan_in 15, load_data 10,
+  read_address 8, others 3; worst 2,998 ps behind u_bank7's scan_in[2]).
+  The own flat-timing check fails on it. The top's repairs now carry a
+  design-wide 320 ps limit that covers those pins; no top built with it has
+  been finished yet.
 - The top's last full run failed the check `levels` only because it started
   before the partition's run had ended; `levels` alone passes afterwards,
   and `make signoff` now runs the levels in turn. No full top run has yet
