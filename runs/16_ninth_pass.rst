@@ -209,15 +209,75 @@ Against the build folder that every record since 12 signed off:
 So at the pinned thread counts both levels rebuild the same database from
 the committed files, up to the top's tree.
 
+Top D after detailed routing
+----------------------------
+
+The route stage gave the north-edge inputs their spacing rule and routed
+globally once more (no overflow), then routed in detail with 12 threads:
+
+.. code-block:: text
+
+   north-edge inputs: 195 nets take north_input_spacing (M6, M7 at three times the minimum spacing)
+   violations after each pass: 11,310, 1,441, 709, 31, 1, 1, 0
+   Total wire length = 860479 um   (top B: 855,767 um)
+   elapsed time = 00:54:48          (top B: about 38 minutes)
+
+The ECO stage's functional pass then extracted the routed database and
+read it at SS and FF before any change (the first figures of its log;
+top B's routed database in the same place read 126 pins over 310 ps):
+
+.. code-block:: text
+
+   max slew (limit 310 ps, design-wide, so the partitions' pins too)
+   u_weight_load_port/_10961_/A          310.0  394.9  -84.9 (VIOLATED)
+   u_weight_load_port/place19865/A       310.0  393.7  -83.7 (VIOLATED)
+   u_gather_crossbar/_13542_/B           310.0  324.3  -14.3 (VIOLATED)
+   u_gather_crossbar/_17604_/B           310.0  324.1  -14.1 (VIOLATED)
+   u_weight_load_port/place18495/A       310.0  320.1  -10.1 (VIOLATED)
+   u_weight_load_port/place18496/A       310.0  320.1  -10.1 (VIOLATED)
+   setup repair:  WNS -16.825 ps, 12 endpoints (result_out_data ports) -> +10.019 ps, 16 cells resized
+   hold repair:   WNS -8.335 ps (u_tile_in_port/beat_data[4]) -> +5.399 ps, 5 hold buffers
+
+So on the flow's own extraction the pins over 310 ps fell from 126 to 6,
+and no partition pin is among them. Four of the six are loads of the one
+net that the global-route estimate also left over (u_weight_load_port's
+_10961_ net, 459.6 ps there); the threshold-voltage stage comes after the
+ECO for such pins. Setup before the ECO is 11.3 ps worse than top B's
+(-5.5 ps) on output ports of the result port, and the ECO's resizing met
+it. The ECO's detailed route was still running when this record was
+written; the later ECO passes, the threshold-voltage stage, the finish
+and sign-off of top D did not run in this session.
+
+The release clone (commit 89cb87d, from the partition and tree built
+there from an empty folder) ran the global-route stage as well. Its
+``9_groute.log`` has the same figures line for line (921 and 131 long
+nets, setup -34.0 and -22.8 ps), and the test-mode sessions' databases
+after it are identical to top D's (MD5); the functional session's own
+database file differs in its bytes while every session that reads it
+writes the same database.
+
 What was not run
 ----------------
 
 - Top D has no sign-off run and no flat run. Its figures above are the
-  flow's own estimates at global route; the route, ECO and later stages are
-  in the section below only as far as they ran in this session.
+  flow's own: estimates at global route and the ECO stage's extraction
+  after detailed routing. Its ECO stage was stopped at the end of the
+  session, so no final database exists.
 - The design-wide limit is set only in the global-route stage's functional
   session. The placement, tree and test-mode repair sessions still see no
   limit at the partitions' pins; the global-route repair buffers those nets
   after them.
 - No ``make signoff`` ran in this record. The release run from an empty
   folder stands at the top's global route (above).
+
+Next
+----
+
+- Finish top D (ECO, threshold-voltage stage, finish, GDS), then sign it
+  off after the partition's run, and run the own checks, flat slew among
+  them.
+- The weight-load net that stays over the limit through global route
+  (u_weight_load_port/_10961_/A) and the read_address[5] pins: read why
+  the repairs leave them.
+- Continue the release run in the clone from its stamps once top D signs
+  off, through ``make signoff``.

@@ -36,6 +36,7 @@ run   record                                level         stage       WNS    TNS
 15    15_eighth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       ed7bd4c
 15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       ed7bd4c
 16    16_ninth_pass (D)                     gconv_engine  groute      -17.6  \-        +14.9   0         \-     \-          89cb87d
+16    16_ninth_pass (D)                     gconv_engine  route       -16.8  \-        -8.3    0         0      \-          89cb87d
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -59,7 +60,8 @@ mutants: top B, the partition's database of record 12 run again, and top C
 (top B with the slew swaps). Both tops failed only the check levels, which
 found no partition run when they started (it passes run afterwards), and
 are open on data slew (29 and 14 pins over 320 ps at SS). Figures that
-rest on the fakerams' typical-only model are estimates. Row 16 is top D, top C's tree database
-with the long-net slew repair at global route, the flow's own figures
-before detailed routing (hold the worst of the three modes at FF); it has
-no sign-off run.
+rest on the fakerams' typical-only model are estimates. Rows 16 are top D, top C's tree database
+with the long-net slew repair at global route: the flow's own figures
+before detailed routing (hold the worst of the three modes at FF), and on
+the ECO stage's extraction of the routed database before the ECO (func,
+worst of SS and FF). It has no final database and no sign-off run.

@@ -41,9 +41,11 @@ where neither level's sign-off looks. Every sign-off miss stands in
 Run record 16 moved the data-slew fix to global route (a second repair of
 the long nets on an estimate with the wire capacitance at 1.5 times, a
 spacing rule for the north-edge inputs at the route stage) and added a
-design-wide slew limit that covers the partitions' input pins. That top (D)
-was being rebuilt from its tree database when this record was written, and
-has no sign-off run.
+design-wide slew limit that covers the partitions' input pins. That top (D),
+rebuilt from top C's tree database, routed with no violation, and on the
+flow's own extraction of the routed database 6 pins were over 310 ps,
+against 126 on top B's. Its ECO had not finished when the session ended,
+so it has no final database and no sign-off run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -52,8 +54,8 @@ has no sign-off run.
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +7.3 ps, hold +5.3 ps, worst mode and corner; every other sign-off check passes but data slew (electrical) | 15 (top C) | ed7bd4c |
-| top timing at global route (flow's own) | met | setup -69.8 ps (func, SS), -29.5 ps after the test-mode repairs' guard; hold +12.5 ps (worst of the three modes, FF), no overflow | 14 (top B) | 159d494 |
-| top timing after detailed route (flow's own extraction) | met | setup -5.5 ps before the ECO, +7.9 ps after it (SS); hold +6.1 ps (FF) | 14 (top B) | 159d494 |
+| top timing at global route (flow's own) | met | setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow | 16 (top D) | 89cb87d |
+| top timing after detailed route (flow's own extraction) | met | top B: setup -5.5 ps before the ECO, +7.9 ps after it (SS), hold +6.1 ps (FF), 14; top D: setup -16.8 ps and hold -8.3 ps before the ECO, +10.0 ps and +5.4 ps after its first pass's repairs, 6 pins over 310 ps (top B: 126); top D's ECO did not finish | 14 (top B), 16 (top D) | 159d494, 89cb87d |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -87,8 +89,9 @@ The main ones, each in `signoff/pending` with its figure:
   capacitance (within 2.5% of sign-off on the worst spine pins) and a
   spacing rule for the north-edge inputs at the route stage. On top D's
   global route the worst spine pins read 76 ps (268 ps on top C's) and
-  setup is -17.6 ps before detailed routing (top B: -29.5 ps); top D has
-  not been finished or signed off.
+  setup is -17.6 ps before detailed routing (top B: -29.5 ps). Routed,
+  the flow's extraction put 6 pins over 310 ps (126 on top B), 4 of them
+  on one weight-load net. Top D has not been finished or signed off.
 - Slew across the levels (record 16): read flat, 61 cell pins inside the
   partitions are over 320 ps on top C, each behind a partition input that a
   long top net drives (gather_data 25, scan_in 15, load_data 10,
