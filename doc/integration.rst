@@ -391,8 +391,10 @@ alone (run record 13). On record 13's route one repeater still drove those
 pins over 576 um. The rebuild of run record 14 gives test_mode a buffer tree
 of its own (66 buffers in 7 levels, commit 159d494), which clears the flat
 setup miss (-70.6 ps on record 13's top once finished, +12 ps on the
-rebuild, run record 14). Top C keeps the tree and passes flat timing in
-every mode and corner (run record 15).
+rebuild, run record 14). Top C keeps the tree and passes flat setup and
+hold in every mode and corner (run record 15); the flat slew check added in
+run record 16 fails on it at the partitions' inputs (section `Partition
+abstract`_).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
 scan neither tests nor disturbs them.
@@ -568,6 +570,14 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
        source latency is 0, and the top adds its own. The slow view gives
        the clock tree 151.2 to 191.8 ps of insertion and test_mode a pin
        load of 18.6 fF (run record 11).
+   * - input slew
+     - The views give the input pins no slew limit, and the partition's own
+       sign-off assumes a BUFx2 driving each input with no wire. A top that
+       drives a partition input over a long net must keep that pin's slew
+       within the kit's 320 ps itself: on top C, read flat, 61 cells behind
+       partition inputs were over 320 ps, up to 3.0 ns behind a scan input
+       (run record 16). The top's global-route stage now repairs against a
+       design-wide 320 ps limit, which covers those pins.
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
 so lane l of each partition lies at the same offset in its column.

@@ -167,7 +167,9 @@ sign-off's parasitics, one mode and corner a session, and judges every path
 between registers and macros, across and inside the levels. Paths from an
 input port or to an output port are reported apart and not judged: read
 flat, the port budgets' reference register falls inside a partition, and
-sign-off judges the ports on the partitions' views.
+sign-off judges the ports on the partitions' views. It also judges the slew
+of every pin of both levels (record 16), since sign-off sees no limit at the
+partitions' input pins.
 
 | folder | contents |
 |---|---|
