@@ -251,10 +251,11 @@ and sign-off of top D did not run in this session.
 The release clone (commit 89cb87d, from the partition and tree built
 there from an empty folder) ran the global-route stage as well. Its
 ``9_groute.log`` has the same figures line for line (921 and 131 long
-nets, setup -34.0 and -22.8 ps), and the test-mode sessions' databases
-after it are identical to top D's (MD5); the functional session's own
-database file differs in its bytes while every session that reads it
-writes the same database.
+nets, setup -34.0 and -22.8 ps), and the stage's output, ``9_groute.odb``
+and its guides, is identical to top D's (MD5), as are the test-mode
+sessions' databases; only the functional session's intermediate file
+differs in its bytes, while every session that reads it writes the same
+database. So the release run reproduces top D up to global route.
 
 What was not run
 ----------------
