@@ -8,8 +8,9 @@ Run on 2026-12-24 and 25. Three things:
   database (top D),
 - a probe of slew across the levels, read flat, which found pins inside the
   partitions that neither level's sign-off judges,
-- the first step of the release run: both levels built from an empty build
-  folder up to the top's tree, in a clone of commit b990d79.
+- the first steps of the release run: both levels built from an empty build
+  folder up to the top's tree in a clone of commit b990d79, then the top's
+  global route at commit 89cb87d.
 
 The layout tools ran at the pinned thread counts (8, route 12, ECO route 8).
 
@@ -40,9 +41,9 @@ saw; top C's sign-off is after the threshold-voltage swaps):
 So the scaled estimate matches sign-off on the long spine nets within 2.5%,
 but over the whole design it puts 1,345 pins over 320 ps where sign-off has
 14: it holds for long nets beside other long nets, not for all. A flat
-margin does the same harm. ``repair_design -slew_margin 40`` on that
-database (a target of 192 ps, with 4,642 pins over it) had made no
-progress line after 25 minutes, and was stopped.
+margin would repair thousands of pins as well: ``repair_design
+-slew_margin 40`` on that database (a target of 192 ps, with 4,642 pins
+over it) had not ended after 20 minutes, and was stopped.
 
 Data slew: the fix at global route (top D)
 ------------------------------------------
@@ -117,13 +118,15 @@ The third try (commit 89cb87d) on top C's tree database, from
                                  repair round 2: setup -22.8 ps, hold 12.5 ps
    shift, capture (SS, FF):      setup 860.9 ps and over, hold 14.9 ps and over
    func guard:                   before detailed routing: setup -17.6 ps, hold 14.9 ps
-   every global route:           0 overflow; 43,921 cells after round 2
+   global routes with a report:  0 overflow in all 8 (stage and route stage)
+   cells after round 2:          43,921
 
 Top B's global route gave setup -29.5 ps and hold +14.8 ps before detailed
 routing (record 14), so the long-net buffers cost no setup; they shorten
 the wires that limit it. The round-1 repair of the kit's estimate found 65
-more nets than top B's (449 against 384 violations), the nets into the
-partitions' pins that the design-wide limit now covers. Each round took
+more violations than top B's (449 against 384) and repaired 71 more nets
+(433 against 362); the design-wide limit, which now covers the partitions'
+pins, is the one change to that repair, though the nets were not listed. Each round took
 about 20 minutes in its long-net repair, whose every repeater updates the
 incremental global route.
 
@@ -167,7 +170,7 @@ of each level, each partition copy under its path), with
 
 .. code-block:: text
 
-   75 pins over 320 ps in func and in shift: 14 at the top (sign-off's 14),
+   75 pins over 320 ps in func and in shift: 14 at the top (as many as sign-off's),
    61 inside the partitions, each the first cell behind a partition input
    input            pins  worst
    gather_data        25  1,164 ps
@@ -177,8 +180,9 @@ of each level, each partition copy under its path), with
    gather_valid        2    345 ps
    read_enable         1    391 ps
 
-The scan inputs are the worst: a top scan link to u_bank7 runs 541 um
-from one BUFx6f. Flat setup and hold pass with these slews (record 15),
+The scan inputs are the worst: a top scan link to u_bank7 has a bounding
+box of 541 um and one BUFx6f to drive it. At FF the same pin reads
+2,954 ps (the check's own test run on top C's FF parasitics). Flat setup and hold pass with these slews (record 15),
 since the timer computes the delays with them, but the pins break the
 kit's limit. The own flat-timing check now judges slew on every pin, read
 flat, and fails on top C:
