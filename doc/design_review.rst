@@ -350,8 +350,8 @@ A second review of the revised plan found the cases below.
    * - Q
      - medium
      - Read flat, 61 cell pins inside the partitions were over 320 ps at SS,
-       up to 3.0 ns behind a scan input that a 541 um top net from one
-       BUFx6f drives. Sign-off judges neither side: the top reads the
+       up to 3.0 ns behind a scan input driven by one BUFx6f over a top net
+       with a 541 um bounding box. Sign-off judges neither side: the top reads the
        partitions' views, whose input pins carry no slew limit, and each
        partition alone assumes a BUFx2 and no wire at its inputs. The top's
        repairs saw no limit at those pins either.
