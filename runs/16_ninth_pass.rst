@@ -147,7 +147,11 @@ partitions included, under the design-wide limit):
 
 Four pins stay over 320 ps on the kit's estimate: two loads of one
 weight-load net (459.6 ps at u_weight_load_port/_10961_/A) and the
-read_address[5] pins of u_bank6 and u_bank7 (356.9 and 395.9 ps). Of the
+read_address[5] pins of u_bank6 and u_bank7 (356.9 and 395.9 ps). Read
+from the database, each of the two nets has a BUFx16f repeater at one end
+(u_weight_load_port/wire27975 and wire23806) and loads at both ends, 180
+to 195 um apart, and neither net is held by dont_touch; which session left
+them so was not traced. Of the
 203 on the scaled estimate, 119 are in the crossbar, 31 in the weight-load
 port and 20 are partition pins. Which of them sign-off reads over 320 ps is
 not known until top D is extracted: the scaled estimate matched sign-off on
