@@ -252,9 +252,10 @@ net that the global-route estimate also left over (u_weight_load_port's
 _10961_ net, 459.6 ps there); the threshold-voltage stage comes after the
 ECO for such pins. Setup before the ECO is 11.3 ps worse than top B's
 (-5.5 ps) on output ports of the result port, and the ECO's resizing met
-it. The ECO's detailed route was still running when this record was
-written; the later ECO passes, the threshold-voltage stage, the finish
-and sign-off of top D did not run in this session.
+it. The ECO's detailed route left 237 violations after its first pass
+(126 on top B's ECO) and was stopped at the end of the session in its
+second; the later ECO passes, the threshold-voltage stage, the finish and
+sign-off of top D did not run in this session.
 
 The release clone (commit 89cb87d, from the partition and tree built
 there from an empty folder) ran the global-route stage as well. Its
