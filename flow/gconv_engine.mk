@@ -181,14 +181,14 @@ $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 
 # Timing ECO on the routed database, one pass a mode, each from its own
 # extraction of the pass before. A pass without a violation passes the
-# database on unchanged. Slew is repaired in the functional pass only.
-# The slew buffers are off: with the 60 that this ECO placed on record 13's
-# route, its detailed route stopped in the third pass without a message, at
-# 12 threads and again at 8 (run record 13). repair_design on the pass's
-# own extraction buffered 102 long spine nets, and their reroute left the
-# detailed route at 5,311 violations after its first pass (run record 15).
-# Slew is taken by the threshold-voltage stage below instead.
-GCONV_ECO_SLEW ?= 0
+# database on unchanged. Slew is repaired in the functional pass only, by
+# repair_design on the nets of the pins over the limit alone (see eco.tcl):
+# on all 102 long spine nets of top B that repair left the detailed route at
+# 5,311 violations after its first pass (run record 15), and on top D's
+# routed database only one net (394.9 ps) and four pins at 320 to 324 ps
+# were left over 310 ps (run record 17). The threshold-voltage stage below
+# takes what is left.
+GCONV_ECO_SLEW ?= 1
 GCONV_ECO_SLEW_LIMIT ?= 310
 # The test modes take one corner a pass (see mode_repair.tcl): mode, input,
 # output, slew repair, corners, log name.
@@ -201,11 +201,19 @@ define gconv_eco
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
-$(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
+# Each pass is a target of its own, so that a stopped run resumes at the
+# pass that it stopped in: each detailed route of top D's ECO took about an
+# hour (run record 17). A pass is redone when the pass before it or the
+# stage's inputs change.
+$(GCONV_BUILD)/10_eco_func.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW),slow fast,func)
+$(GCONV_BUILD)/10_eco_shift_slow.odb: $(GCONV_BUILD)/10_eco_func.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,shift,10_eco_func,10_eco_shift_slow,0,slow,shift_slow)
+$(GCONV_BUILD)/10_eco_shift.odb: $(GCONV_BUILD)/10_eco_shift_slow.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,shift,10_eco_shift_slow,10_eco_shift,0,fast,shift_fast)
+$(GCONV_BUILD)/10_eco_capture_slow.odb: $(GCONV_BUILD)/10_eco_shift.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
+$(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/10_eco_capture_slow.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
 # Setup and slew by threshold-voltage swaps alone, on the ECO's own
 # extraction, with the ECO's slew limit (see eco_vt.tcl)

@@ -101,51 +101,76 @@ foreach net [$block getNets] {
     }
 }
 
+# North-edge inputs' spacing rule
+# The resizer's undo journal cannot restore a field of a non-default rule:
+# on top D, the hold repair of the shift pass at FF stopped with ODB-0445
+# ("No undo_updateField support for type dbTechNonDefaultRule") when it
+# undid a move (run record 17). The rule, given at the route stage
+# (north_inputs.tcl), is therefore taken off its nets for the repairs and
+# given back to the same nets before the changed nets are routed again.
+set north_rule [$block findNonDefaultRule north_input_spacing]
+set north_ruled {}
+if {$north_rule ne "NULL"} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "north_input_spacing"} {
+            lappend north_ruled [$net getName]
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+
 # Repair
 global_route -start_incremental
 if {$unbalanced} {
     column_rebalance $offsets 12.0 $report
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
-if {$repair_slew && [llength $slew_pins]} {
-    # One buffer beside the driver cannot serve loads spread over the block:
-    # for the seven partitions' test_mode pins it gave 736 ps (run record 12).
-    # Pins on nets with more than two loads over 15 um from the driver are
-    # left to the flow's repair and listed.
-    set near_pins {}
+set repair_nets [expr {$repair_slew && [llength $slew_pins]}]
+if {$repair_nets || !$timing_met} {
+    # Repairs add cells, so the fillers come out and the new and resized
+    # cells are legalized; every other cell is locked meanwhile.
+    remove_fillers
+}
+if {$repair_nets} {
+    # Slew, in the functional pass (ECO_SLEW)
+    # Only the nets of the pins over the limit are repaired, every other net
+    # held by dont_touch. On top D's routed database these were one
+    # weight-load net whose far loads lie 180 um from its BUFx16f driver
+    # (394.9 ps) and four pins at 320 to 324 ps (run record 17). A buffer
+    # beside the driver (eco_buffer_far_loads) cannot mend a wire that long;
+    # repair_design places repeaters along it. Run on all 102 long spine nets
+    # of top B, the same repair left the detailed route at 5,311 violations
+    # (run record 15).
+    set slew_nets {}
     foreach pin_name $slew_pins {
-        set net [get_nets -of_objects [get_pins $pin_name]]
-        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq ""} {
-            lappend near_pins $pin_name
-            continue
-        }
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
-        set far 0
-        foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            lassign [$iterm getAvgXY] ok x y
-            if {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron]) > 15.0} {
-                incr far
-            }
-        }
-        if {$far > 2} {
-            puts $report "slew: $pin_name is on a net with $far far loads, left as it is"
-        } else {
-            lappend near_pins $pin_name
+        set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+        if {$net ne "NULL"} {
+            dict set slew_nets [$net getName] $net
         }
     }
-    eco_buffer_far_loads $near_pins $report
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $slew_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts $report [format "slew: repair_design on the %d nets of those pins, %d pins over %s ps after it" \
+        [dict size $slew_nets] [llength [eco_slew_pins]] $::env(ECO_SLEW_LIMIT)]
 }
 if {!$timing_met} {
-    # Timing repair adds cells, so the fillers come out and the new and
-    # resized cells are legalized; every other cell is locked meanwhile.
-    remove_fillers
     # Setup repair may use SLVT logic cells, as at global route; hold buffers may not.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
     repair_timing -setup -setup_margin 10 -skip_last_gasp
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
     repair_timing -hold -hold_margin 5
+}
+if {$repair_nets || !$timing_met} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -192,6 +217,12 @@ foreach name [dict keys $touched] {
     }
 }
 puts $report "nets rerouted: [dict size $touched]"
+foreach name $north_ruled {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setNonDefaultRule $north_rule
+    }
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_$prefix.rpt
 
 # Decap and fill back ahead of routing, as in the route stage
@@ -205,9 +236,16 @@ foreach flavor $vt_tags {
 filler_placement $fill_masters
 global_connect
 
-set_thread_count $::env(ECO_ROUTE_THREADS)
-eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
-set_thread_count $::env(GCONV_THREADS)
+# A repair that changed no cell (the hold repair of top D's shift pass at FF
+# found 4 endpoints within its margin and left them) needs no detailed
+# route, which takes about an hour a pass here (run record 17).
+if {[dict size $touched]} {
+    set_thread_count $::env(ECO_ROUTE_THREADS)
+    eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
+    set_thread_count $::env(GCONV_THREADS)
+} else {
+    puts $report "no net changed, so the detailed route is skipped"
+}
 
 estimate_parasitics -global_routing
 puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
