@@ -343,8 +343,11 @@ A second review of the revised plan found the cases below.
        repairs the long nets a second time on an estimate with 1.5 times the
        wire capacitance, which read within 2.5% of sign-off on the worst
        spine pins, and the route stage gives the north-edge inputs a spacing
-       rule of three times the minimum on M6 and M7 (run record 16).
-     - sign-off electrical, run records 15 and 16
+       rule of three times the minimum on M6 and M7 (run record 16). The
+       ECO's functional pass repairs the nets of the pins still over 310 ps
+       after routing with repair_design, every other net held (three nets
+       on top D, run record 17).
+     - sign-off electrical, run records 15, 16 and 17
      - open: 14 pins over at SS on top C (29 on top B); the fix at global
        route (top D) has no sign-off run yet
    * - Q

@@ -37,6 +37,7 @@ run   record                                level         stage       WNS    TNS
 15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       ed7bd4c
 16    16_ninth_pass (D)                     gconv_engine  groute      -17.6  \-        +14.9   0         \-     \-          89cb87d
 16    16_ninth_pass (D)                     gconv_engine  route       -16.8  \-        -8.3    0         0      \-          89cb87d
+17    17_tenth_pass (D)                     gconv_engine  eco         \-     \-        \-      \-        0      \-          932f033
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -64,4 +65,8 @@ rest on the fakerams' typical-only model are estimates. Rows 16 are top D, top C
 with the long-net slew repair at global route: the flow's own figures
 before detailed routing (hold the worst of the three modes at FF), and on
 the ECO stage's extraction of the routed database before the ECO (func,
-worst of SS and FF). It has no final database and no sign-off run.
+worst of SS and FF). It has no final database and no sign-off run. Row 17
+is top D's ECO run again after the fix for the resizer's undo of the
+spacing rule: its functional pass routed with no violation and left no pin
+over 310 ps, but the ECO did not end in the session, so the row has no
+timing figure.

@@ -44,8 +44,16 @@ spacing rule for the north-edge inputs at the route stage) and added a
 design-wide slew limit that covers the partitions' input pins. That top (D),
 rebuilt from top C's tree database, routed with no violation, and on the
 flow's own extraction of the routed database 6 pins were over 310 ps,
-against 126 on top B's. Its ECO had not finished when the session ended,
-so it has no final database and no sign-off run.
+against 126 on top B's. Its ECO stopped in its third pass (record 17): the
+resizer cannot undo a change that touches the north-edge inputs' spacing
+rule (ODB-0445). The ECO now takes the rule off its nets for the repairs
+and gives it back before the reroute, and its functional pass repairs the
+nets still over the limit after routing (three nets on top D). Run again
+so, the functional pass left no pin over 310 ps on the next pass's
+extraction, read in shift mode at SS. Each ECO pass routes the whole
+block again, about an hour on top D. The ECO was stopped at the start of
+the detailed route of its shift pass at FF, whose repair had changed no
+cell, so top D still has no final database and no sign-off run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -55,7 +63,7 @@ so it has no final database and no sign-off run.
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +7.3 ps, hold +5.3 ps, worst mode and corner; every other sign-off check passes but data slew (electrical) | 15 (top C) | ed7bd4c |
 | top timing at global route (flow's own) | met | setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow | 16 (top D) | 89cb87d |
-| top timing after detailed route (flow's own extraction) | met | top B: setup -5.5 ps before the ECO, +7.9 ps after it (SS), hold +6.1 ps (FF), 14; top D: setup -16.8 ps and hold -8.3 ps before the ECO, +10.0 ps and +5.4 ps after its first pass's repairs, 6 pins over 310 ps (top B: 126); top D's ECO did not finish | 14 (top B), 16 (top D) | 159d494, 89cb87d |
+| top timing after detailed route (flow's own extraction) | met | top B: setup -5.5 ps before the ECO, +7.9 ps after it (SS), hold +6.1 ps (FF), 14; top D: setup -16.8 ps and hold -8.3 ps before the ECO, +10.0 ps and +5.4 ps after its first pass's repairs, 6 pins over 310 ps (top B: 126), and none after the ECO's functional pass with the slew repair (shift pass's extraction at SS); top D's ECO did not finish | 14 (top B), 16 and 17 (top D) | 159d494, 89cb87d, 932f033 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -90,8 +98,18 @@ The main ones, each in `signoff/pending` with its figure:
   spacing rule for the north-edge inputs at the route stage. On top D's
   global route the worst spine pins read 76 ps (268 ps on top C's) and
   setup is -17.6 ps before detailed routing (top B: -29.5 ps). Routed,
-  the flow's extraction put 6 pins over 310 ps (126 on top B), 4 of them
-  on one weight-load net. Top D has not been finished or signed off.
+  the flow's extraction put 6 pins over 310 ps (126 on top B), 2 of them
+  on one weight-load net at 394.9 ps. The ECO's functional pass now
+  repairs those nets, and left none over 310 ps in shift mode at SS
+  (record 17). Four pins
+  stay over 320 ps at global route because their nets come over the limit
+  after the stage's last long-net repair; one more long-net repair at the
+  end of the stage mended them in a probe (record 17), but is not in the
+  flow, since it would redo top D's route. Top D has not been finished or
+  signed off.
+- Each ECO pass on top D routes the whole block again (about an hour, 8
+  threads), and the ECO has up to five passes (record 17). Each pass is
+  now a make target of its own, so a stopped run resumes at its pass.
 - Slew across the levels (record 16): read flat, 61 cell pins inside the
   partitions are over 320 ps on top C, each behind a partition input that a
   long top net drives (gather_data 25, scan_in 15, load_data 10,
