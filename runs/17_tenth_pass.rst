@@ -62,9 +62,14 @@ The fix (commit 932f033)
              0 |       0 |       0 |            0 |    +0.0% |   3.119 |   0.000 | u_weight_load_port/buffer_data[0][17]$_DFFE_PP_/D
          final |       0 |       0 |            0 |    +0.0% |   5.145 |   0.000 | u_tile_in_port/beat_data[72]$_DFF_P_/D
 
-  That session was stopped at the start of its detailed route.
-- That repair changed no cell, yet the pass would have routed the whole
-  block again. A pass that changes no net now skips the detailed route.
+  That session was stopped at the start of its detailed route. Its
+  table shows no buffer, but a later probe (below) found that this repair
+  inserts three hold buffers.
+- A pass that changes no net now skips the detailed route, which routes
+  the whole block again (below). Its comment in ``eco.tcl`` gives the
+  shift pass at FF as a repair that changed no cell; that is wrong (below),
+  and is left until the file next changes, since any edit redoes every ECO
+  pass of top D (about five hours).
 - Slew is repaired in the functional pass again, by ``repair_design`` on
   the nets of the pins over the limit alone, every other net held by
   dont_touch. The one net far over the limit (394.9 ps at
@@ -162,13 +167,22 @@ before it. Setup and hold in func after the ECO have no figure yet; the
 threshold-voltage stage's extraction gives them.
 
 The shift pass at FF ran past the point of the crash. Its hold repair
-changed no cell, as in the scratch run, but the legalization after it
-still handled three cells, and the pass went on to a detailed route, so the
-skip above did not apply. The database holds 6,048 LOCKED cells besides
-the partitions (FIRM), which the legalization leaves alone; which three
-cells it handled, and whether they moved, was not read. The detailed route
-would have ended after the session's landing time, so the run was stopped
-at its start. The pass reruns from its start with ``make
+table shows no buffer, yet the legalization after it handled three cells
+and the pass went on to a detailed route. A probe (the stage's script up to
+its legalization, on the same input, in a scratch folder) listed the
+instances that were new or had changed:
+
+.. code-block:: text
+
+   PROBE new hold30271 {152658 218970} BUFx2_ASAP7_75t_R MX
+   PROBE new hold30270 {150930 218970} BUFx2_ASAP7_75t_R MX
+   PROBE new hold30269 {150660 218970} BUFx2_ASAP7_75t_R MX
+
+So the repair inserted three hold buffers, which took the worst hold slack
+from 3.1 ps to 5.1 ps (its margin is 5 ps), and the detailed route is
+needed. Why the table's buffer column reads 0 was not traced. The detailed
+route would have ended after the session's landing time, so the run was
+stopped at its start. The pass reruns from its start with ``make
 gconv_engine-gds``; the two passes before it stand.
 
 What was not run
@@ -185,11 +199,11 @@ What was not run
 Next
 ----
 
-- Read which three cells the shift pass's legalization handles when its
-  repair changes nothing, and skip the detailed route in that case too;
-  then finish top D (``make gconv_engine-gds`` resumes at that pass), sign
+- Finish top D (``make gconv_engine-gds`` resumes at that pass), sign
   it off after the partition's run, and run the own checks, flat slew
   among them.
 - Add the long-net repair at the end of the global-route stage (probe
   above) in the next top built from its tree.
 - Continue the release run in the clone once top D signs off.
+- Mend the wrong example in ``eco.tcl``'s comment on the skipped detailed
+  route when the file next changes.

@@ -52,8 +52,8 @@ nets still over the limit after routing (three nets on top D). Run again
 so, the functional pass left no pin over 310 ps on the next pass's
 extraction, read in shift mode at SS. Each ECO pass routes the whole
 block again, about an hour on top D. The ECO was stopped at the start of
-the detailed route of its shift pass at FF, whose repair had changed no
-cell, so top D still has no final database and no sign-off run.
+the detailed route of its shift pass at FF (three hold buffers), so top D
+still has no final database and no sign-off run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
