@@ -161,6 +161,11 @@ extraction are the same):
                     detailed placement: Total cells: 3, Diamond Move Success: 3
                     [INFO DRT-0195] Start 0th optimization iteration.   (stopped here)
 
+The layout picture of the database after the shift pass at SS is
+``gconv_engine/10_eco_shift_slow.png`` (``make
+runs/gconv_engine/10_eco_shift_slow.png``): the ECO's buffers stand in the
+spine, and no partition outline or channel changed.
+
 The functional pass's slew repair held after routing: the shift pass's
 extraction of its database, read at SS, has no pin over 310 ps, against 6
 before it. Setup and hold in func after the ECO have no figure yet; the

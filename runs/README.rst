@@ -68,5 +68,5 @@ the ECO stage's extraction of the routed database before the ECO (func,
 worst of SS and FF). It has no final database and no sign-off run. Row 17
 is top D's ECO run again after the fix for the resizer's undo of the
 spacing rule: its functional pass routed with no violation and left no pin
-over 310 ps, but the ECO did not end in the session, so the row has no
+over 310 ps (read by the next pass, in shift mode at SS), but the ECO did not end in the session, so the row has no
 timing figure.
