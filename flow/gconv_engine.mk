@@ -61,7 +61,7 @@ gconv_engine-stitch: $(GCONV_BUILD)/7_stitch.odb
 gconv_engine-cts: $(GCONV_BUILD)/8_cts.odb
 gconv_engine-groute: $(GCONV_BUILD)/9_groute.odb
 gconv_engine-route: $(GCONV_BUILD)/9_route.odb
-gconv_engine-eco: $(GCONV_BUILD)/10_eco.odb
+gconv_engine-eco: $(GCONV_BUILD)/10_eco_wires.odb
 gconv_engine-vt: $(GCONV_BUILD)/10_vt.odb
 gconv_engine-finish: $(GCONV_BUILD)/final.odb
 gconv_engine-gds: $(GCONV_BUILD)/final.gds
@@ -106,6 +106,9 @@ $(GCONV_STAMPS)/route: FORCE
 $(GCONV_STAMPS)/eco: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl \
 		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+
+$(GCONV_STAMPS)/eco_wires: FORCE
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_wires.tcl flow/eco_slew.tcl
 
 $(GCONV_STAMPS)/vt: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl flow/eco_slew.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/clock_report.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
@@ -215,12 +218,19 @@ $(GCONV_BUILD)/10_eco_capture_slow.odb: $(GCONV_BUILD)/10_eco_shift.odb $(GCONV_
 	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
 $(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/10_eco_capture_slow.odb $(GCONV_STAMPS)/eco
 	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
+# Nets that the passes left without wires are routed again (see
+# eco_wires.tcl), at the route stage's thread count, since nothing else runs
+# beside it.
+$(GCONV_BUILD)/10_eco_wires.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/eco_wires
+	WIRES_INPUT=$(GCONV_BUILD)/10_eco.odb WIRES_OUTPUT=$@ WIRES_LOG=$(GCONV_BUILD)/logs/10_eco_wires.log \
+		WIRES_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco_wires.tcl > $(GCONV_BUILD)/logs/10_eco_wires.log 2>&1
 # Setup and slew by threshold-voltage swaps alone, on the ECO's own
 # extraction, with the ECO's slew limit (see eco_vt.tcl)
-$(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco.odb $(GCONV_STAMPS)/vt
-	EXTRACT_DB=$(GCONV_BUILD)/10_eco.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef \
+$(GCONV_BUILD)/10_vt.odb: $(GCONV_BUILD)/10_eco_wires.odb $(GCONV_STAMPS)/vt
+	EXTRACT_DB=$(GCONV_BUILD)/10_eco_wires.odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/10_eco_wires.spef \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_vt.log 2>&1
-	VT_SPEF=$(GCONV_BUILD)/eco/10_eco.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt VT_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) \
+	VT_SPEF=$(GCONV_BUILD)/eco/10_eco_wires.spef VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt VT_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco_vt.tcl > $(GCONV_BUILD)/logs/10_vt.log 2>&1
 	GCONV_BUILD=$(GCONV_BUILD) VT_SWAPS=$(GCONV_BUILD)/eco/vt_swaps.txt \
 		openroad -python -no_splash -exit $(GCONV_FLOW)/apply_swaps.py >> $(GCONV_BUILD)/logs/10_vt.log 2>&1

@@ -7,7 +7,7 @@ import odb
 
 build = os.environ["GCONV_BUILD"]
 database = odb.dbDatabase.create()
-odb.read_db(database, f"{build}/10_eco.odb")
+odb.read_db(database, f"{build}/10_eco_wires.odb")
 block = database.getChip().getBlock()
 
 count = 0

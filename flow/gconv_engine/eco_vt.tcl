@@ -9,7 +9,7 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/../eco_slew.tcl
 set reports $build/reports
 
-read_db $build/10_eco.odb
+read_db $build/10_eco_wires.odb
 read_both_corners
 set ::clock_tree_built 1
 read_sdc constraints/gconv_engine/func.sdc

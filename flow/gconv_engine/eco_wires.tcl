@@ -1,0 +1,70 @@
+# Top: signal and clock nets that the ECO passes left without wires are
+# routed again
+#
+# An ECO pass routes again the nets whose pins changed or whose cells moved,
+# and skips its detailed route when there are none (eco.tcl). On top D the
+# hold repair of the capture pass at FF changed no net by that test, yet the
+# input net tile_in_data[90] left the pass without its wire, and its hold
+# at FF read -32.0 ps on the next extraction instead of +5.3 ps (run record
+# 18). The repair's undo of a trial move can take a net's wire and give back
+# its pins unchanged, which the pass's comparison does not see. This stage
+# looks for every such net in the ECO's last database; with none it writes
+# that database unchanged, and otherwise it routes them and fails if one is
+# still without its wire or the router leaves markers.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../eco_slew.tcl
+set reports $build/reports
+
+read_db $::env(WIRES_INPUT)
+set block [ord::get_db_block]
+
+# Nets of two pins or more without a wire
+proc nets_without_wires {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set report [open $reports/eco_wires.txt w]
+set missing [nets_without_wires $block]
+puts $report "nets without wires: [llength $missing]"
+foreach net $missing {
+    puts $report "  [$net getName]"
+}
+if {[llength $missing] == 0} {
+    close $report
+    write_db $::env(WIRES_OUTPUT)
+    exit
+}
+
+# The global router routes a net again when one of its pins is connected
+# anew inside the incremental session, so one pin of each net is taken off
+# and put back. The nets keep their non-default rules.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+foreach net $missing {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_wires.rpt
+
+set_thread_count $::env(WIRES_ROUTE_THREADS)
+eco_detailed_route $reports/eco_wires_drc.rpt $::env(WIRES_LOG) $report
+set_thread_count $::env(GCONV_THREADS)
+
+set left [nets_without_wires $block]
+puts $report "after the detailed route: [llength $left] nets without wires"
+close $report
+puts [exec cat $reports/eco_wires.txt]
+if {[llength $left]} {
+    error "[llength $left] nets still without wires: [lmap net [lrange $left 0 4] {$net getName}]"
+}
+write_db $::env(WIRES_OUTPUT)
