@@ -3,14 +3,17 @@
 #
 # An ECO pass routes again the nets whose pins changed or whose cells moved,
 # and skips its detailed route when there are none (eco.tcl). On top D the
-# hold repair of the capture pass at FF changed no net by that test, yet the
-# input net tile_in_data[90] left the pass without its wire, and its hold
-# at FF read -32.0 ps on the next extraction instead of +5.3 ps (run record
-# 18). The repair's undo of a trial move can take a net's wire and give back
-# its pins unchanged, which the pass's comparison does not see. This stage
-# looks for every such net in the ECO's last database; with none it writes
-# that database unchanged, and otherwise it routes them and fails if one is
-# still without its wire or the router leaves markers.
+# hold repair of the capture pass at FF worked on the path from the input
+# tile_in_data[90], and its table shows no cell resized or added; the pass
+# found no changed net and skipped its detailed route, yet that input's net
+# left the pass without its wire, and its hold at FF read -32.0 ps on the
+# next extraction instead of +5.3 ps (run record 18). How the wire went
+# was not traced; a trial move that the repair took back, after which the
+# incremental global route routed the net again with its pins as before,
+# is the likely way. This stage looks for every net without its wire in
+# the ECO's last database; with none it writes that database unchanged,
+# and otherwise it routes them and fails if one is still without its wire
+# or the router leaves markers.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
