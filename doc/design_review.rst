@@ -347,9 +347,9 @@ A second review of the revised plan found the cases below.
        ECO's functional pass repairs the nets of the pins still over 310 ps
        after routing with repair_design, every other net held (three nets
        on top D, run record 17).
-     - sign-off electrical, run records 15, 16 and 17
-     - open: 14 pins over at SS on top C (29 on top B); the fix at global
-       route (top D) has no sign-off run yet
+     - sign-off electrical, run records 15, 16, 17 and 18
+     - covered: sign-off electrical passes on top D (19 of 19 items, run
+       record 18); 14 pins were over at SS on top C and 29 on top B
    * - Q
      - medium
      - Read flat, 61 cell pins inside the partitions were over 320 ps at SS,
@@ -361,6 +361,19 @@ A second review of the revised plan found the cases below.
      - The top's global-route stage sets the kit's 320 ps as a design-wide
        limit, which covers the partitions' pins, and the own flat-timing
        check judges slew on every pin of both levels.
-     - flat timing, run record 16
-     - open: the check fails on top C (75 pins, 61 inside the partitions);
-       top D, with the limit, has no flat run yet
+     - flat timing, run records 16 and 18
+     - covered: on top D, with the limit, flat timing finds no pin over its
+       limit in any mode and corner (run record 18); the check failed on
+       top C (75 pins, 61 inside the partitions)
+   * - R
+     - medium
+     - An ECO pass whose repairs changed no net skipped its detailed route,
+       yet one input net (tile_in_data[90]) left that pass without its
+       wire. The next stage read func hold at FF -32.0 ps on that path
+       (+5.3 ps with the wire).
+     - A stage after the ECO routes every signal and clock net without a
+       wire and fails if one is left; the threshold-voltage stage's swap
+       script also stops on a net without wires.
+     - threshold-voltage stage's hold check, run record 18
+     - covered on top D (one net routed, 0 markers, sign-off lvs passes);
+       the pass's own test for a changed net is not mended

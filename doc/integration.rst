@@ -10,21 +10,24 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-The design is not signed off. The partition ends SIGNOFF PASS on its
+Both levels are signed off. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so
-again in run record 15. Run record 13 found that the shift and
-capture constraints of record 12 hid the source latency of the generated
-clocks, so record 12's test-mode timing was read under wrong constraints
-(section `Test`_), and corrected them. The current top (top C of run record
-15, commit ed7bd4c) is record 14's rebuild with a buffer tree of its own for
-test_mode, finished with threshold-voltage swaps for data slew. Its sign-off
-met setup and hold in every mode and corner (setup +7.3 ps, hold +5.3 ps,
-63 of 63 slack items) and passed drc, clocks and IR drop. It is left open on
-data slew, with 14 pins over 320 ps at SS. The run also failed the check
-levels, but only because it started before the partition's run had ended,
-and levels passes when run afterwards (run record 15).
+again in run record 15. Run record 13 found that the shift and capture
+constraints of record 12 hid the source latency of the generated clocks,
+so record 12's test-mode timing was read under wrong constraints (section
+`Test`_), and corrected them. The top (top D, run record 18, built by the
+flow of commit 212ba27) is top C's tree database with the data-slew fix at
+global route, a spacing rule for the north-edge inputs (run record 16) and
+the ECO's slew repair after routing (run record 17). It ends SIGNOFF PASS:
+setup +8.4 ps (func, SS) and hold +5.0 ps (shift and capture, SS) at
+worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.84%,
+and no drc violation in the 539 windows that the deck ran on (run record
+18). The project's flat checks across both levels pass on it as well.
 
-The figures below come from run records 11 to 15. Where no later record
+Figures below that name top C (run record 15) are not yet restated for
+top D; run record 18 gives top D's figures for the same checks.
+
+The figures below come from run records 11 to 18. Where no later record
 has measured something, the older record (05, 07, 08 or 10) is named, and where
 no record has measured it at all, the text says so. The misses that matter
 to integration are named where they apply.
@@ -223,11 +226,14 @@ die.
        packed beside its neighbours, too long for the specification's BUFx2
        driving cell to keep within the slew limit. Two of them stay over
        320 ps at SS in top C's sign-off (tile_in_data[2] at 347.3 ps,
-       weight_load_data[26] at 329.1 ps), and the open items list them.
-     - 15
+       weight_load_data[26] at 329.1 ps). Top D gives them three times the
+       minimum spacing on M6 and M7, and no pin is over its limit in its
+       sign-off.
+     - 15, 18
 
-Over the whole top and every mode and corner, top C's sign-off read
-setup +7.3 ps and hold +5.3 ps at worst (run record 15). The misses that record 07 left at the
+Over the whole top and every mode and corner, top D's sign-off read
+setup +8.4 ps and hold +5.0 ps at worst (run record 18; top C's, +7.3 ps
+and +5.3 ps, run record 15). The misses that record 07 left at the
 ports (tile_in_valid setup -7.1 ps in func, scan_in[7] hold -43.8 ps and
 apb_prdata output hold -0.8 ps in the test modes) did not recur there.
 
@@ -394,7 +400,8 @@ setup miss (-70.6 ps on record 13's top once finished, +12 ps on the
 rebuild, run record 14). Top C keeps the tree and passes flat setup and
 hold in every mode and corner (run record 15); the flat slew check added in
 run record 16 fails on it at the partitions' inputs (section `Partition
-abstract`_).
+abstract`_). Top D passes flat setup, hold and slew in every mode and
+corner, with no pin over its limit on either level (run record 18).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
 scan neither tests nor disturbs them.
@@ -485,7 +492,7 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - case
      - limit, partition and top
      - partition (run records 11 and 12)
-     - top (run record 14)
+     - top (top D, run record 18)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
@@ -493,7 +500,7 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - shift, 1.25 times
      - 0.5% and 2.5%
      - 0.133%
-     - 0.854%
+     - 0.854% (VSS)
 
 Both levels are within their shares. On record 07's grid the top read 3.18%
 on VDD and 3.63% on VSS. Run record 08 found that the top's own cells saw at
@@ -501,9 +508,11 @@ most 0.9% and that the drop lay at the partitions' nodes, because each M5 pin
 stripe took its current at its middle, about 5 um from the nearest M6 strap.
 Record 12's grid has the two changes that record 08 proposed, M6 straps at
 2.7 um over the partitions and bump rows half a pad inside the core. The
-top's figures above are those of top A in run record 14, whose run counted
-the partition's power. Top C's sign-off passes IR drop, but its run counted
-no partition power (run record 15), so we keep record 14's figures.
+top's figures above are those of top D's sign-off in run record 18, which
+counts each partition at the 40.45 mW of its own run (356.6 mW in all),
+and of the own shift script on the same database. Top A (run record 14)
+read the same functional figures; top C's sign-off counted no partition
+power (run record 15).
 
 The partition's hand-off IR report (run record 13, on record 12's
 database) reads higher than sign-off, because it assumes a toggle rate of 0.2 on every input and
@@ -531,9 +540,10 @@ the partition's 0.4% share only under that assumption.
      - 0.09%
      - 0.11%
 
-The top's hand-off IR report on top C (run record 15) makes the same
-assumption and reads 3.43% on VDD and 3.56% on VSS in func (650.3 mW), and
-0.66% and 0.68% in shift (125.1 mW, toggle rate 0.5 at scan_ph0). The
+The top's hand-off IR report on top D (run record 18) makes the same
+assumption and reads 3.43% on VDD and 3.56% on VSS in func (651.1 mW), and
+0.66% and 0.68% in shift (125.3 mW, toggle rate 0.5 at scan_ph0); top C's
+(run record 15) read the same percentages. The
 functional figure is not the sign-off figure either. Its map puts the drop
 on the row where each partition's current enters its M5 pins.
 
@@ -577,7 +587,8 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
        within the kit's 320 ps itself: on top C, read flat, 61 cells behind
        partition inputs were over 320 ps, up to 3.0 ns behind a scan input
        (run record 16). The top's global-route stage now repairs against a
-       design-wide 320 ps limit, which covers those pins.
+       design-wide 320 ps limit, which covers those pins; on top D, read
+       flat, none is over it (run record 18).
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
 so lane l of each partition lies at the same offset in its column.
@@ -673,8 +684,9 @@ own extraction, find no endpoint below zero:
      - 4.1 ps
      - 16,165
 
-Run record 15 wrote the 11 views of each level from the final databases,
-the top's from top C. The top's hold reports find no endpoint below zero,
-with a worst slack of 6.1 ps in func at FF (14,430 endpoints) and 5.3 ps in
-shift at SS (20,303 endpoints). Its IR reports are given in section
+Run record 18 wrote the 11 views of each level from the final databases,
+the top's from top D. The top's hold reports find no endpoint below zero,
+with a worst slack of 5.2 ps in func at FF (14,430 endpoints) and 5.0 ps in
+shift at SS (20,303 endpoints); on top C (run record 15) they were 6.1 ps
+and 5.3 ps. Its IR reports are given in section
 `IR drop`_.

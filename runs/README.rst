@@ -38,6 +38,7 @@ run   record                                level         stage       WNS    TNS
 16    16_ninth_pass (D)                     gconv_engine  groute      -17.6  \-        +14.9   0         \-     \-          89cb87d
 16    16_ninth_pass (D)                     gconv_engine  route       -16.8  \-        -8.3    0         0      \-          89cb87d
 17    17_tenth_pass (D)                     gconv_engine  eco         \-     \-        \-      \-        0      \-          932f033
+18    18_eleventh_pass (D, PASS)            gconv_engine  final       +8.4   0         +5.0    0         0      6,189       212ba27
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -69,4 +70,10 @@ worst of SS and FF). It has no final database and no sign-off run. Row 17
 is top D's ECO run again after the fix for the resizer's undo of the
 spacing rule: its functional pass routed with no violation and left no pin
 over 310 ps (read by the next pass, in shift mode at SS), but the ECO did not end in the session, so the row has no
-timing figure.
+timing figure. Row 18 is top D finished
+and signed off in full (SIGNOFF PASS, drc on the 539 windows that its deck
+drew, the check levels reading record 15's partition run on the same
+partition database); its hold is the worst of all modes and corners
+(shift and capture at SS), and its figures are sign-off's. The run's
+configuration is that of commit 0e13f4d, which only removes the pending
+row.

@@ -20,40 +20,29 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The design is not signed off. The partition (`group_bank`) ends SIGNOFF PASS,
-run again in record 15 on its database of record 12. The top (`gconv_engine`,
-record 15, top C) passes every sign-off check but one: it meets setup and
-hold in every mode and corner (+7.3 ps, +5.3 ps), and passes drc, clocks, IR
-drop, coverage and mutants. It is left open on data slew, 14 pins over 320 ps
-at SS, each on a long spine net or a north-edge input (29 on top B before
-the threshold-voltage swaps). Its full run reported FAIL on the check
-`levels` as well, because it started before the partition's run had ended;
-`levels` alone, run after it, passes, and `make signoff` now runs the levels
-in turn. Flat setup and hold in every mode and corner, flat skew, the
-scan-enable window and the scan shift simulation of both levels at SS and FF
-pass, as did every other own check in that record's `make signoff` run. The
-own flat-timing check has since (record 16) judged slew on every pin of both
-levels read flat, and it fails on top C: 61 pins inside the partitions,
-behind long top nets into their inputs, are over 320 ps (up to 3.0 ns),
-where neither level's sign-off looks. Every sign-off miss stands in
-`signoff/pending`.
+Both levels end SIGNOFF PASS. The partition (`group_bank`) passed in run
+record 15 on its database of record 12. The top (`gconv_engine`, top D)
+passed in run record 18, built by the flow of commit 212ba27: setup
++8.4 ps (func, SS) and hold +5.0 ps (shift and capture, SS) in the worst
+mode and corner, no pin over its slew limit, IR drop 1.84%, and no drc
+violation in the 539 windows that its deck ran on. No sign-off item is
+pending: `signoff/pending` went with its last row (commit 0e13f4d). The
+project's own checks on top D pass as well: flat setup, hold and slew
+across both levels in every mode and corner (no pin over its limit, none
+inside the partitions), skew within each clock
+(worst 99.3 ps, scan_ph0 in shift at SS, against 100 ps), the scan-enable
+window, SLVT share, hold-buffer area, chain balance, IR drop in scan
+shift at 1.25 times (0.854%), the four-state reset simulation and the
+scan shift simulation through all 32 chains with SDF at SS and FF.
 
-Run record 16 moved the data-slew fix to global route (a second repair of
-the long nets on an estimate with the wire capacitance at 1.5 times, a
-spacing rule for the north-edge inputs at the route stage) and added a
-design-wide slew limit that covers the partitions' input pins. That top (D),
-rebuilt from top C's tree database, routed with no violation, and on the
-flow's own extraction of the routed database 6 pins were over 310 ps,
-against 126 on top B's. Its ECO stopped in its third pass (record 17): the
-resizer cannot undo a change that touches the north-edge inputs' spacing
-rule (ODB-0445). The ECO now takes the rule off its nets for the repairs
-and gives it back before the reroute, and its functional pass repairs the
-nets still over the limit after routing (three nets on top D). Run again
-so, the functional pass left no pin over 310 ps on the next pass's
-extraction, read in shift mode at SS. Each ECO pass routes the whole
-block again, about an hour on top D. The ECO was stopped at the start of
-the detailed route of its shift pass at FF (three hold buffers), so top D
-still has no final database and no sign-off run.
+Top D is top C's tree database with the data-slew fix at global route (a
+second repair of the long nets on an estimate with 1.5 times the wire
+capacitance, and a design-wide 320 ps limit that covers the partitions'
+input pins), a spacing rule for the north-edge inputs at the route stage
+(record 16), and the ECO's slew repair of the nets still over the limit
+after routing (record 17). Its last ECO pass skipped its detailed route
+with no net changed, yet left one input net without its wire; a stage
+after the ECO now routes every such net (record 18).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -61,22 +50,22 @@ still has no final database and no sign-off run.
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup +7.3 ps, hold +5.3 ps, worst mode and corner; every other sign-off check passes but data slew (electrical) | 15 (top C) | ed7bd4c |
+| top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
 | top timing at global route (flow's own) | met | setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow | 16 (top D) | 89cb87d |
-| top timing after detailed route (flow's own extraction) | met | top B: setup -5.5 ps before the ECO, +7.9 ps after it (SS), hold +6.1 ps (FF), 14; top D: setup -16.8 ps and hold -8.3 ps before the ECO, +10.0 ps and +5.4 ps after its first pass's repairs, 6 pins over 310 ps (top B: 126), and none after the ECO's functional pass with the slew repair (shift pass's extraction at SS); top D's ECO did not finish | 14 (top B), 16 and 17 (top D) | 159d494, 89cb87d, 932f033 |
+| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps | 16 and 18 (top D) | 89cb87d, 212ba27 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
-| SLVT share | at most 28% a level | 27.3% partition (12), 20.7% top | 15 (top C) | ed7bd4c |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels: core_clk 57.7 ps (SS) and 64.4 ps (FF), scan_ph0 96.3 ps (SS) and 63.0 ps (FF), phases 1 to 3 at most 29.6 ps | 15 (top C) | ed7bd4c |
-| hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 15 (top C) | ed7bd4c |
-| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (VSS) and 1.78% (VDD) | 14 (top A) | 7d0ca57 |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 15 (top C) | ed7bd4c |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 15 (top C) | ed7bd4c |
-| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 15 (top C) | ed7bd4c |
-| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 15 (top C) | ed7bd4c |
-| internal scan-enable settling | 2.0 ns at SS | 1,196 ps at SS, 794 ps at FF; column-3 hold +124.6 ps (SS) and +79.2 ps (FF) | 15 (top C) | ed7bd4c |
+| SLVT share | at most 28% a level | 27.3% partition (12), 19.7% top | 18 (top D) | 212ba27 |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels, worst clock of each mode: func 61.3 ps (SS) and 70.1 ps (FF), core_clk; shift 99.3 ps (SS) and 67.8 ps (FF), scan_ph0 | 18 (top D) | 212ba27 |
+| hold buffers | under 10% of cell area | 1.01% partition (12), 2.80% top | 18 (top D) | 212ba27 |
+| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (sign-off) | 18 (top D) | 212ba27 |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 18 (top D) | 212ba27 |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 18 (top D) | 212ba27 |
+| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains (15), top 32 of 32 chains | 18 (top D) | 212ba27 |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels (partition 15) | 18 (top D) | 212ba27 |
+| internal scan-enable settling | 2.0 ns at SS | 1,166 ps at SS, 768 ps at FF; column-3 hold +95.1 ps (SS) and +55.8 ps (FF) | 18 (top D) | 212ba27 |
 
 The planned cell counts of the specification now come from synthesis of the
 frozen RTL, with a table by unit (specification, section Cell counts, made
@@ -84,46 +73,32 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-The main ones, each in `signoff/pending` with its figure:
+No sign-off item is pending. Still open:
 
-- Data slew at the top (record 15, top C): 14 pins over 320 ps at SS, 5 at
-  TT and 2 at FF (worst 351.7 ps). They are loads of long spine nets whose
-  drivers are already SLVT, one net from a partition pin, and two
-  north-edge inputs that cross the upper-row partition packed beside their
-  neighbours. The global-route estimate leaves out that coupling (282 ps
-  there, 388 ps at sign-off on one net). Buffering the nets in the ECO
-  stalled its detailed route. Record 16 moved the fix to global route: a
-  second repair of the long nets on an estimate with 1.5 times the wire
-  capacitance (within 2.5% of sign-off on the worst spine pins) and a
-  spacing rule for the north-edge inputs at the route stage. On top D's
-  global route the worst spine pins read 76 ps (268 ps on top C's) and
-  setup is -17.6 ps before detailed routing (top B: -29.5 ps). Routed,
-  the flow's extraction put 6 pins over 310 ps (126 on top B), 2 of them
-  on one weight-load net at 394.9 ps. The ECO's functional pass now
-  repairs those nets, and left none over 310 ps in shift mode at SS
-  (record 17). Four pins
-  stay over 320 ps at global route because their nets come over the limit
-  after the stage's last long-net repair; one more long-net repair at the
-  end of the stage mended them in a probe (record 17), but is not in the
-  flow, since it would redo top D's route. Top D has not been finished or
-  signed off.
-- Each ECO pass on top D routes the whole block again (about an hour, 8
-  threads), and the ECO has up to five passes (record 17). Each pass is
-  now a make target of its own, so a stopped run resumes at its pass.
-- Slew across the levels (record 16): read flat, 61 cell pins inside the
-  partitions are over 320 ps on top C, each behind a partition input that a
-  long top net drives (gather_data 25, scan_in 15, load_data 10,
-  read_address 8, others 3; worst 2,998 ps behind u_bank7's scan_in[2]).
-  The own flat-timing check fails on it. The top's repairs now carry a
-  design-wide 320 ps limit that covers those pins; no top built with it has
-  been finished yet.
-- The top's last full run failed the check `levels` only because it started
-  before the partition's run had ended; `levels` alone passes afterwards,
-  and `make signoff` now runs the levels in turn. No full top run has yet
-  been made in that order.
-- Release 1.0 is not marked: the design is not signed off, and `make
-  signoff` from an empty build folder (both levels from synthesis) has not
-  been run.
+- Release 1.0 is not marked. `make signoff` from an empty build folder has
+  not run to its end. A clean checkout at commit 444d260, built from an
+  empty folder (the release clone, records 16 to 18), stands at the top's
+  global route: its partition `final.odb` and its top `9_groute.odb` are
+  byte for byte those that top D was built on. Its route, ECO, sign-off
+  and own checks have not run; the ECO alone takes about six hours.
+- The ECO's test for a changed net misses a net that an incremental
+  global route leaves without its wire (record 18, design review case R).
+  The stage `10_eco_wires` after the ECO routes such nets; the test in
+  `flow/gconv_engine/eco.tcl` is not mended, since an edit there redoes
+  every ECO pass.
+- Known faults in `flow/gconv_engine/eco.tcl`, left for the same reason:
+  its comment on the skipped detailed route gives the shift pass at FF as
+  a repair that changed no cell, which is wrong (record 17); its
+  dont_touch loop around the slew repair repeats the one in
+  `global_route.tcl`; and it names the north-edge spacing rule again where
+  it could use the rule it has looked up.
+- Four pins stay over 320 ps on the global-route estimate of top D,
+  because their nets come over the limit after the stage's last long-net
+  repair; one more repair at the end of the stage mended them in a probe
+  (record 17), but is not in the flow. The ECO's slew repair takes them
+  after routing.
+- Each ECO pass with a change routes the whole block again: 1 h 12 min to
+  1 h 16 min a pass on top D at 8 threads (record 18).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
 
@@ -213,7 +188,9 @@ reports and layout pictures in `reports/` of the same folders. Setting
 written fails the target. The functional IR report of the hand-off assumes
 a toggle rate of 0.2 on every input and register output, which is heavier
 than the bench workload that sign-off uses, so its figures are not the
-sign-off's. Neither target has yet run on a signed-off top.
+sign-off's. Both targets ran on the signed-off top D and the partition in
+run record 18 (on a folder of links to the build folder), and every view
+and report was written.
 
 | file in build/LEVEL/handoff/ | contents |
 |---|---|
