@@ -43,8 +43,8 @@ The threshold-voltage stage then stopped on its own hold check:
 
 A probe timed that endpoint in func at FF, one corner loaded, on the
 functional pass's database and on the ECO's last one, each with its own
-extraction. The path runs from the input ``tile_in_data[90]`` (a north-edge
-input) through two repeaters to the flop:
+extraction. The path runs from the input ``tile_in_data[90]`` through
+four buffers to the flop:
 
 .. code-block:: text
 
@@ -94,8 +94,9 @@ Threshold-voltage stage, finish and GDS
    slew round 1: 0 pins over 310 ps
    1 swaps        (u_result_out_port/_07224_ OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL)
 
-Finish and GDS ended without an error, about 14:00; the ECO's rest took
-3 h 40 min from the start of the shift pass at FF.
+Finish and GDS ended without an error, about 14:00: 3 h 40 min from the
+start of the shift pass at FF, the stop on the hold check and the new
+stage included.
 
 Sign-off
 --------
@@ -130,11 +131,11 @@ capture, SS; func at FF +5.2 ps), IR drop 1.84% (12.9 mV), utilization
 69.7%, no router violation and no drc violation in the windows run. The
 power figure, 356.6 mW, counts each partition at the 40.45 mW of its own
 run, as the power check's note says; ``runs/signoff.csv`` held 31.5 mW for
-top C. The
-run took 68 minutes at 11 cores, drc being the last check.
+top C. The run took 68 minutes at 11 cores, drc being the last check.
 
-Two limits of this verdict, as the run states them: drc ran on 539 of the
-2,695 windows that the tool draws, and the check levels read the
+Two limits of this verdict, as the run states them: drc ran its deck on
+539 of the die's 2,695 windows, a draw that ``--seed`` changes, and the
+check levels read the
 partition's sign-off run in the build folder, which is record 15's run on
 the same partition database (copied into this build folder; the
 partition's database and GDS are unchanged since, see the release clone
