@@ -24,8 +24,8 @@ worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.84%,
 and no drc violation in the 539 windows that the deck ran on (run record
 18). The project's flat checks across both levels pass on it as well.
 
-Figures below that name top C (run record 15) are not yet restated for
-top D; run record 18 gives top D's figures for the same checks.
+Figures below that name only top C (run record 15) are not yet restated
+for top D; run record 18 gives top D's figures for the same checks.
 
 The figures below come from run records 11 to 18. Where no later record
 has measured something, the older record (05, 07, 08 or 10) is named, and where
@@ -139,18 +139,19 @@ gives the insertion delay of the current top.
 
 Skew is within the specification's 100 ps at both levels. The partition
 alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
-the levels on top C, core_clk reads 57.7 ps at SS and 64.4 ps at FF, and
-scan_ph0 96.3 ps at SS and 63.0 ps at FF (run record 15), where record 07's
-read 175.3 ps. scan_ph0 at SS is 3.7 ps inside the limit, and its latest
-register is the phase-0 marker, which the tree pads to the core mux (run
-records 14 and 15).
+the levels on top D, core_clk reads 61.3 ps at SS and 70.1 ps at FF, and
+scan_ph0 99.3 ps at SS and 67.8 ps at FF (run record 18; top C's read 57.7,
+64.4, 96.3 and 63.0 ps, run record 15), where record 07's read 175.3 ps.
+scan_ph0 at SS is 0.7 ps inside the limit on top D. On top C its latest
+register was the phase-0 marker, which the tree pads to the core mux (run
+records 14 and 15); top D's latest register was not read.
 
 Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
 TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on
 the test_clk net from its port buffer to the divider. Record 13's tree adds
 a run of buffers there, which took the worst clock slew to 42.6 ps (run
-record 14), and every clock check of top C's sign-off passes (run record
-15).
+record 14), and every clock check of top C's and top D's sign-off passes
+(run records 15 and 18).
 
 test_mode switches the clock muxes, which are plain cells rather than
 glitch-free switches, so a change of test_mode while core_clk or apb_clk runs
@@ -318,7 +319,7 @@ test_mode while test_clk is stopped. The first test_clk edge after that is
 phase 0. Otherwise scan_phase0 marks phase 0, since it toggles just after
 each phase-0 edge. The first four test_clk edges in test mode leave the chains
 undefined, so a test begins with a full load of all chains. The chains hold
-1,487 to 1,488 flops (run record 15), so a full load takes 1,488 shift cycles
+1,487 to 1,488 flops (run records 15 and 18), so a full load takes 1,488 shift cycles
 of 10 ns.
 
 The port rules (inputs may change 0 to 4 ns after their phase edge, outputs are
@@ -366,14 +367,16 @@ buffer behind each phase gate and a run of buffers to the APB mux, and
 matches each mux's phase input to its functional input. Top C, which has
 this tree, meets setup and hold in shift and capture at every corner in
 sign-off, and its flat timing reads capture hold at +5 ps at SS and +7 ps
-at FF (run record 15).
+at FF (run record 15). Top D meets them too, with flat capture hold at +5
+ps at SS and +4 ps at FF (run record 18).
 
 The internal scan enable changes just after a phase-3 edge and must settle at
 every scan flop before the next phase-0 edge, one test_clk period later. The
 specification's budget for it is 2.0 ns at the slow corner. Both levels now
-build a tree for it. On top C, under the corrected shift constraints, it
-settles in 1,196 ps at SS and 794 ps at FF, with hold at column 3 met by
-124.6 ps at SS and 79.2 ps at FF (run record 15). Record 12's netlists,
+build a tree for it. On top D it settles in 1,166 ps at SS and 768 ps at
+FF, with hold at column 3 met by 95.1 ps at SS and 55.8 ps at FF (run
+record 18); on top C, 1,196 ps and 794 ps, with 124.6 ps and 79.2 ps (run
+record 15). Record 12's netlists,
 read under the old constraints, took 1,237 ps at SS, and record 07's took
 4,222 ps.
 
@@ -464,10 +467,12 @@ Each partition's supply pins are M5 stripes over its full height, 60 for
 each supply, 0.12 um wide at 2.976 um pitch. The top's M6 straps cross them
 and join them with vias at every crossing.
 
-Power at the functional peak is 355.1 mW for the whole block (top A of run
-record 14) and 40.45 mW for one partition (the sign-off figures that run
-record 11 recorded). Top C's sign-off in run record 15 counted no partition
-power, so its 31.5 mW is not the block's. Run records 12 and 14 do not give
+Power at the functional peak is 356.6 mW for the whole block (top D's
+sign-off, run record 18, which counts each partition at its own run's
+figure; top A's read 355.1 mW, run record 14) and 40.45 mW for one
+partition (the sign-off figures that run record 11 recorded). Top C's
+sign-off in run record 15 counted no partition power, so its 31.5 mW is
+not the block's. Run records 12 and 14 do not give
 the partitions' share of the block's power. Run record 05 put 13.12 mW of the partition's power in its three
 SRAMs, and no later record gives that share. These figures are estimates
 (section `Estimates`_).
