@@ -76,17 +76,20 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 No sign-off item is pending. Still open:
 
 - Release 1.0 is not marked. `make signoff` from an empty build folder has
-  not run to its end. A clean checkout at commit 444d260, built from an
-  empty folder (the release clone, records 16 to 18), stands at the top's
-  global route: its partition `final.odb` and its top `9_groute.odb` are
+  not run to its end. A clean checkout made at commit 444d260 and built
+  from an empty folder (the release clone, records 16 to 18; since brought
+  up to the landed commit, whose changes leave its stages' inputs as they
+  were) stands at the top's global route: its partition `final.odb` and its top `9_groute.odb` are
   byte for byte those that top D was built on. Its route, ECO, sign-off
   and own checks have not run; the ECO alone takes about six hours.
 - The ECO's test for a changed net misses a net that an incremental
   global route leaves without its wire (record 18, design review case R).
   The stage `10_eco_wires` after the ECO routes such nets; the test in
-  `flow/gconv_engine/eco.tcl` is not mended, since an edit there redoes
-  every ECO pass.
-- Known faults in `flow/gconv_engine/eco.tcl`, left for the same reason:
+  `flow/gconv_engine/eco.tcl` is not mended, so that the release run
+  repeats top D's ECO: mended, its capture pass at FF would route the net
+  itself.
+- Known faults in `flow/gconv_engine/eco.tcl`, left until after the
+  release run:
   its comment on the skipped detailed route gives the shift pass at FF as
   a repair that changed no cell, which is wrong (record 17); its
   dont_touch loop around the slew repair repeats the one in
