@@ -78,8 +78,8 @@ No sign-off item is pending. Still open:
 - Release 1.0 is not marked. `make signoff` from an empty build folder has
   not run to its end. A clean checkout made at commit 444d260 and built
   from an empty folder (the release clone, records 16 to 18; since brought
-  up to the landed commit, whose changes leave its stages' inputs as they
-  were) stands at the top's global route: its partition `final.odb` and its top `9_groute.odb` are
+  up to the landed commit, whose changes touch no input of the stages it
+  has run) stands at the top's global route: its partition `final.odb` and its top `9_groute.odb` are
   byte for byte those that top D was built on. Its route, ECO, sign-off
   and own checks have not run; the ECO alone takes about six hours.
 - The ECO's test for a changed net misses a net that an incremental
