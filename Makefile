@@ -80,13 +80,21 @@ own-checks:
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks.
 # The top reads the partition's final views, so the levels are built in turn.
-# The views, the sign-off runs and the scan shift simulation (about an hour
-# a corner at the top) then run side by side, and the own checks that read
-# sign-off's parasitics come after them. The top's sign-off waits for the
-# partition's, since its check 'levels' reads that run's verdict.
+# The partition's sign-off run (about two hours, most of it drc) goes beside
+# the top's flow, on the cores that the flow leaves: up to 8 threads for the
+# flow (12 in detailed routing, when the partition's run has long ended) and
+# 6 for sign-off. The views, the top's sign-off run and the
+# scan shift simulation (about an hour a corner at the top) then run side by
+# side, and the own checks that read sign-off's parasitics come after them.
+# The top's sign-off comes after the partition's, since its check 'levels'
+# reads that run's verdict.
 SIGNOFF_SIDE_BY_SIDE := views signoff-run-gconv_engine scan-shift
 SIGNOFF_CORES_group_bank := 8
 SIGNOFF_CORES_gconv_engine := 8
+SIGNOFF_CORES_BESIDE_FLOW := 6
+# The target that the top's sign-off waits for; empty where the partition's
+# run has already been made in the same 'make signoff'.
+SIGNOFF_TOP_AFTER ?= signoff-run-group_bank
 
 # Each run's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
@@ -94,13 +102,15 @@ SIGNOFF_FLAGS ?= --record
 signoff-run-group_bank:
 	signoff run signoff/group_bank.toml -j $(SIGNOFF_CORES_group_bank) $(SIGNOFF_FLAGS)
 
-signoff-run-gconv_engine: signoff-run-group_bank
+signoff-run-gconv_engine: $(SIGNOFF_TOP_AFTER)
 	signoff run signoff/gconv_engine.toml -j $(SIGNOFF_CORES_gconv_engine) $(SIGNOFF_FLAGS)
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory group_bank-gds group_bank-final-views || status=1; \
-	$(MAKE) --no-print-directory gconv_engine-gds || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_SIDE_BY_SIDE) || status=1; \
+	$(MAKE) --no-print-directory gconv_engine-gds & top_flow=$$!; \
+	$(MAKE) --no-print-directory signoff-run-group_bank SIGNOFF_CORES_group_bank=$(SIGNOFF_CORES_BESIDE_FLOW) || status=1; \
+	wait $$top_flow || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_SIDE_BY_SIDE) SIGNOFF_TOP_AFTER= || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_SKIP=scan-shift || status=1; \
 	exit $$status
