@@ -225,13 +225,13 @@ of an APB reset, and between accesses they hold the answer of the last one.
 scan_out and scan_phase0 are 0 whenever test_mode is low, whatever the resets
 do.
 
-Three ports are bounded rather than budgeted. core_rst_n clears its
-synchronizer asynchronously, so every path from it is bounded by one core
-period with no hold check. apb_rst_n keeps the APB budget and is also bounded
-by one APB period. In func, scan_in reaches only scan data pins that scan_en
-low deselects, so its paths are bounded by one shift period (10 ns) with no
-hold check. The test_mode and scan_en ports are held by case analysis in
-every mode, so sign-off times no path from either port.
+Three ports are bounded. core_rst_n clears its synchronizer asynchronously, so
+every path from it is bounded by one core period with no hold check. apb_rst_n
+keeps the APB budget and is also bounded by one APB period. In func, scan_in
+reaches only scan data pins that scan_en low deselects, so its paths are
+bounded by one shift period (10 ns) with no hold check. The test_mode and
+scan_en ports are held by case analysis in every mode, so sign-off times no
+path from either port.
 
 
 Streams
@@ -298,8 +298,10 @@ apb_paddr[11:0]. Registers are word aligned.
 
 A transfer starts in its access phase, at the first apb_clk edge with apb_psel
 and apb_penable both high. The block takes apb_pwrite, apb_paddr and
-apb_pwdata at that edge. A setup phase alone (apb_psel high, apb_penable low)
-changes nothing.
+apb_pwdata at the edge at which it raises its request to the core. That is the
+first edge of the access phase, or a later one while the handshake of the
+previous access is still returning to idle. A setup phase alone (apb_psel
+high, apb_penable low) changes nothing.
 
 Each access, read or write, crosses into the core domain. The APB side holds
 the address and data and raises a request, which reaches the core through a
@@ -324,7 +326,8 @@ An access ends with apb_pslverr high in these cases:
 
 A write that ends with an error has no effect. A read of an address outside the
 map returns 0. A write to a read-only register is ignored and ends without an
-error, and so does a read of a write-only register, which returns 0.
+error, and so does a read of a write-only register, which returns 0. No read
+changes a register.
 
 Registers
 ---------
@@ -418,6 +421,8 @@ The gather rate follows from the counters as
        taken
    * - 12:8
      - queue level, 0 to 16
+   * - 7:5, 31:13
+     - 0
 
 Commands
 --------
@@ -491,10 +496,10 @@ a waiting head wait too.
        partition p has returned all credits.
    * - TILE_IN
      - No layer is dispatched and unfinished, the tile-in engine is idle, and
-       result-out is not reading the named bank.
+       result-out is not active on the named bank.
    * - RESULT_OUT
      - No layer is dispatched and unfinished, the result-out engine is idle,
-       and tile-in is not filling the named bank.
+       and tile-in is not active on the named bank.
    * - LAYER
      - The pending slot is empty, the load engine is idle (so every earlier
        LOAD is complete), and the tile-in and result-out engines are idle.
@@ -584,8 +589,10 @@ once the reset of the logic behind it is asserted.
      - core reset alone
      - APB reset alone
    * - tile_in_ready, weight_load_ready
-     - Fall at once. Beats already taken but not yet written are lost, and the
-       active command is gone.
+     - Fall at once. Beats still in the stream's input register or buffer are
+       lost, and the active command is gone. A tile-in beat that has reached the
+       top's load register is still written, and a weight beat there still
+       enters the weight-write FIFO.
      - Unaffected.
    * - result_out_valid
      - Falls at once. Unsent words are lost, and the active command is gone.
@@ -594,9 +601,11 @@ once the reset of the logic behind it is asserted.
      - Cleared.
      - Kept. A command that the core accepted before the reset executes.
    * - partitions
-     - Control cleared (layer_done 1, layer_ready 0). The banks keep their
-       contents, which are not valid after a reset in the middle of a layer,
-       a tile-in or a load. Entries waiting in a weight-write FIFO are lost.
+     - Control cleared (layer_done 1, layer_ready 0) two core edges after the
+       top's, because rst_n passes a register at the top and the partition's
+       port register. The banks keep their contents, which are not valid after
+       a reset in the middle of a layer, a tile-in or a load. Entries still in
+       a weight-write FIFO when the partition's reset acts are lost.
      - Unaffected.
    * - APB access
      - Ends with apb_pslverr high at the next apb_clk edge, unless its answer
@@ -620,10 +629,11 @@ Test ports
 
 In shift and capture every port is timed at 4 ns against the phase clock of
 the registers behind it, at the phase's mean arrival at those registers. The
-functional ports, test_mode and scan_en are timed against scan_ph0. Top chain
-k starts in partition k div 4, which sits in column k div 8, so scan_in[k] is
-timed against scan_ph(k div 8). All chains end in the top's share on phase 0,
-so all of scan_out is timed against scan_ph0.
+functional ports are timed against scan_ph0, and the budgets of test_mode and
+scan_en refer to it as well. Top chain k starts in partition k div 4, which
+sits in column k div 8, so scan_in[k] is timed against scan_ph(k div 8). All
+chains end in the top's share on phase 0, so all of scan_out is timed against
+scan_ph0.
 
 .. list-table::
    :header-rows: 1
@@ -916,6 +926,12 @@ Grouped-convolution engine specification says.
      - Shift forces the functional clock gates open.
      - The design has no functional clock gates. Registers use enables, and
        the only clock gates are the divider's.
+   * - Resets
+     - Stream beats in flight are lost.
+     - Only beats still in the top's stream input register or weight buffer
+       are lost for certain. A beat that has reached the top's load register
+       still enters the partition, because the partitions' reset acts two core
+       edges after the top's.
    * - Resets
      - APB accesses end with PSLVERR while the core is in reset.
      - They also end with apb_pslverr for up to two apb_clk edges after the
