@@ -20,12 +20,13 @@ flow of commit 212ba27) is top C's tree database with the data-slew fix at
 global route, a spacing rule for the north-edge inputs (run record 16) and
 the ECO's slew repair after routing (run record 17). It ends SIGNOFF PASS:
 setup +8.4 ps (func, SS) and hold +5.0 ps (shift and capture, SS) at
-worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.84%,
-and no drc violation in the 539 windows that the deck ran on (run record
-18). The project's flat checks across both levels pass on it as well.
+worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.84%
+(an estimate, section `Estimates`_), and no drc violation in the 539
+windows that the deck ran on (run record 18). The project's flat checks
+across both levels pass on it as well.
 
-Figures below that name only top C (run record 15) are not yet restated
-for top D; run record 18 gives top D's figures for the same checks.
+Where a figure below names only top C (run record 15), run record 18 gives
+no figure for top D.
 
 The figures below come from run records 11 to 18. Where no later record
 has measured something, the older record (05, 07, 08 or 10) is named, and where
@@ -129,13 +130,12 @@ Clocks
 The constraints assume 30 ps of setup and 8 ps of hold uncertainty on every
 clock and 5% on-chip variation. The SoC's clock must be balanced to the
 engine's insertion delay, because the port budgets count from the clock at
-the engine's registers. On the top of run record 12 the ECO stage read the
-mean clock arrival at the core registers at SS as
-617.4 ps in column 0 and 598.4 ps in column 1, on its extraction of the
-routed top, and then took two and three delay cells out of those columns'
-partition clocks, which arrived 41.5 and 53.7 ps later (view included).
-The record gives no such figure for columns 2 and 3, and no later record
-gives the insertion delay of the current top.
+the engine's registers. On top D the ECO's functional pass read the mean clock
+arrival at the core registers at SS as 609.9 ps in column 0 and 592.6 ps in
+column 1, on its extraction of the routed top, and then took two and three
+delay cells out of those columns' partition clocks, which arrived 42.9 and
+52.7 ps later (view included, run record 17). The record gives no such
+figure for columns 2 and 3, and no record gives it on the final database.
 
 Skew is within the specification's 100 ps at both levels. The partition
 alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
@@ -179,16 +179,17 @@ running. The handshake outputs fall as soon as their reset port falls.
    * - core_rst_n
      - Clears the command queue, the stream engines, the counters, the swap
        control and the partitions' control. The banks keep their contents.
-       Stream beats in flight and queued commands are lost, and APB accesses
-       end with apb_pslverr until the APB side has seen the reset end.
+       Queued commands, unsent result words and stream beats that have not
+       reached the top's load register are lost, and APB accesses end with
+       apb_pslverr until the APB side has seen the reset end.
    * - apb_rst_n
      - Clears the APB side only. Queued commands and the core's state are
        kept, and an access cut by the reset may or may not take effect.
 
 Either reset can be asserted alone at any time. Interface specification,
 section Resets, gives the outcome at each port. In shift and capture the
-tester must hold both resets high, since every register then runs on
-scan_ph0 and a reset would clear the captured state.
+tester must hold both resets high, since the reset synchronizers then run
+on scan_ph0 and a reset would clear the state that the chains hold.
 
 
 Port timing
@@ -201,9 +202,7 @@ the engine's registers (the register nearest the mean arrival of the clock
 tree) at each corner. Sign-off picks that register among the top's own
 registers, since it sees the partitions as views. The minimum external delay
 is 0, so hold is checked for a change right at the edge. Inputs are assumed
-driven by a BUFx2_ASAP7_75t_R cell and outputs loaded with 5 fF. The
-weight-load budget is larger than the others because the L2 sits across the
-die.
+driven by a BUFx2_ASAP7_75t_R cell and outputs loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +213,11 @@ die.
      - run record
    * - every port, func
      - Setup and hold met at every corner in sign-off.
-     - 15
+     - 18
    * - every port, shift and capture
      - Setup and hold met at every corner in sign-off, under the corrected
        test-mode constraints (section `Test`_).
-     - 15
+     - 18
    * - scan_out[31:0] and scan_phase0
      - A port buffer behind each output gate, which record 07 lacked.
      - 11
@@ -227,10 +226,10 @@ die.
        packed beside its neighbours, too long for the specification's BUFx2
        driving cell to keep within the slew limit. Two of them stay over
        320 ps at SS in top C's sign-off (tile_in_data[2] at 347.3 ps,
-       weight_load_data[26] at 329.1 ps). Top D gives them three times the
-       minimum spacing on M6 and M7, and no pin is over its limit in its
-       sign-off.
-     - 15, 18
+       weight_load_data[26] at 329.1 ps). Top D gives every north-edge
+       input (195 nets) three times the minimum spacing on M6 and M7, and
+       no pin is over its limit in its sign-off.
+     - 15, 16, 18
 
 Over the whole top and every mode and corner, top D's sign-off read
 setup +8.4 ps and hold +5.0 ps at worst (run record 18; top C's, +7.3 ps
@@ -327,11 +326,13 @@ stable from 6 ns after the phase-0 edge) count from the phase clock at the
 engine's registers, not from the test_clk pin, so the tester must add the
 phase clocks' insertion delay inside the engine. That delay runs from the
 test_clk pin through the divider's phase gates and the clock muxes to the
-registers. No record has measured it from the test_clk pin under the
-corrected constraints, so the tester's timing against test_clk cannot yet
-be given. Interface
-specification, section Test ports, gives the rule for each port and the
-capture sequence.
+registers. Under the corrected constraints, read flat on top C at SS,
+scan_ph0 reached its registers 680.5 to 776.8 ps after the test_clk pin,
+the latest being the phase-0 marker (run record 15). No record gives the
+mean arrival that the rules count from, the other phases, the fast corner
+or top D, so the tester's timing against test_clk cannot yet be given.
+Interface specification, section Test ports, gives the rule for each port
+and the capture sequence.
 
 Record 12's test-mode timing left part of that delay out. Its shift and
 capture constraints stopped test_clk at the phase gates' outputs and at the
@@ -383,12 +384,12 @@ read under the old constraints, took 1,237 ps at SS, and record 07's took
 The scan shift simulation takes its delays from the extracted layout (SDF)
 rather than from the constraints. It finds phase 0 from scan_phase0, as a
 tester would, and shifts every chain through its whole length, captures once
-and shifts again. On record 12's netlists, before the 16 threshold-voltage swaps
-that change no logic, it passed all 32 chains at SS and at FF (run record
-12). On record 07's netlists partitions 5 to 7 had shifted instead of
-capturing at SS (run record 10). The simulator makes no timing checks, so
-this shows that the delays leave the logic intact, not how much margin
-remains.
+and shifts again. On top D's final netlists it passed all 32 chains at SS
+and at FF (run record 18), as it did on top C's, and the partition's 4
+chains passed at both corners (run record 15). On record 07's netlists
+partitions 5 to 7 had shifted instead of capturing at SS (run record 10).
+The simulator makes no timing checks, so this shows that the delays leave
+the logic intact, not how much margin remains.
 
 test_mode reaches every partition, where it holds the macros' ce_in low. It
 is constant in func, but the timer still carries its slew into the gates
@@ -460,21 +461,36 @@ of each supply. The script centres the rows in the core with the VSS rows
 the core. Sign-off feeds the grid at a point on each of the three straps
 under a bump, 315 points a supply. The power-grid stage writes the sites of
 each build to build/gconv_engine/bumps.csv, and the SoC's bump array must
-land on those of the final build. No run record lists the sites of the
-current grid.
+land on those of the final build. The top's sign-off configuration lists
+the same sites, and the stage fails if they differ. They are these, with
+the origin at the die's south-west corner.
 
-Each partition's supply pins are M5 stripes over its full height, 60 for
-each supply, 0.12 um wide at 2.976 um pitch. The top's M6 straps cross them
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - supply
+     - x of the straps' centres
+     - y of the rows
+   * - VDD
+     - 36.16, 40.16 and 44.16 um, repeated every 50 um up to 744.16 um
+     - 10.49 um and every 50 um up to 310.49 um
+   * - VSS
+     - 11.16, 15.16 and 19.16 um, repeated every 50 um up to 719.16 um
+     - 33.49 um and every 50 um up to 333.49 um
+
+Each partition's supply pins are M5 stripes over its full height, 0.12 um
+wide at 2.976 um pitch for each supply. The top's M6 straps cross them
 and join them with vias at every crossing.
 
 Power at the functional peak is 356.6 mW for the whole block (top D's
 sign-off, run record 18, which counts each partition at its own run's
 figure; top A's read 355.1 mW, run record 14) and 40.45 mW for one
-partition (the sign-off figures that run record 11 recorded). Top C's
-sign-off in run record 15 counted no partition power, so its 31.5 mW is
-not the block's. Run records 12 and 14 do not give
-the partitions' share of the block's power. Run record 05 put 13.12 mW of the partition's power in its three
-SRAMs, and no later record gives that share. These figures are estimates
+partition (the sign-off figures that run record 11 recorded), so the eight
+partitions take 323.6 mW of the block's power. Top C's sign-off in run
+record 15 counted no partition power, so its 31.5 mW is not the block's.
+Run record 05 put 13.12 mW of the partition's power in its three SRAMs,
+and no later record gives that share. These figures are estimates
 (section `Estimates`_).
 
 
@@ -501,23 +517,25 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
-     - 1.78% VDD, 1.84% VSS
+     - 1.84%
    * - shift, 1.25 times
      - 0.5% and 2.5%
      - 0.133%
      - 0.854% (VSS)
 
-Both levels are within their shares. On record 07's grid the top read 3.18%
-on VDD and 3.63% on VSS. Run record 08 found that the top's own cells saw at
+Both levels are within their shares, on estimated power (section
+`Estimates`_). On record 07's grid the top read 3.18% on VDD and 3.63% on
+VSS. Run record 08 found that the top's own cells saw at
 most 0.9% and that the drop lay at the partitions' nodes, because each M5 pin
 stripe took its current at its middle, about 5 um from the nearest M6 strap.
 Record 12's grid has the two changes that record 08 proposed, M6 straps at
 2.7 um over the partitions and bump rows half a pad inside the core. The
 top's figures above are those of top D's sign-off in run record 18, which
 counts each partition at the 40.45 mW of its own run (356.6 mW in all),
-and of the own shift script on the same database. Top A (run record 14)
-read the same functional figures; top C's sign-off counted no partition
-power (run record 15).
+and of the own shift script on the same database. Record 18 gives the
+functional drop of the worse rail only, as does record 14 for top A, which
+read the same 1.84% on VSS. Top C's sign-off counted no partition power
+(run record 15).
 
 The partition's hand-off IR report (run record 13, on record 12's
 database) reads higher than sign-off, because it assumes a toggle rate of 0.2 on every input and
@@ -546,11 +564,12 @@ the partition's 0.4% share only under that assumption.
      - 0.11%
 
 The top's hand-off IR report on top D (run record 18) makes the same
-assumption and reads 3.43% on VDD and 3.56% on VSS in func (651.1 mW), and
-0.66% and 0.68% in shift (125.3 mW, toggle rate 0.5 at scan_ph0); top C's
-(run record 15) read the same percentages. The
-functional figure is not the sign-off figure either. Its map puts the drop
-on the row where each partition's current enters its M5 pins.
+assumption and reads 3.43% on VDD and 3.56% on VSS in func, and 0.66% and
+0.68% in shift (toggle rate 0.5 at scan_ph0). Record 18 gives no power for
+these reports. Top C's read the same percentages at 650.3 mW in func and
+125.1 mW in shift (run record 15). The functional figure is not the
+sign-off figure either. Its map puts the drop on the row where each
+partition's current enters its M5 pins.
 
 
 Partition abstract
@@ -569,12 +588,12 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
      - content
    * - signal pins
      - 450 pins on M5 along the south edge, 0.024 x 0.24 um, at 0.384 um pitch
-       from x = 3.888 to 176.304 um. Lanes 0 to 7 come first (each lane as a
-       byte of load_data, read_data and gather_data), then the narrow ports
-       with clk at x = 90.3 um, then lanes 8 to 15.
+       with their centres from x = 3.9 to 176.316 um. Lanes 0 to 7 come
+       first (each lane as a byte of load_data, read_data and gather_data),
+       then the narrow ports with clk at x = 90.3 um, then lanes 8 to 15.
    * - supply pins
-     - VDD and VSS as 60 M5 stripes each, 0.12 um wide at 2.976 um pitch,
-       over the full height
+     - VDD and VSS as M5 stripes, 0.12 um wide at 2.976 um pitch for each
+       supply, over the full height
    * - obstructions
      - M1 to M5 over the whole core, so the top routes over the partition on
        M6 and up only
@@ -589,10 +608,10 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
      - The views give the input pins no slew limit, and the partition's own
        sign-off assumes a BUFx2 driving each input with no wire. A top that
        drives a partition input over a long net must keep that pin's slew
-       within the kit's 320 ps itself: on top C, read flat, 61 cells behind
+       within the kit's 320 ps itself. On top C, read flat, 61 cells behind
        partition inputs were over 320 ps, up to 3.0 ns behind a scan input
        (run record 16). The top's global-route stage now repairs against a
-       design-wide 320 ps limit, which covers those pins; on top D, read
+       design-wide 320 ps limit, which covers those pins, and on top D, read
        flat, none is over it (run record 18).
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
@@ -613,8 +632,8 @@ model and are estimates:
   13), whose path ends at partition 6's weight bank
 - power at both levels, since each macro's power is the Liberty's, raised to
   the specification's 5 mW (256x128) and 3 mW (256x64)
-- IR drop at both levels, which follows from that power, the partition's
-  hand-off IR report included
+- IR drop at both levels, which follows from that power, the hand-off IR
+  reports included
 
 The macros are empty cells in the GDS of both levels, so DRC and LVS do not
 see inside them, and the SoC must merge their layout.
@@ -642,27 +661,31 @@ folder names stay as they are.
      - abstract of the level (outline, signal and supply pins, obstructions)
    * - Liberty
      - timing model of the level at slow, typical and fast, from the final
-       netlist and its parasitics
+       netlist and its parasitics, under the func constraints without port
+       drivers
    * - Verilog
-     - final gate-level netlist, once with supply pins and once without
+     - final gate-level netlist, once with supply pins (every cell) and once
+       without (taps, decap and fill left out)
    * - SPEF
      - parasitics of the final layout from the platform's extraction rules
    * - SDC
      - constraints of the level, one file per mode (func, shift, capture), as
-       read on the final database with propagated clocks
+       read on the final database with propagated clocks, with the port
+       budgets' reference registers picked at TT
    * - reports
      - hold in func and shift at SS and FF, static IR drop at TT in func and
        shift with maps, and the placed and routed layout
 
-The corners are SS at 0.63 V and 100 C (slow), TT (typical) and FF at 0.77 V
-and 0 C (fast). The platform's extraction rules hold one model, so there is
-one extraction corner and one SPEF file, and the timing models read it at
-every corner. The partition's LEF is the abstract that the top was built
-with.
+The corners are SS at 0.63 V and 100 C (slow), TT at 0.7 V and 25 C
+(typical) and FF at 0.77 V and 0 C (fast). The platform's extraction rules
+hold one model, so there is one extraction corner and one SPEF file, and
+the timing models read it at every corner. The partition's LEF is the
+abstract that the top was built with.
 
 Run record 13 wrote the partition's 11 views and 12 reports from its
 signed-off database (that of record 12). Its hold reports, on the hand-off's
-own extraction, find no endpoint below zero:
+own extraction, find no endpoint below zero (estimates, section
+`Estimates`_).
 
 .. list-table::
    :header-rows: 1
