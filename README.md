@@ -139,9 +139,10 @@ placed partition and on the top's synthesized netlist, and holds the placed
 partition to its floorplan targets. It ends with a line `N passed, M failed`.
 
 `make signoff` builds the partition to GDS and its final views, then the top
-to GDS. It then runs the hand-off views (`make views`), `signoff run` on the
-partition and then on the top (whose check `levels` reads the partition's
-verdict), and the scan shift simulation side by side, and last the rest of
+to GDS with `signoff run` on the partition beside it (6 cores). It then runs
+the hand-off views (`make views`), `signoff run` on the top (whose check
+`levels` reads the partition's verdict) and the scan shift simulation side
+by side, and last the rest of
 `make own-checks`, the project's own scripts for what sign-off does not
 measure: floorplan targets,
 SLVT share, hold-buffer area, chain balance and length, skew flat across the
