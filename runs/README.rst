@@ -39,6 +39,8 @@ run   record                                level         stage       WNS    TNS
 16    16_ninth_pass (D)                     gconv_engine  route       -16.8  \-        -8.3    0         0      \-          89cb87d
 17    17_tenth_pass (D)                     gconv_engine  eco         \-     \-        \-      \-        0      \-          932f033
 18    18_eleventh_pass (D, PASS)            gconv_engine  final       +8.4   0         +5.0    0         0      6,189       212ba27
+19    19_release_run (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       d6d0237
+19    19_release_run                        gconv_engine  route       -16.8  -24.0     -8.3    0         0      \-          d6d0237
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -76,4 +78,8 @@ drew, the check levels reading record 15's partition run on the same
 partition database); its hold is the worst of all modes and corners
 (shift and capture at SS), and its figures are sign-off's. The run's
 configuration is that of commit 0e13f4d, which only removes the pending
-row.
+row. Rows 19 are the release run from a clean checkout on a new machine:
+the partition's sign-off run beside the top's flow, on the partition
+database that record 15 signed off (the same MD5), and the top's detailed route, which repeated
+record 16's, with its figures from the ECO's extraction before the ECO
+as for row 16 (func, worst of SS and FF).

@@ -76,12 +76,14 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 No sign-off item is pending. Still open:
 
 - Release 1.0 is not marked. `make signoff` from an empty build folder has
-  not run to its end. A clean checkout made at commit 444d260 and built
-  from an empty folder (the release clone, records 16 to 18; since brought
-  up to the landed commit, whose changes touch no input of the stages it
-  has run) stands at the top's global route: its partition `final.odb` and its top `9_groute.odb` are
-  byte for byte those that top D was built on. Its route, ECO, sign-off
-  and own checks have not run; the ECO alone takes about six hours.
+  not run to its end. A clean checkout of commit d6d0237 on a new machine,
+  with an empty build folder, ran it for a session (run record 19): the
+  partition's `final.odb` and the top's `9_groute.odb` came out byte for
+  byte those that top D was built on, the partition's sign-off ended
+  SIGNOFF PASS (and so did `signoff run --release` on it), and the top's
+  route and the ECO's functional pass repeated top D's. The rest of the
+  ECO (about five hours), the stages after it, the top's sign-off and the
+  own checks have not run in it.
 - The ECO's test for a changed net misses a net that an incremental
   global route leaves without its wire (record 18, design review case R).
   The stage `10_eco_wires` after the ECO routes such nets; the test in
@@ -104,6 +106,9 @@ No sign-off item is pending. Still open:
   1 h 16 min a pass on top D at 8 threads (record 18).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
+  At the release bars, which count the top's bench alone, partition
+  mutants 6, 95 and 101 survive as well, and the check still passes
+  (record 19); the partition's own bench kills them.
 
 ## RTL freeze
 
