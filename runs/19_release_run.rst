@@ -49,8 +49,10 @@ survivors (4, 6, 8, 95 and 101), against the two (4 and 8) that the README
 gives as equivalent at the partition's ports. The check passed all the
 same. Survivors 6, 95 and 101 are killed by the partition's bench
 (``group_bank_tb``, listed as an extra bench), which a normal run counts
-and the release bars leave out. The top's bench does not kill them. The check lock was not applicable in the clone,
-since the tool found no locked limits beside it to compare with. The
+and the release bars leave out. The top's bench does not kill them.
+
+The check lock was not applicable in the clone, since the tool found no
+locked limits beside it to compare with. The
 limits in ``signoff/`` are the locked ones (``signoff lock`` compares them
 in the working checkout).
 
@@ -78,7 +80,7 @@ Where the run stands
 --------------------
 
 The ECO's functional pass repeated record 17's (the run at commit 932f033),
-line for line in ``reports/eco.txt``:
+line for line in ``reports/eco.txt`` and its log:
 
 .. code-block:: text
 
@@ -90,10 +92,25 @@ line for line in ``reports/eco.txt``:
    nets rerouted: 53
    detailed route: 285 violations after its first iteration, 0 at the end, cpu 9:15:27, elapsed 1 h 13 min
 
-At 22:20, when this record was written, the shift pass at SS was running.
-The run goes on until the session ends, and a pass that has not ended then
-runs again from its start in the next.
+The two shift passes then repeated records 17 and 18 (``reports/eco_*.txt``
+and the passes' logs):
 
-Not run yet: the rest of the ECO, the stage ``10_eco_wires``, the
-threshold-voltage stage, finish and GDS, the views, the top's sign-off, the
-scan shift simulation and the own checks. Release 1.0 is not marked.
+.. code-block:: text
+
+   shift (SS)   routed: setup WNS 863.1 ps, TNS 0.0 ps, hold WNS -31.7 ps, 0 pins over 310 ps
+                [INFO RSZ-0032] Inserted 49 hold buffers.
+                nets rerouted: 98
+                detailed route: 0 violations, cpu 8:14:34, elapsed 1 h 05 min
+   shift (FF)   routed: setup WNS 995.4 ps, TNS 0.0 ps, hold WNS 3.1 ps, 0 pins over 310 ps
+                nets rerouted: 6
+                detailed route: 0 violations, cpu 8:17:42, elapsed 1 h 06 min
+
+The session ended in the capture pass at SS, which runs again from its
+start in the next. Not run yet: the two capture passes, the stage
+``10_eco_wires``, the threshold-voltage stage, finish and GDS, the views,
+the top's sign-off, the scan shift simulation and the own checks. Release
+1.0 is not marked.
+
+No layout picture was made: the databases that this run has written so
+far match top D's (the MD5 sums above, and the same reports after), whose
+pictures records 16 and 18 hold.

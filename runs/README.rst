@@ -80,6 +80,6 @@ partition database); its hold is the worst of all modes and corners
 configuration is that of commit 0e13f4d, which only removes the pending
 row. Rows 19 are the release run from a clean checkout on a new machine:
 the partition's sign-off run beside the top's flow, on the partition
-database that record 15 signed off (the same MD5), and the top's detailed route, which repeated
-record 16's, with its figures from the ECO's extraction before the ECO
+database that record 15 signed off (the same MD5), and the top's detailed
+route, which repeated record 16's, with its figures from the ECO's extraction before the ECO
 as for row 16 (func, worst of SS and FF).

@@ -81,9 +81,9 @@ No sign-off item is pending. Still open:
   partition's `final.odb` and the top's `9_groute.odb` came out byte for
   byte those that top D was built on, the partition's sign-off ended
   SIGNOFF PASS (and so did `signoff run --release` on it), and the top's
-  route and the ECO's functional pass repeated top D's. The rest of the
-  ECO (about five hours), the stages after it, the top's sign-off and the
-  own checks have not run in it.
+  route and the ECO's functional and shift passes repeated top D's. The
+  two capture passes (about two and a half hours), the stages after them,
+  the top's sign-off and the own checks have not run in it.
 - The ECO's test for a changed net misses a net that an incremental
   global route leaves without its wire (record 18, design review case R).
   The stage `10_eco_wires` after the ECO routes such nets; the test in
