@@ -408,7 +408,9 @@ abstract`_). Top D passes flat setup, hold and slew in every mode and
 corner, with no pin over its limit on either level (run record 18).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
-scan neither tests nor disturbs them.
+scan neither tests nor disturbs them. Even so, bank contents are not kept
+across a scan test. Between test_mode falling and the reset that follows, the
+core runs from the state that the chains left, with the macros enabled.
 
 
 Power grid

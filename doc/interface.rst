@@ -310,8 +310,9 @@ cycle, and answers with read data and an error bit, which it holds until the
 request falls. The acknowledge returns through a second 2-flop synchronizer,
 and apb_pready rises one apb_clk edge after it arrives. The number of wait
 states depends on the phase of the two clocks, so a master must accept any
-number. The handshake returns to idle before the next request starts, so a
-transfer that follows at once waits longer than one after an idle cycle.
+number. At the rated clocks the handshake is idle again before the next
+transfer's first access-phase edge, so a transfer that follows at once waits
+no longer than one after an idle cycle.
 Note that core_clk must run for an access to end, because the core domain
 answers it.
 
@@ -371,7 +372,8 @@ Registers
      - RO
      - 0
      - core cycles from each layer's first read issue to its last, inclusive,
-       summed over layers
+       summed over layers. Each cycle is counted as it occurs, and after a
+       clear during a layer the count holds only the layer's later cycles.
    * - 0x018
      - PERF_VECTORS
      - RO
@@ -408,7 +410,7 @@ The gather rate follows from the counters as
    * - bits
      - field
    * - 0
-     - busy, set while the queue is not empty or any engine is active
+     - busy, set while the queue level is not 0 or any of bits 1 to 4 is set
    * - 1
      - a layer is running or pending
    * - 2
@@ -592,7 +594,9 @@ once the reset of the logic behind it is asserted.
      - Fall at once. Beats still in the stream's input register or buffer are
        lost, and the active command is gone. A tile-in beat that has reached the
        top's load register is still written, and a weight beat there still
-       enters the weight-write FIFO.
+       enters the weight-write FIFO. The DMA's tile-in and weight-load
+       channels must be reset with core_rst_n, because a beat still offered
+       after the reset is taken as a beat of the next command.
      - Unaffected.
    * - result_out_valid
      - Falls at once. Unsent words are lost, and the active command is gone.
@@ -603,9 +607,10 @@ once the reset of the logic behind it is asserted.
    * - partitions
      - Control cleared (layer_done 1, layer_ready 0) two core edges after the
        top's, because rst_n passes a register at the top and the partition's
-       port register. The banks keep their contents, which are not valid after
-       a reset in the middle of a layer, a tile-in or a load. Entries still in
-       a weight-write FIFO when the partition's reset acts are lost.
+       port register. After a reset in the middle of a layer, a tile-in or a
+       load, only the words that the cut command writes are not valid, and
+       every other word of the banks keeps its contents. Entries still in a
+       weight-write FIFO when the partition's reset acts are lost.
      - Unaffected.
    * - APB access
      - Ends with apb_pslverr high at the next apb_clk edge, unless its answer

@@ -366,8 +366,9 @@ accepts layer_ready for the new layer only after it has seen it fall. By then
 layer_done has long fallen too, because preparation takes far longer than the
 round trip.
 
-The gap between the last read of one layer and the first read of the next
-must stay at or below 64 idle cycles. Its budget is derived in `Sizes and margins`_.
+When the next LAYER is pending before the previous layer's last read issue,
+the gap between the last read of one layer and the first read of the next must
+stay at or below 64 idle cycles. Its budget is derived in `Sizes and margins`_.
 
 Weight loading
 --------------
