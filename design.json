@@ -15,6 +15,7 @@
     "rtl/load_port.sv",
     "rtl/group_bank.sv",
     "rtl/sync_cell.sv",
+    "rtl/sync_cell_free.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_gate.sv",
     "rtl/clock_gate.sv",
@@ -83,6 +84,7 @@
       "+test=backpressure",
       "+test=requant",
       "+test=core_reset",
+      "+test=core_reset_sweep",
       "+test=apb_reset",
       "+test=apb",
       "+test=dispatch",

@@ -32,6 +32,7 @@
     "top": "gconv_engine_tb",
     "files": [
       "rtl/sync_cell.sv",
+      "rtl/sync_cell_free.sv",
       "rtl/reset_sync.sv",
       "rtl/reset_gate.sv",
       "rtl/clock_gate.sv",
@@ -66,6 +67,7 @@
       "+test=backpressure",
       "+test=requant",
       "+test=core_reset",
+      "+test=core_reset_sweep",
       "+test=apb_reset",
       "+test=apb",
       "+test=dispatch",

@@ -180,8 +180,8 @@ running. The handshake outputs fall as soon as their reset port falls.
      - Clears the command queue, the stream engines, the counters, the swap
        control and the partitions' control. The banks keep their contents.
        Queued commands, unsent result words and stream beats that have not
-       reached the top's load register are lost, and APB accesses end with
-       apb_pslverr until the APB side has seen the reset end.
+       reached the top's load register are lost. An APB access that the core
+       side sees during the reset ends with apb_pslverr and is not performed.
    * - apb_rst_n
      - Clears the APB side only. Queued commands and the core's state are
        kept, and an access cut by the reset may or may not take effect.

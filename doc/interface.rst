@@ -322,8 +322,8 @@ An access ends with apb_pslverr high in these cases:
 - a write to COMMAND of a TILE_IN, LAYER or RESULT_OUT with P = 0 or P > 256
 - an address that is not in the register map, including one with
   apb_paddr[1:0] other than 0
-- any access while the core domain is in reset, and up to two apb_clk edges
-  after the core reset port rises
+- any access whose request the core side sees while the core domain is in
+  reset, or after a core reset without having seen the request low
 
 A write that ends with an error has no effect. A read of an address outside the
 map returns 0. A write to a read-only register is ignored and ends without an
@@ -613,20 +613,21 @@ once the reset of the logic behind it is asserted.
        weight-write FIFO when the partition's reset acts are lost.
      - Unaffected.
    * - APB access
-     - Ends with apb_pslverr high at the next apb_clk edge, unless its answer
-       has already arrived. Either way the reset clears whatever the access
-       changed in the core.
+     - Ends after the usual wait states with apb_pslverr high, unless the core
+       side has already answered it. Either way the reset clears whatever the
+       access changed in the core.
      - apb_pready falls at once. The cut access may or may not have taken
        effect.
 
-The core side takes a new request only after it has seen the request low, so a
-request left over from before a core reset is not performed. The APB side
-learns that a core reset has ended through a separate synchronizer, up to two
-apb_clk edges later, and an access in that window still ends with
-apb_pslverr. After an APB reset ends, an access in the first cycle is handled
-normally, with wait states until the synchronizer releases the APB side.
-After a core reset ends the queue is empty, so the streams stay idle until
-software queues a command.
+The core side performs a request only after it has seen the request low since
+its reset. It answers any other request with an error and leaves it undone, so
+a request left over from before a core reset is never performed. The APB side
+has no view of the core reset, and every access ends through the handshake. An
+access that reaches the core side within two core_clk edges after the core
+reset port rises still ends with apb_pslverr. After an APB reset ends, an
+access in the first cycle is handled normally, with wait states until the
+synchronizer releases the APB side. After a core reset ends the queue is empty,
+so the streams stay idle until software queues a command.
 
 
 Test ports
@@ -939,8 +940,10 @@ Grouped-convolution engine specification says.
        edges after the top's.
    * - Resets
      - APB accesses end with PSLVERR while the core is in reset.
-     - They also end with apb_pslverr for up to two apb_clk edges after the
-       core reset port rises, until the APB side has seen the reset end.
+     - They end through the handshake, after the usual wait states, so
+       core_clk must run. An access that reaches the core side within two
+       core_clk edges after the core reset port rises also ends with
+       apb_pslverr.
    * - Floorplan, partition
      - Each partition port is registered on both sides of the boundary.
      - test_mode, scan_en, scan_in and scan_out are not registered in the

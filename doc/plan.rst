@@ -752,9 +752,9 @@ figures replace them in the run records.
      - 0.54 x 135 x 90 um2 less the macro area
      - about 3,050 um2 of cells and taps
    * - planned cells
-     - synthesis of the frozen RTL, partition and top, 8 x 57,689 + 31,564
-       in all, by unit in `Cell counts`_
-     - 57,689 and 31,564, 493,076 in all
+     - synthesis of the RTL, partition and top, 8 x 57,689 + 31,496 in
+       all, by unit in `Cell counts`_
+     - 57,689 and 31,496, 493,008 in all
    * - sign-off cell limit
      - the specification's, twice the counts of 24,000 and 16,000 planned
        before synthesis
@@ -806,8 +806,8 @@ at full rate.
 Cell counts
 -----------
 
-Synthesis of the frozen RTL gives 57,689 standard cells for a partition and
-31,564 for the top's own logic, about 2.4 and 2.0 times the 24,000 and 16,000
+Synthesis of the RTL gives 57,689 standard cells for a partition and
+31,496 for the top's own logic, about 2.4 and 2.0 times the 24,000 and 16,000
 planned before synthesis. These counts are now the plan. In the partition the
 requantizer takes 32,699 cells, 26,908 of them in its eight lanes of 24 by
 16-bit multiply with rounding and clamp, and the MAC array another 11,371. At
@@ -912,8 +912,8 @@ cells below each instance of the top, macros and partition black boxes aside.
      - 1,402.4
    * - weight_load_port
      - 1
-     - 7,151
-     - 850.6
+     - 7,137
+     - 853.4
    * - result_out_port
      - 1
      - 5,614
@@ -940,16 +940,16 @@ cells below each instance of the top, macros and partition black boxes aside.
      - 70.3
    * - apb_core_bridge
      - 1
-     - 368
-     - 47.4
+     - 357
+     - 46.7
    * - bank_arbiter
      - 1
-     - 347
-     - 36.6
+     - 312
+     - 33.4
    * - apb_registers
      - 1
-     - 241
-     - 27.5
+     - 233
+     - 28.8
    * - scan_gate
      - 32
      - 32
@@ -976,8 +976,8 @@ cells below each instance of the top, macros and partition black boxes aside.
      - 0.3
    * - total
      -
-     - 31,564
-     - 3,928.6
+     - 31,496
+     - 3,928.7
 
 The row named after the level holds the logic outside any unit, which in the
 partition is mostly its port registers. The banks are macros and hold no

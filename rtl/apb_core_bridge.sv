@@ -1,19 +1,18 @@
 // APB to core crossing.
 // The APB side holds the request fields and raises req; the core side sees req through two flops,
-// performs the access once, captures the answer and raises ack; the APB side sees ack through two
-// flops, takes the answer and drops req; the core side drops ack when it sees req low. Fields and
-// answer stay stable while req or ack is up, so they cross without synchronizers.
+// answers it once and raises ack; the APB side sees ack through two flops, takes the answer and
+// drops req; the core side drops ack when it sees req low. Fields and answer stay stable while req
+// or ack is up, so they cross without synchronizers. The core side performs a request only once it
+// has seen req low since its reset, and answers any other with an error, so every access ends by
+// the handshake and the APB side needs no copy of the core reset.
 module apb_core_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
-  input  logic        core_rst_n_port,
   input  logic        request_start,
-  input  logic        request_abort,
   input  logic        request_write,
   input  logic [11:0] request_address,
   input  logic [31:0] request_write_data,
   output logic        bridge_idle,
-  output logic        core_alive,
   output logic        response_valid,
   output logic [31:0] response_read_data,
   output logic        response_error,
@@ -34,6 +33,7 @@ module apb_core_bridge (
   logic        acknowledge_apb;
   logic        request_core;
   logic        armed_q;
+  logic        answer;
   logic        acknowledge_q;
   logic [31:0] read_data_q;
   logic        error_q;
@@ -44,7 +44,7 @@ module apb_core_bridge (
       request_q <= 1'b0;
     end else if (request_start) begin
       request_q <= 1'b1;
-    end else if (response_valid | request_abort) begin
+    end else if (response_valid) begin
       request_q <= 1'b0;
     end
   end
@@ -64,28 +64,23 @@ module apb_core_bridge (
     .q(acknowledge_apb)
   );
 
-  // Set asynchronously by the core reset port, so an access during a core reset ends at once.
-  sync_cell u_core_alive_sync (
-    .clk(apb_clk),
-    .reset_n(core_rst_n_port),
-    .d(1'b1),
-    .q(core_alive)
-  );
-
   assign bridge_idle = ~request_q & ~acknowledge_apb;
   assign response_valid = request_q & acknowledge_apb;
   assign response_read_data = read_data_q;
   assign response_error = error_q;
 
-  // core side: accept once per request, and only after req was seen low since reset
-  sync_cell u_request_sync (
+  // Core side
+  // The request synchronizer has no core reset. Cleared, it would read req low for two edges after
+  // the reset and arm the core side for a request left over from before it. The acknowledge has
+  // none either, so that a request seen during a core reset is answered at once.
+  sync_cell_free u_request_sync (
     .clk(core_clk),
-    .reset_n(core_rst_n),
     .d(request_q),
     .q(request_core)
   );
 
-  assign core_request = request_core & armed_q & ~acknowledge_q;
+  assign answer = request_core & ~acknowledge_q;
+  assign core_request = answer & armed_q;
   assign core_write = write_q;
   assign core_address = address_q;
   assign core_write_data = write_data_q;
@@ -93,23 +88,23 @@ module apb_core_bridge (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       armed_q <= 1'b0;
-      acknowledge_q <= 1'b0;
-    end else begin
-      if (!request_core) begin
-        armed_q <= 1'b1;
-      end
-      if (core_request) begin
-        acknowledge_q <= 1'b1;
-      end else if (!request_core) begin
-        acknowledge_q <= 1'b0;
-      end
+    end else if (!request_core) begin
+      armed_q <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_request) begin
-      read_data_q <= core_read_data;
-      error_q <= core_error;
+    if (answer) begin
+      acknowledge_q <= 1'b1;
+    end else if (!request_core) begin
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (answer) begin
+      read_data_q <= armed_q ? core_read_data : 32'd0;
+      error_q <= ~armed_q | core_error;
     end
   end
 

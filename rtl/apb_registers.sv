@@ -11,12 +11,10 @@ module apb_registers (
   output logic        pslverr,
   output logic [31:0] prdata,
   output logic        request_start,
-  output logic        request_abort,
   output logic        request_write,
   output logic [11:0] request_address,
   output logic [31:0] request_write_data,
   input  logic        bridge_idle,
-  input  logic        core_alive,
   input  logic        response_valid,
   input  logic [31:0] response_read_data,
   input  logic        response_error
@@ -27,13 +25,12 @@ module apb_registers (
 
   // A transfer starts in its access phase, so a setup phase alone changes nothing.
   assign access_waiting = apb_psel & apb_penable & ~pready & ~in_progress;
-  assign request_start = access_waiting & core_alive & bridge_idle;
-  assign request_abort = in_progress & ~response_valid & ~core_alive;
+  assign request_start = access_waiting & bridge_idle;
   assign request_write = apb_pwrite;
   assign request_address = apb_paddr;
   assign request_write_data = apb_pwdata;
 
-  // The access ends with the answer, or at once with an error while the core domain is in reset.
+  // The access ends with the core side's answer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_progress <= 1'b0;
@@ -49,11 +46,6 @@ module apb_registers (
         pready <= 1'b1;
         pslverr <= response_error;
         prdata <= response_read_data;
-      end else if (request_abort | (access_waiting & ~core_alive)) begin
-        in_progress <= 1'b0;
-        pready <= 1'b1;
-        pslverr <= 1'b1;
-        prdata <= 32'd0;
       end
     end
   end

@@ -47,12 +47,10 @@ module gconv_engine (
 
   // APB crossing
   logic              request_start;
-  logic              request_abort;
   logic              request_write;
   logic [11:0]       request_address;
   logic [31:0]       request_write_data;
   logic              bridge_idle;
-  logic              core_alive;
   logic              response_valid;
   logic [31:0]       response_read_data;
   logic              response_error;
@@ -235,12 +233,10 @@ module gconv_engine (
     .pslverr(apb_pslverr),
     .prdata(apb_prdata),
     .request_start(request_start),
-    .request_abort(request_abort),
     .request_write(request_write),
     .request_address(request_address),
     .request_write_data(request_write_data),
     .bridge_idle(bridge_idle),
-    .core_alive(core_alive),
     .response_valid(response_valid),
     .response_read_data(response_read_data),
     .response_error(response_error)
@@ -249,14 +245,11 @@ module gconv_engine (
   apb_core_bridge u_apb_core_bridge (
     .apb_clk(apb_top_clk),
     .apb_rst_n(apb_reset_n),
-    .core_rst_n_port(core_rst_n),
     .request_start(request_start),
-    .request_abort(request_abort),
     .request_write(request_write),
     .request_address(request_address),
     .request_write_data(request_write_data),
     .bridge_idle(bridge_idle),
-    .core_alive(core_alive),
     .response_valid(response_valid),
     .response_read_data(response_read_data),
     .response_error(response_error),

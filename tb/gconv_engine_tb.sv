@@ -34,7 +34,7 @@ module gconv_engine_tb;
   localparam real APB_SETTLE_NS = APB_HALF_NS - APB_STROBE_NS;
   localparam real TEST_HALF_NS = 1.25;
   localparam int APB_WAIT_LIMIT = 200;
-  localparam int RESET_ACCESS_WAIT_LIMIT = 2;
+  localparam int RESET_ACCESS_WAIT_LIMIT = 5;
   localparam int ANSWER_WAIT_MIN = 4;
 
   // Ports
@@ -223,6 +223,12 @@ module gconv_engine_tb;
   bit quiet_reported = 1'b0;
   longint tile_ready_first_cycle = -1;
 
+  // With result_tally set, wrong result beats are counted for the caller instead of failed one by one
+  bit result_tally = 1'b0;
+  int result_mismatches = 0;
+  int result_first_mismatch = -1;
+  logic [127:0] result_first_data = 128'd0;
+
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -274,10 +280,19 @@ module gconv_engine_tb;
           fail($sformatf("result-out beat %0d sent beyond the RESULT_OUT commands pushed", result_received));
         else if (result_received >= result_total)
           fail($sformatf("result-out beat %0d not expected by the case", result_received));
-        else if (result_out_data !== result_beats[result_received])
-          fail($sformatf("result-out beat %0d (partition %0d, word %0d): expected %h, got %h",
-                         result_received, result_received % 8, result_received / 8,
-                         result_beats[result_received], result_out_data));
+        else if (result_out_data !== result_beats[result_received]) begin
+          if (result_tally) begin
+            if (result_mismatches == 0) begin
+              result_first_mismatch = result_received;
+              result_first_data = result_out_data;
+            end
+            result_mismatches++;
+          end
+          else
+            fail($sformatf("result-out beat %0d (partition %0d, word %0d): expected %h, got %h",
+                           result_received, result_received % 8, result_received / 8,
+                           result_beats[result_received], result_out_data));
+        end
         if (result_received == 0)
           result_first_cycle = core_cycles;
         result_received++;
@@ -436,7 +451,8 @@ module gconv_engine_tb;
   endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
+                            output logic [31:0] read_data, output bit error, input bit start_now = 1'b0,
+                            input string label = "");
     int waits;
     if (!start_now) begin
       @(posedge apb_clk);
@@ -445,7 +461,7 @@ module gconv_engine_tb;
     apb_setup(write, address, data);
     @(posedge apb_clk);
     #APB_DRIVE_NS;
-    apb_access_phase(apb_label(write, address), address, read_data, error, waits);
+    apb_access_phase(label == "" ? apb_label(write, address) : label, address, read_data, error, waits);
     last_apb_waits = waits;
     apb_release();
   endtask
@@ -893,7 +909,7 @@ module gconv_engine_tb;
              label, start, tile_high, weight_high, result_high);
   endtask
 
-  // While the core is in reset every access ends at once with PSLVERR
+  // While the core is in reset every access ends with PSLVERR after the usual wait states
   task automatic access_in_core_reset(input string label);
     logic [31:0] value;
     bit error;
@@ -1065,6 +1081,209 @@ module gconv_engine_tb;
     tile_gap_pct = 10;
     result_ready_pct = 80;
     run_case("short");
+  endtask
+
+  // Core reset sweep: a COMMAND write meets a core reset of three core edges at each core cycle of
+  // its access in turn. With or without PSLVERR, the reset must leave no trace of the write
+  // (Interface specification, sections APB access and Resets).
+  localparam int SWEEP_POSITIONS = 48;
+  localparam int SWEEP_RESET_EDGES = 3;
+  localparam int SWEEP_WATCH_CYCLES = 120;
+  localparam int SWEEP_OFFERED_BEATS = 32;
+  localparam int SWEEP_TILE_PIXELS = 64;
+  localparam real APB_PERIOD_NS = 2.0 * APB_HALF_NS;
+  localparam real SWEEP_AFTER_APB_NS = 0.1;
+
+  logic [127:0] sweep_tile [8 * SWEEP_TILE_PIXELS];
+  bit sweep_watch = 1'b0;
+  string sweep_seen = "";
+  longint sweep_release_cycle = 0;
+  realtime core_edge_time = 0.0;
+  int sweep_moved = 0;
+  int sweep_errors = 0;
+  int sweep_failed = 0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  // Handshakes from the reset on, sampled with the stream monitor
+  always @(posedge core_strobe)
+    if (sweep_watch && sweep_seen == "" && (tile_in_ready || weight_load_ready || result_out_valid))
+      sweep_seen = $sformatf("%0d core cycles after the reset tile_in_ready %0b, weight_load_ready %0b, result_out_valid %0b",
+                             core_cycles - sweep_release_cycle, tile_in_ready, weight_load_ready, result_out_valid);
+
+  // Known tile in bank B
+  task automatic sweep_load_bank(input string label);
+    bit error;
+    stream_clear();
+    for (int i = 0; i < 8 * SWEEP_TILE_PIXELS; i++) begin
+      sweep_tile[i] = random_word();
+      tile_beats[i] = sweep_tile[i];
+    end
+    tile_total = 8 * SWEEP_TILE_PIXELS;
+    push_command(tile_in_command(1, SWEEP_TILE_PIXELS), error);
+    if (error)
+      fail($sformatf("%s: TILE_IN of bank B ended with PSLVERR", label));
+    wait_idle(1'b1, label);
+  endtask
+
+  // Bank B read back, with what differs in seen
+  task automatic sweep_check_bank(input string label, output string seen);
+    bit error;
+    seen = "";
+    stream_clear();
+    for (int i = 0; i < 8 * SWEEP_TILE_PIXELS; i++)
+      result_beats[i] = sweep_tile[i];
+    result_total = 8 * SWEEP_TILE_PIXELS;
+    result_mismatches = 0;
+    result_tally = 1'b1;
+    push_command(result_out_command(1, SWEEP_TILE_PIXELS), error);
+    if (error) begin
+      result_tally = 1'b0;
+      seen = "RESULT_OUT of bank B ended with PSLVERR";
+      return;
+    end
+    wait_idle(1'b1, label);
+    result_tally = 1'b0;
+    if (result_mismatches != 0)
+      seen = $sformatf("bank B lost its tile, %0d of %0d words differ, first beat %0d (partition %0d, pixel %0d) %h instead of %h",
+                       result_mismatches, result_total, result_first_mismatch, result_first_mismatch % 8,
+                       result_first_mismatch / 8, result_first_data, sweep_tile[result_first_mismatch]);
+  endtask
+
+  // core_rst_n falls just after the core edge that ends core cycle `position` of the access phase,
+  // counted from its first apb_clk edge. Where the pulse would span an apb_clk edge it falls just
+  // after that edge instead, so that fall and rise always lie in one APB period; no position is
+  // skipped.
+  task automatic sweep_position(input string kind, input logic [31:0] command, input int position);
+    string label;
+    string seen;
+    string bank_seen;
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    bit id_error;
+    bit done;
+    int waits;
+    realtime first_edge;
+    realtime fall;
+    realtime apb_edge;
+    realtime next_core_edge;
+    real offset;
+    int edge_index;
+
+    label = $sformatf("core reset sweep, %s position %0d", kind, position);
+    stream_clear();
+    sweep_seen = "";
+    done = 1'b0;
+    fork
+      begin
+        apb_access(1'b1, ADDRESS_COMMAND, command, value, error, 1'b0, label);
+        done = 1'b1;
+      end
+    join_none
+
+    // First edge of the access phase
+    wait (apb_psel && apb_penable);
+    @(posedge apb_clk);
+    first_edge = $realtime;
+
+    // Reset pulse
+    repeat (position + 1)
+      @(posedge core_clk);
+    fall = $realtime + CORE_DRIVE_NS;
+    edge_index = int'($ceil((fall - first_edge) / APB_PERIOD_NS - 1.0e-6));
+    apb_edge = first_edge + edge_index * APB_PERIOD_NS;
+    if (apb_edge <= fall + SWEEP_RESET_EDGES * period_ns + 1.0e-6) begin
+      @(posedge apb_clk);
+
+      // A fall at a core edge would race that edge, so it moves 50 ps later when a core edge is
+      // within 20 ps of it
+      next_core_edge = core_edge_time + period_ns;
+      if (next_core_edge <= $realtime)
+        next_core_edge += period_ns;
+      offset = SWEEP_AFTER_APB_NS;
+      if (next_core_edge - $realtime > offset - 0.02 && next_core_edge - $realtime < offset + 0.02)
+        offset += 0.05;
+      #offset;
+      label = $sformatf("%s, moved after access edge %0d", label, edge_index);
+      sweep_moved++;
+    end
+    else
+      #CORE_DRIVE_NS;
+    fall = $realtime;
+    assert_core_reset(label);
+    sweep_watch = 1'b1;
+    repeat (SWEEP_RESET_EDGES - 1)
+      @(posedge core_clk);
+    release_core_reset();
+    sweep_release_cycle = core_cycles;
+
+    // The DMA offers beats from the end of the reset. The watch judges any handshake, so the
+    // monitor lets these beats through rather than failing each one.
+    for (int i = 0; i < SWEEP_OFFERED_BEATS; i++) begin
+      tile_beats[i] = random_word();
+      weight_beats[i] = 64'(random_word());
+    end
+    tile_total = SWEEP_OFFERED_BEATS;
+    tile_allowed = SWEEP_OFFERED_BEATS;
+    weight_total = SWEEP_OFFERED_BEATS;
+    weight_allowed = SWEEP_OFFERED_BEATS;
+
+    wait (done);
+    waits = last_apb_waits;
+    if (error)
+      sweep_errors++;
+    repeat (SWEEP_WATCH_CYCLES)
+      @(posedge core_clk);
+
+    // Next access and STATUS
+    apb_access(1'b0, ADDRESS_ID, 32'd0, value, id_error, 1'b0, {label, ", next access"});
+    read_status(status);
+    sweep_watch = 1'b0;
+
+    seen = "";
+    if (sweep_seen != "")
+      seen = {seen, "; ", sweep_seen, $sformatf(", %0d tile-in and %0d weight beats taken", tile_sent, weight_sent)};
+    if (id_error || value != ID_VALUE)
+      seen = {seen, $sformatf("; next access read ID %h with PSLVERR %0b", value, id_error)};
+    if (status != 32'd0) begin
+      seen = {seen, $sformatf("; STATUS %h", status)};
+      wait_idle(1'b0, label);
+    end
+
+    // Bank B after every LAYER position
+    if (kind == "LAYER") begin
+      sweep_check_bank(label, bank_seen);
+      if (bank_seen != "") begin
+        seen = {seen, "; ", bank_seen};
+        sweep_load_bank({label, ", bank B reloaded"});
+      end
+    end
+
+    $display("%s: reset from %0.3f ns after the first access edge, write ended with PSLVERR %0b after %0d wait states",
+             label, fall - first_edge, error, waits);
+    if (seen != "") begin
+      sweep_failed++;
+      fail($sformatf("%s, reset from %0.3f ns after the first access edge, PSLVERR %0b: %s",
+                     label, fall - first_edge, error, seen.substr(2, seen.len() - 1)));
+    end
+  endtask
+
+  // TILE_IN (bank A, P = 4) and LAYER (g = 16, identity, source A, W = 0, P = 64) take turns at
+  // each position. The layer would write pixels 0 to 63 of bank B, which holds a known tile.
+  task automatic core_reset_sweep_run();
+    string seen;
+    sweep_load_bank("core reset sweep, bank B");
+    sweep_check_bank("core reset sweep, bank B", seen);
+    if (seen != "")
+      fail($sformatf("core reset sweep before the first reset: %s", seen));
+    for (int position = 0; position < SWEEP_POSITIONS; position++) begin
+      sweep_position("TILE_IN", tile_in_command(0, 4), position);
+      sweep_position("LAYER", layer_command(3, 0, 0, 0, 64), position);
+    end
+    $display("core reset sweep: %0d positions of each command, %0d moved after an apb_clk edge, %0d writes ended with PSLVERR, %0d positions failed",
+             SWEEP_POSITIONS, sweep_moved, sweep_errors, sweep_failed);
   endtask
 
   // APB reset cut into an access before pready, with an access started as the reset ends
@@ -1704,6 +1923,8 @@ module gconv_engine_tb;
     limit_ns = 50000.0;
     if ($test$plusargs("test=workload") || $test$plusargs("test=longchain"))
       limit_ns = 100000.0;
+    if ($test$plusargs("test=core_reset_sweep"))
+      limit_ns = 200000.0;
     #limit_ns;
     fatal($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
   end
@@ -1739,6 +1960,8 @@ module gconv_engine_tb;
         run_case("requant");
       "core_reset":
         core_reset_run();
+      "core_reset_sweep":
+        core_reset_sweep_run();
       "apb_reset": begin
         apb_cut_points = '{4, 9};
         run_case("widths");

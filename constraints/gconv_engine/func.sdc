@@ -63,8 +63,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Core reset
-# core_rst_n is asynchronous: it clears the reset synchronizers at once and,
-# through them, the handshake outputs. One core period bounds every path from
+# core_rst_n is asynchronous: it clears the core's reset synchronizer at once
+# and, through it, the handshake outputs. One core period bounds every path from
 # it, with no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
