@@ -418,9 +418,9 @@ Power grid
 
 The top's grid runs from M1 rails up to M9 straps, which are the block's
 supply pins. The layers and pitches below are those of the power-grid stage's
-script. Since run record 11 the grid puts M6 straps every 2.7 um over the
-partitions, in place of the top grid's M6 there, and centres the bump rows
-in the core. Record 12 measured this grid.
+script. The grid puts M6 straps every 2.7 um over the partitions, in place of
+the top grid's M6 there. M8 and M9 were made denser in run record 20, when
+the bump array became one array shared by the two supplies.
 
 .. list-table::
    :header-rows: 1
@@ -429,57 +429,59 @@ in the core. Record 12 measured this grid.
    * - layer
      - use
      - width
-     - pitch of a VDD and VSS pair
+     - pitch
    * - M9
-     - supply pins, under the bump columns
+     - supply pins, under the bump columns and between them
      - 1.8 um
-     - a column of each supply every 50 um, three straps a column at 4.0 um
+     - four straps of the column's supply at 4.0 um under each bump column,
+       and eight straps of alternating supply at 4.0 um between columns
    * - M8
      - straps
-     - 1.6 um
-     - 10.0 um
+     - 1.8 um
+     - 6.0 um for a VDD and VSS pair
    * - M7
      - straps
      - 0.544 um
-     - 10.8 um
+     - 10.8 um for a VDD and VSS pair
    * - M6
      - straps, joined to the partitions' M5 pins
      - 0.288 um
-     - 10.8 um, and 2.7 um over the partitions
+     - 10.8 um for a pair, and 2.7 um over the partitions
    * - M5
      - straps outside the partitions
      - 0.12 um
-     - 5.4 um
+     - 5.4 um for a pair
    * - M1, M2
      - cell rails
      - 0.018 um
      - 0.54 um
 
-The block is fed from a bump array at 50 um pitch on M9. The M9 straps run
-the core's height, and the VDD columns sit 25 um east of the VSS columns, 15
-columns of each. The bump sites lie on the straps every 50 um in y, seven rows
-of each supply. The script centres the rows in the core with the VSS rows
-23 um above the VDD rows, so that both outer rows sit half a 16 um pad inside
-the core. Sign-off feeds the grid at a point on each of the three straps
-under a bump, 315 points a supply. The power-grid stage writes the sites of
-each build to build/gconv_engine/bumps.csv, and the SoC's bump array must
-land on those of the final build. The top's sign-off configuration lists
-the same sites, and the stage fails if they differ. They are these, with
-the origin at the die's south-west corner.
+The block is fed from one bump array at 50 um pitch on M9, whose sites the
+two supplies share. It has 15 columns and 7 rows, centred in the core, and
+its columns alternate between VDD and VSS, starting with VDD at the west.
+Each supply's columns are therefore 100 um apart, with a bump every 50 um
+along them, 56 VDD and 49 VSS bumps in all. Each bump column has four M9
+straps of its supply, which a 16 um pad covers, and sign-off feeds the grid
+at a point on each of them, 224 points for VDD and 196 for VSS. The
+power-grid stage writes the sites of each build to
+build/gconv_engine/bumps.csv, and the SoC's bump array must land on those of
+the final build. The top's sign-off configuration lists the same sites, and
+the stage fails if they differ. They are these, with the origin at the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 48 40
 
    * - supply
-     - x of the straps' centres
+     - x of the bump columns (straps at -6, -2, +2 and +6 um)
      - y of the rows
    * - VDD
-     - 36.16, 40.16 and 44.16 um, repeated every 50 um up to 744.16 um
-     - 10.49 um and every 50 um up to 310.49 um
+     - 30.646 um and every 100 um up to 730.646 um
+     - 21.990 um and every 50 um up to 321.990 um
    * - VSS
-     - 11.16, 15.16 and 19.16 um, repeated every 50 um up to 719.16 um
-     - 33.49 um and every 50 um up to 333.49 um
+     - 80.646 um and every 100 um up to 680.646 um
+     - 21.990 um and every 50 um up to 321.990 um
 
 Each partition's supply pins are M5 stripes over its full height, 0.12 um
 wide at 2.976 um pitch for each supply. The top's M6 straps cross them

@@ -92,172 +92,120 @@ reason = "the scan inputs reach only the partitions' scan data pins, which scan_
 # that of the partition's own run, where the 256x128 banks get the rest of
 # the specification's 5 mW; the top has no macro of its own to add power to.
 # Supplies are fed at
-# the bump sites on the M9 straps, 50 um apart on each rail, with a point on
-# each of the three straps under a bump. The two arrays below are generated:
-# scripts/bump_sources.py writes them from the power-grid stage's bumps.csv.
+# the sites of one bump array at 50 um pitch, whose columns alternate between
+# VDD and VSS, with a point on each of the four M9 straps under a bump. The
+# two arrays below are generated: scripts/bump_sources.py writes them from
+# the power-grid stage's bumps.csv.
 [power]
 workload = "test=workload"
 from_ns = 5600.0
 to_ns = 5870.0
 sources.VDD = [
-  ["M9", 36.160, 10.490], ["M9", 36.160, 60.490], ["M9", 36.160, 110.490], ["M9", 36.160, 160.490],
-  ["M9", 36.160, 210.490], ["M9", 36.160, 260.490], ["M9", 36.160, 310.490], ["M9", 40.160, 10.490],
-  ["M9", 40.160, 60.490], ["M9", 40.160, 110.490], ["M9", 40.160, 160.490], ["M9", 40.160, 210.490],
-  ["M9", 40.160, 260.490], ["M9", 40.160, 310.490], ["M9", 44.160, 10.490], ["M9", 44.160, 60.490],
-  ["M9", 44.160, 110.490], ["M9", 44.160, 160.490], ["M9", 44.160, 210.490], ["M9", 44.160, 260.490],
-  ["M9", 44.160, 310.490], ["M9", 86.160, 10.490], ["M9", 86.160, 60.490], ["M9", 86.160, 110.490],
-  ["M9", 86.160, 160.490], ["M9", 86.160, 210.490], ["M9", 86.160, 260.490], ["M9", 86.160, 310.490],
-  ["M9", 90.160, 10.490], ["M9", 90.160, 60.490], ["M9", 90.160, 110.490], ["M9", 90.160, 160.490],
-  ["M9", 90.160, 210.490], ["M9", 90.160, 260.490], ["M9", 90.160, 310.490], ["M9", 94.160, 10.490],
-  ["M9", 94.160, 60.490], ["M9", 94.160, 110.490], ["M9", 94.160, 160.490], ["M9", 94.160, 210.490],
-  ["M9", 94.160, 260.490], ["M9", 94.160, 310.490], ["M9", 136.160, 10.490], ["M9", 136.160, 60.490],
-  ["M9", 136.160, 110.490], ["M9", 136.160, 160.490], ["M9", 136.160, 210.490], ["M9", 136.160, 260.490],
-  ["M9", 136.160, 310.490], ["M9", 140.160, 10.490], ["M9", 140.160, 60.490], ["M9", 140.160, 110.490],
-  ["M9", 140.160, 160.490], ["M9", 140.160, 210.490], ["M9", 140.160, 260.490], ["M9", 140.160, 310.490],
-  ["M9", 144.160, 10.490], ["M9", 144.160, 60.490], ["M9", 144.160, 110.490], ["M9", 144.160, 160.490],
-  ["M9", 144.160, 210.490], ["M9", 144.160, 260.490], ["M9", 144.160, 310.490], ["M9", 186.160, 10.490],
-  ["M9", 186.160, 60.490], ["M9", 186.160, 110.490], ["M9", 186.160, 160.490], ["M9", 186.160, 210.490],
-  ["M9", 186.160, 260.490], ["M9", 186.160, 310.490], ["M9", 190.160, 10.490], ["M9", 190.160, 60.490],
-  ["M9", 190.160, 110.490], ["M9", 190.160, 160.490], ["M9", 190.160, 210.490], ["M9", 190.160, 260.490],
-  ["M9", 190.160, 310.490], ["M9", 194.160, 10.490], ["M9", 194.160, 60.490], ["M9", 194.160, 110.490],
-  ["M9", 194.160, 160.490], ["M9", 194.160, 210.490], ["M9", 194.160, 260.490], ["M9", 194.160, 310.490],
-  ["M9", 236.160, 10.490], ["M9", 236.160, 60.490], ["M9", 236.160, 110.490], ["M9", 236.160, 160.490],
-  ["M9", 236.160, 210.490], ["M9", 236.160, 260.490], ["M9", 236.160, 310.490], ["M9", 240.160, 10.490],
-  ["M9", 240.160, 60.490], ["M9", 240.160, 110.490], ["M9", 240.160, 160.490], ["M9", 240.160, 210.490],
-  ["M9", 240.160, 260.490], ["M9", 240.160, 310.490], ["M9", 244.160, 10.490], ["M9", 244.160, 60.490],
-  ["M9", 244.160, 110.490], ["M9", 244.160, 160.490], ["M9", 244.160, 210.490], ["M9", 244.160, 260.490],
-  ["M9", 244.160, 310.490], ["M9", 286.160, 10.490], ["M9", 286.160, 60.490], ["M9", 286.160, 110.490],
-  ["M9", 286.160, 160.490], ["M9", 286.160, 210.490], ["M9", 286.160, 260.490], ["M9", 286.160, 310.490],
-  ["M9", 290.160, 10.490], ["M9", 290.160, 60.490], ["M9", 290.160, 110.490], ["M9", 290.160, 160.490],
-  ["M9", 290.160, 210.490], ["M9", 290.160, 260.490], ["M9", 290.160, 310.490], ["M9", 294.160, 10.490],
-  ["M9", 294.160, 60.490], ["M9", 294.160, 110.490], ["M9", 294.160, 160.490], ["M9", 294.160, 210.490],
-  ["M9", 294.160, 260.490], ["M9", 294.160, 310.490], ["M9", 336.160, 10.490], ["M9", 336.160, 60.490],
-  ["M9", 336.160, 110.490], ["M9", 336.160, 160.490], ["M9", 336.160, 210.490], ["M9", 336.160, 260.490],
-  ["M9", 336.160, 310.490], ["M9", 340.160, 10.490], ["M9", 340.160, 60.490], ["M9", 340.160, 110.490],
-  ["M9", 340.160, 160.490], ["M9", 340.160, 210.490], ["M9", 340.160, 260.490], ["M9", 340.160, 310.490],
-  ["M9", 344.160, 10.490], ["M9", 344.160, 60.490], ["M9", 344.160, 110.490], ["M9", 344.160, 160.490],
-  ["M9", 344.160, 210.490], ["M9", 344.160, 260.490], ["M9", 344.160, 310.490], ["M9", 386.160, 10.490],
-  ["M9", 386.160, 60.490], ["M9", 386.160, 110.490], ["M9", 386.160, 160.490], ["M9", 386.160, 210.490],
-  ["M9", 386.160, 260.490], ["M9", 386.160, 310.490], ["M9", 390.160, 10.490], ["M9", 390.160, 60.490],
-  ["M9", 390.160, 110.490], ["M9", 390.160, 160.490], ["M9", 390.160, 210.490], ["M9", 390.160, 260.490],
-  ["M9", 390.160, 310.490], ["M9", 394.160, 10.490], ["M9", 394.160, 60.490], ["M9", 394.160, 110.490],
-  ["M9", 394.160, 160.490], ["M9", 394.160, 210.490], ["M9", 394.160, 260.490], ["M9", 394.160, 310.490],
-  ["M9", 436.160, 10.490], ["M9", 436.160, 60.490], ["M9", 436.160, 110.490], ["M9", 436.160, 160.490],
-  ["M9", 436.160, 210.490], ["M9", 436.160, 260.490], ["M9", 436.160, 310.490], ["M9", 440.160, 10.490],
-  ["M9", 440.160, 60.490], ["M9", 440.160, 110.490], ["M9", 440.160, 160.490], ["M9", 440.160, 210.490],
-  ["M9", 440.160, 260.490], ["M9", 440.160, 310.490], ["M9", 444.160, 10.490], ["M9", 444.160, 60.490],
-  ["M9", 444.160, 110.490], ["M9", 444.160, 160.490], ["M9", 444.160, 210.490], ["M9", 444.160, 260.490],
-  ["M9", 444.160, 310.490], ["M9", 486.160, 10.490], ["M9", 486.160, 60.490], ["M9", 486.160, 110.490],
-  ["M9", 486.160, 160.490], ["M9", 486.160, 210.490], ["M9", 486.160, 260.490], ["M9", 486.160, 310.490],
-  ["M9", 490.160, 10.490], ["M9", 490.160, 60.490], ["M9", 490.160, 110.490], ["M9", 490.160, 160.490],
-  ["M9", 490.160, 210.490], ["M9", 490.160, 260.490], ["M9", 490.160, 310.490], ["M9", 494.160, 10.490],
-  ["M9", 494.160, 60.490], ["M9", 494.160, 110.490], ["M9", 494.160, 160.490], ["M9", 494.160, 210.490],
-  ["M9", 494.160, 260.490], ["M9", 494.160, 310.490], ["M9", 536.160, 10.490], ["M9", 536.160, 60.490],
-  ["M9", 536.160, 110.490], ["M9", 536.160, 160.490], ["M9", 536.160, 210.490], ["M9", 536.160, 260.490],
-  ["M9", 536.160, 310.490], ["M9", 540.160, 10.490], ["M9", 540.160, 60.490], ["M9", 540.160, 110.490],
-  ["M9", 540.160, 160.490], ["M9", 540.160, 210.490], ["M9", 540.160, 260.490], ["M9", 540.160, 310.490],
-  ["M9", 544.160, 10.490], ["M9", 544.160, 60.490], ["M9", 544.160, 110.490], ["M9", 544.160, 160.490],
-  ["M9", 544.160, 210.490], ["M9", 544.160, 260.490], ["M9", 544.160, 310.490], ["M9", 586.160, 10.490],
-  ["M9", 586.160, 60.490], ["M9", 586.160, 110.490], ["M9", 586.160, 160.490], ["M9", 586.160, 210.490],
-  ["M9", 586.160, 260.490], ["M9", 586.160, 310.490], ["M9", 590.160, 10.490], ["M9", 590.160, 60.490],
-  ["M9", 590.160, 110.490], ["M9", 590.160, 160.490], ["M9", 590.160, 210.490], ["M9", 590.160, 260.490],
-  ["M9", 590.160, 310.490], ["M9", 594.160, 10.490], ["M9", 594.160, 60.490], ["M9", 594.160, 110.490],
-  ["M9", 594.160, 160.490], ["M9", 594.160, 210.490], ["M9", 594.160, 260.490], ["M9", 594.160, 310.490],
-  ["M9", 636.160, 10.490], ["M9", 636.160, 60.490], ["M9", 636.160, 110.490], ["M9", 636.160, 160.490],
-  ["M9", 636.160, 210.490], ["M9", 636.160, 260.490], ["M9", 636.160, 310.490], ["M9", 640.160, 10.490],
-  ["M9", 640.160, 60.490], ["M9", 640.160, 110.490], ["M9", 640.160, 160.490], ["M9", 640.160, 210.490],
-  ["M9", 640.160, 260.490], ["M9", 640.160, 310.490], ["M9", 644.160, 10.490], ["M9", 644.160, 60.490],
-  ["M9", 644.160, 110.490], ["M9", 644.160, 160.490], ["M9", 644.160, 210.490], ["M9", 644.160, 260.490],
-  ["M9", 644.160, 310.490], ["M9", 686.160, 10.490], ["M9", 686.160, 60.490], ["M9", 686.160, 110.490],
-  ["M9", 686.160, 160.490], ["M9", 686.160, 210.490], ["M9", 686.160, 260.490], ["M9", 686.160, 310.490],
-  ["M9", 690.160, 10.490], ["M9", 690.160, 60.490], ["M9", 690.160, 110.490], ["M9", 690.160, 160.490],
-  ["M9", 690.160, 210.490], ["M9", 690.160, 260.490], ["M9", 690.160, 310.490], ["M9", 694.160, 10.490],
-  ["M9", 694.160, 60.490], ["M9", 694.160, 110.490], ["M9", 694.160, 160.490], ["M9", 694.160, 210.490],
-  ["M9", 694.160, 260.490], ["M9", 694.160, 310.490], ["M9", 736.160, 10.490], ["M9", 736.160, 60.490],
-  ["M9", 736.160, 110.490], ["M9", 736.160, 160.490], ["M9", 736.160, 210.490], ["M9", 736.160, 260.490],
-  ["M9", 736.160, 310.490], ["M9", 740.160, 10.490], ["M9", 740.160, 60.490], ["M9", 740.160, 110.490],
-  ["M9", 740.160, 160.490], ["M9", 740.160, 210.490], ["M9", 740.160, 260.490], ["M9", 740.160, 310.490],
-  ["M9", 744.160, 10.490], ["M9", 744.160, 60.490], ["M9", 744.160, 110.490], ["M9", 744.160, 160.490],
-  ["M9", 744.160, 210.490], ["M9", 744.160, 260.490], ["M9", 744.160, 310.490],
+  ["M9", 24.646, 21.990], ["M9", 24.646, 71.990], ["M9", 24.646, 121.990], ["M9", 24.646, 171.990],
+  ["M9", 24.646, 221.990], ["M9", 24.646, 271.990], ["M9", 24.646, 321.990], ["M9", 28.646, 21.990],
+  ["M9", 28.646, 71.990], ["M9", 28.646, 121.990], ["M9", 28.646, 171.990], ["M9", 28.646, 221.990],
+  ["M9", 28.646, 271.990], ["M9", 28.646, 321.990], ["M9", 32.646, 21.990], ["M9", 32.646, 71.990],
+  ["M9", 32.646, 121.990], ["M9", 32.646, 171.990], ["M9", 32.646, 221.990], ["M9", 32.646, 271.990],
+  ["M9", 32.646, 321.990], ["M9", 36.646, 21.990], ["M9", 36.646, 71.990], ["M9", 36.646, 121.990],
+  ["M9", 36.646, 171.990], ["M9", 36.646, 221.990], ["M9", 36.646, 271.990], ["M9", 36.646, 321.990],
+  ["M9", 124.646, 21.990], ["M9", 124.646, 71.990], ["M9", 124.646, 121.990], ["M9", 124.646, 171.990],
+  ["M9", 124.646, 221.990], ["M9", 124.646, 271.990], ["M9", 124.646, 321.990], ["M9", 128.646, 21.990],
+  ["M9", 128.646, 71.990], ["M9", 128.646, 121.990], ["M9", 128.646, 171.990], ["M9", 128.646, 221.990],
+  ["M9", 128.646, 271.990], ["M9", 128.646, 321.990], ["M9", 132.646, 21.990], ["M9", 132.646, 71.990],
+  ["M9", 132.646, 121.990], ["M9", 132.646, 171.990], ["M9", 132.646, 221.990], ["M9", 132.646, 271.990],
+  ["M9", 132.646, 321.990], ["M9", 136.646, 21.990], ["M9", 136.646, 71.990], ["M9", 136.646, 121.990],
+  ["M9", 136.646, 171.990], ["M9", 136.646, 221.990], ["M9", 136.646, 271.990], ["M9", 136.646, 321.990],
+  ["M9", 224.646, 21.990], ["M9", 224.646, 71.990], ["M9", 224.646, 121.990], ["M9", 224.646, 171.990],
+  ["M9", 224.646, 221.990], ["M9", 224.646, 271.990], ["M9", 224.646, 321.990], ["M9", 228.646, 21.990],
+  ["M9", 228.646, 71.990], ["M9", 228.646, 121.990], ["M9", 228.646, 171.990], ["M9", 228.646, 221.990],
+  ["M9", 228.646, 271.990], ["M9", 228.646, 321.990], ["M9", 232.646, 21.990], ["M9", 232.646, 71.990],
+  ["M9", 232.646, 121.990], ["M9", 232.646, 171.990], ["M9", 232.646, 221.990], ["M9", 232.646, 271.990],
+  ["M9", 232.646, 321.990], ["M9", 236.646, 21.990], ["M9", 236.646, 71.990], ["M9", 236.646, 121.990],
+  ["M9", 236.646, 171.990], ["M9", 236.646, 221.990], ["M9", 236.646, 271.990], ["M9", 236.646, 321.990],
+  ["M9", 324.646, 21.990], ["M9", 324.646, 71.990], ["M9", 324.646, 121.990], ["M9", 324.646, 171.990],
+  ["M9", 324.646, 221.990], ["M9", 324.646, 271.990], ["M9", 324.646, 321.990], ["M9", 328.646, 21.990],
+  ["M9", 328.646, 71.990], ["M9", 328.646, 121.990], ["M9", 328.646, 171.990], ["M9", 328.646, 221.990],
+  ["M9", 328.646, 271.990], ["M9", 328.646, 321.990], ["M9", 332.646, 21.990], ["M9", 332.646, 71.990],
+  ["M9", 332.646, 121.990], ["M9", 332.646, 171.990], ["M9", 332.646, 221.990], ["M9", 332.646, 271.990],
+  ["M9", 332.646, 321.990], ["M9", 336.646, 21.990], ["M9", 336.646, 71.990], ["M9", 336.646, 121.990],
+  ["M9", 336.646, 171.990], ["M9", 336.646, 221.990], ["M9", 336.646, 271.990], ["M9", 336.646, 321.990],
+  ["M9", 424.646, 21.990], ["M9", 424.646, 71.990], ["M9", 424.646, 121.990], ["M9", 424.646, 171.990],
+  ["M9", 424.646, 221.990], ["M9", 424.646, 271.990], ["M9", 424.646, 321.990], ["M9", 428.646, 21.990],
+  ["M9", 428.646, 71.990], ["M9", 428.646, 121.990], ["M9", 428.646, 171.990], ["M9", 428.646, 221.990],
+  ["M9", 428.646, 271.990], ["M9", 428.646, 321.990], ["M9", 432.646, 21.990], ["M9", 432.646, 71.990],
+  ["M9", 432.646, 121.990], ["M9", 432.646, 171.990], ["M9", 432.646, 221.990], ["M9", 432.646, 271.990],
+  ["M9", 432.646, 321.990], ["M9", 436.646, 21.990], ["M9", 436.646, 71.990], ["M9", 436.646, 121.990],
+  ["M9", 436.646, 171.990], ["M9", 436.646, 221.990], ["M9", 436.646, 271.990], ["M9", 436.646, 321.990],
+  ["M9", 524.646, 21.990], ["M9", 524.646, 71.990], ["M9", 524.646, 121.990], ["M9", 524.646, 171.990],
+  ["M9", 524.646, 221.990], ["M9", 524.646, 271.990], ["M9", 524.646, 321.990], ["M9", 528.646, 21.990],
+  ["M9", 528.646, 71.990], ["M9", 528.646, 121.990], ["M9", 528.646, 171.990], ["M9", 528.646, 221.990],
+  ["M9", 528.646, 271.990], ["M9", 528.646, 321.990], ["M9", 532.646, 21.990], ["M9", 532.646, 71.990],
+  ["M9", 532.646, 121.990], ["M9", 532.646, 171.990], ["M9", 532.646, 221.990], ["M9", 532.646, 271.990],
+  ["M9", 532.646, 321.990], ["M9", 536.646, 21.990], ["M9", 536.646, 71.990], ["M9", 536.646, 121.990],
+  ["M9", 536.646, 171.990], ["M9", 536.646, 221.990], ["M9", 536.646, 271.990], ["M9", 536.646, 321.990],
+  ["M9", 624.646, 21.990], ["M9", 624.646, 71.990], ["M9", 624.646, 121.990], ["M9", 624.646, 171.990],
+  ["M9", 624.646, 221.990], ["M9", 624.646, 271.990], ["M9", 624.646, 321.990], ["M9", 628.646, 21.990],
+  ["M9", 628.646, 71.990], ["M9", 628.646, 121.990], ["M9", 628.646, 171.990], ["M9", 628.646, 221.990],
+  ["M9", 628.646, 271.990], ["M9", 628.646, 321.990], ["M9", 632.646, 21.990], ["M9", 632.646, 71.990],
+  ["M9", 632.646, 121.990], ["M9", 632.646, 171.990], ["M9", 632.646, 221.990], ["M9", 632.646, 271.990],
+  ["M9", 632.646, 321.990], ["M9", 636.646, 21.990], ["M9", 636.646, 71.990], ["M9", 636.646, 121.990],
+  ["M9", 636.646, 171.990], ["M9", 636.646, 221.990], ["M9", 636.646, 271.990], ["M9", 636.646, 321.990],
+  ["M9", 724.646, 21.990], ["M9", 724.646, 71.990], ["M9", 724.646, 121.990], ["M9", 724.646, 171.990],
+  ["M9", 724.646, 221.990], ["M9", 724.646, 271.990], ["M9", 724.646, 321.990], ["M9", 728.646, 21.990],
+  ["M9", 728.646, 71.990], ["M9", 728.646, 121.990], ["M9", 728.646, 171.990], ["M9", 728.646, 221.990],
+  ["M9", 728.646, 271.990], ["M9", 728.646, 321.990], ["M9", 732.646, 21.990], ["M9", 732.646, 71.990],
+  ["M9", 732.646, 121.990], ["M9", 732.646, 171.990], ["M9", 732.646, 221.990], ["M9", 732.646, 271.990],
+  ["M9", 732.646, 321.990], ["M9", 736.646, 21.990], ["M9", 736.646, 71.990], ["M9", 736.646, 121.990],
+  ["M9", 736.646, 171.990], ["M9", 736.646, 221.990], ["M9", 736.646, 271.990], ["M9", 736.646, 321.990],
 ]
 sources.VSS = [
-  ["M9", 11.160, 33.490], ["M9", 11.160, 83.490], ["M9", 11.160, 133.490], ["M9", 11.160, 183.490],
-  ["M9", 11.160, 233.490], ["M9", 11.160, 283.490], ["M9", 11.160, 333.490], ["M9", 15.160, 33.490],
-  ["M9", 15.160, 83.490], ["M9", 15.160, 133.490], ["M9", 15.160, 183.490], ["M9", 15.160, 233.490],
-  ["M9", 15.160, 283.490], ["M9", 15.160, 333.490], ["M9", 19.160, 33.490], ["M9", 19.160, 83.490],
-  ["M9", 19.160, 133.490], ["M9", 19.160, 183.490], ["M9", 19.160, 233.490], ["M9", 19.160, 283.490],
-  ["M9", 19.160, 333.490], ["M9", 61.160, 33.490], ["M9", 61.160, 83.490], ["M9", 61.160, 133.490],
-  ["M9", 61.160, 183.490], ["M9", 61.160, 233.490], ["M9", 61.160, 283.490], ["M9", 61.160, 333.490],
-  ["M9", 65.160, 33.490], ["M9", 65.160, 83.490], ["M9", 65.160, 133.490], ["M9", 65.160, 183.490],
-  ["M9", 65.160, 233.490], ["M9", 65.160, 283.490], ["M9", 65.160, 333.490], ["M9", 69.160, 33.490],
-  ["M9", 69.160, 83.490], ["M9", 69.160, 133.490], ["M9", 69.160, 183.490], ["M9", 69.160, 233.490],
-  ["M9", 69.160, 283.490], ["M9", 69.160, 333.490], ["M9", 111.160, 33.490], ["M9", 111.160, 83.490],
-  ["M9", 111.160, 133.490], ["M9", 111.160, 183.490], ["M9", 111.160, 233.490], ["M9", 111.160, 283.490],
-  ["M9", 111.160, 333.490], ["M9", 115.160, 33.490], ["M9", 115.160, 83.490], ["M9", 115.160, 133.490],
-  ["M9", 115.160, 183.490], ["M9", 115.160, 233.490], ["M9", 115.160, 283.490], ["M9", 115.160, 333.490],
-  ["M9", 119.160, 33.490], ["M9", 119.160, 83.490], ["M9", 119.160, 133.490], ["M9", 119.160, 183.490],
-  ["M9", 119.160, 233.490], ["M9", 119.160, 283.490], ["M9", 119.160, 333.490], ["M9", 161.160, 33.490],
-  ["M9", 161.160, 83.490], ["M9", 161.160, 133.490], ["M9", 161.160, 183.490], ["M9", 161.160, 233.490],
-  ["M9", 161.160, 283.490], ["M9", 161.160, 333.490], ["M9", 165.160, 33.490], ["M9", 165.160, 83.490],
-  ["M9", 165.160, 133.490], ["M9", 165.160, 183.490], ["M9", 165.160, 233.490], ["M9", 165.160, 283.490],
-  ["M9", 165.160, 333.490], ["M9", 169.160, 33.490], ["M9", 169.160, 83.490], ["M9", 169.160, 133.490],
-  ["M9", 169.160, 183.490], ["M9", 169.160, 233.490], ["M9", 169.160, 283.490], ["M9", 169.160, 333.490],
-  ["M9", 211.160, 33.490], ["M9", 211.160, 83.490], ["M9", 211.160, 133.490], ["M9", 211.160, 183.490],
-  ["M9", 211.160, 233.490], ["M9", 211.160, 283.490], ["M9", 211.160, 333.490], ["M9", 215.160, 33.490],
-  ["M9", 215.160, 83.490], ["M9", 215.160, 133.490], ["M9", 215.160, 183.490], ["M9", 215.160, 233.490],
-  ["M9", 215.160, 283.490], ["M9", 215.160, 333.490], ["M9", 219.160, 33.490], ["M9", 219.160, 83.490],
-  ["M9", 219.160, 133.490], ["M9", 219.160, 183.490], ["M9", 219.160, 233.490], ["M9", 219.160, 283.490],
-  ["M9", 219.160, 333.490], ["M9", 261.160, 33.490], ["M9", 261.160, 83.490], ["M9", 261.160, 133.490],
-  ["M9", 261.160, 183.490], ["M9", 261.160, 233.490], ["M9", 261.160, 283.490], ["M9", 261.160, 333.490],
-  ["M9", 265.160, 33.490], ["M9", 265.160, 83.490], ["M9", 265.160, 133.490], ["M9", 265.160, 183.490],
-  ["M9", 265.160, 233.490], ["M9", 265.160, 283.490], ["M9", 265.160, 333.490], ["M9", 269.160, 33.490],
-  ["M9", 269.160, 83.490], ["M9", 269.160, 133.490], ["M9", 269.160, 183.490], ["M9", 269.160, 233.490],
-  ["M9", 269.160, 283.490], ["M9", 269.160, 333.490], ["M9", 311.160, 33.490], ["M9", 311.160, 83.490],
-  ["M9", 311.160, 133.490], ["M9", 311.160, 183.490], ["M9", 311.160, 233.490], ["M9", 311.160, 283.490],
-  ["M9", 311.160, 333.490], ["M9", 315.160, 33.490], ["M9", 315.160, 83.490], ["M9", 315.160, 133.490],
-  ["M9", 315.160, 183.490], ["M9", 315.160, 233.490], ["M9", 315.160, 283.490], ["M9", 315.160, 333.490],
-  ["M9", 319.160, 33.490], ["M9", 319.160, 83.490], ["M9", 319.160, 133.490], ["M9", 319.160, 183.490],
-  ["M9", 319.160, 233.490], ["M9", 319.160, 283.490], ["M9", 319.160, 333.490], ["M9", 361.160, 33.490],
-  ["M9", 361.160, 83.490], ["M9", 361.160, 133.490], ["M9", 361.160, 183.490], ["M9", 361.160, 233.490],
-  ["M9", 361.160, 283.490], ["M9", 361.160, 333.490], ["M9", 365.160, 33.490], ["M9", 365.160, 83.490],
-  ["M9", 365.160, 133.490], ["M9", 365.160, 183.490], ["M9", 365.160, 233.490], ["M9", 365.160, 283.490],
-  ["M9", 365.160, 333.490], ["M9", 369.160, 33.490], ["M9", 369.160, 83.490], ["M9", 369.160, 133.490],
-  ["M9", 369.160, 183.490], ["M9", 369.160, 233.490], ["M9", 369.160, 283.490], ["M9", 369.160, 333.490],
-  ["M9", 411.160, 33.490], ["M9", 411.160, 83.490], ["M9", 411.160, 133.490], ["M9", 411.160, 183.490],
-  ["M9", 411.160, 233.490], ["M9", 411.160, 283.490], ["M9", 411.160, 333.490], ["M9", 415.160, 33.490],
-  ["M9", 415.160, 83.490], ["M9", 415.160, 133.490], ["M9", 415.160, 183.490], ["M9", 415.160, 233.490],
-  ["M9", 415.160, 283.490], ["M9", 415.160, 333.490], ["M9", 419.160, 33.490], ["M9", 419.160, 83.490],
-  ["M9", 419.160, 133.490], ["M9", 419.160, 183.490], ["M9", 419.160, 233.490], ["M9", 419.160, 283.490],
-  ["M9", 419.160, 333.490], ["M9", 461.160, 33.490], ["M9", 461.160, 83.490], ["M9", 461.160, 133.490],
-  ["M9", 461.160, 183.490], ["M9", 461.160, 233.490], ["M9", 461.160, 283.490], ["M9", 461.160, 333.490],
-  ["M9", 465.160, 33.490], ["M9", 465.160, 83.490], ["M9", 465.160, 133.490], ["M9", 465.160, 183.490],
-  ["M9", 465.160, 233.490], ["M9", 465.160, 283.490], ["M9", 465.160, 333.490], ["M9", 469.160, 33.490],
-  ["M9", 469.160, 83.490], ["M9", 469.160, 133.490], ["M9", 469.160, 183.490], ["M9", 469.160, 233.490],
-  ["M9", 469.160, 283.490], ["M9", 469.160, 333.490], ["M9", 511.160, 33.490], ["M9", 511.160, 83.490],
-  ["M9", 511.160, 133.490], ["M9", 511.160, 183.490], ["M9", 511.160, 233.490], ["M9", 511.160, 283.490],
-  ["M9", 511.160, 333.490], ["M9", 515.160, 33.490], ["M9", 515.160, 83.490], ["M9", 515.160, 133.490],
-  ["M9", 515.160, 183.490], ["M9", 515.160, 233.490], ["M9", 515.160, 283.490], ["M9", 515.160, 333.490],
-  ["M9", 519.160, 33.490], ["M9", 519.160, 83.490], ["M9", 519.160, 133.490], ["M9", 519.160, 183.490],
-  ["M9", 519.160, 233.490], ["M9", 519.160, 283.490], ["M9", 519.160, 333.490], ["M9", 561.160, 33.490],
-  ["M9", 561.160, 83.490], ["M9", 561.160, 133.490], ["M9", 561.160, 183.490], ["M9", 561.160, 233.490],
-  ["M9", 561.160, 283.490], ["M9", 561.160, 333.490], ["M9", 565.160, 33.490], ["M9", 565.160, 83.490],
-  ["M9", 565.160, 133.490], ["M9", 565.160, 183.490], ["M9", 565.160, 233.490], ["M9", 565.160, 283.490],
-  ["M9", 565.160, 333.490], ["M9", 569.160, 33.490], ["M9", 569.160, 83.490], ["M9", 569.160, 133.490],
-  ["M9", 569.160, 183.490], ["M9", 569.160, 233.490], ["M9", 569.160, 283.490], ["M9", 569.160, 333.490],
-  ["M9", 611.160, 33.490], ["M9", 611.160, 83.490], ["M9", 611.160, 133.490], ["M9", 611.160, 183.490],
-  ["M9", 611.160, 233.490], ["M9", 611.160, 283.490], ["M9", 611.160, 333.490], ["M9", 615.160, 33.490],
-  ["M9", 615.160, 83.490], ["M9", 615.160, 133.490], ["M9", 615.160, 183.490], ["M9", 615.160, 233.490],
-  ["M9", 615.160, 283.490], ["M9", 615.160, 333.490], ["M9", 619.160, 33.490], ["M9", 619.160, 83.490],
-  ["M9", 619.160, 133.490], ["M9", 619.160, 183.490], ["M9", 619.160, 233.490], ["M9", 619.160, 283.490],
-  ["M9", 619.160, 333.490], ["M9", 661.160, 33.490], ["M9", 661.160, 83.490], ["M9", 661.160, 133.490],
-  ["M9", 661.160, 183.490], ["M9", 661.160, 233.490], ["M9", 661.160, 283.490], ["M9", 661.160, 333.490],
-  ["M9", 665.160, 33.490], ["M9", 665.160, 83.490], ["M9", 665.160, 133.490], ["M9", 665.160, 183.490],
-  ["M9", 665.160, 233.490], ["M9", 665.160, 283.490], ["M9", 665.160, 333.490], ["M9", 669.160, 33.490],
-  ["M9", 669.160, 83.490], ["M9", 669.160, 133.490], ["M9", 669.160, 183.490], ["M9", 669.160, 233.490],
-  ["M9", 669.160, 283.490], ["M9", 669.160, 333.490], ["M9", 711.160, 33.490], ["M9", 711.160, 83.490],
-  ["M9", 711.160, 133.490], ["M9", 711.160, 183.490], ["M9", 711.160, 233.490], ["M9", 711.160, 283.490],
-  ["M9", 711.160, 333.490], ["M9", 715.160, 33.490], ["M9", 715.160, 83.490], ["M9", 715.160, 133.490],
-  ["M9", 715.160, 183.490], ["M9", 715.160, 233.490], ["M9", 715.160, 283.490], ["M9", 715.160, 333.490],
-  ["M9", 719.160, 33.490], ["M9", 719.160, 83.490], ["M9", 719.160, 133.490], ["M9", 719.160, 183.490],
-  ["M9", 719.160, 233.490], ["M9", 719.160, 283.490], ["M9", 719.160, 333.490],
+  ["M9", 74.646, 21.990], ["M9", 74.646, 71.990], ["M9", 74.646, 121.990], ["M9", 74.646, 171.990],
+  ["M9", 74.646, 221.990], ["M9", 74.646, 271.990], ["M9", 74.646, 321.990], ["M9", 78.646, 21.990],
+  ["M9", 78.646, 71.990], ["M9", 78.646, 121.990], ["M9", 78.646, 171.990], ["M9", 78.646, 221.990],
+  ["M9", 78.646, 271.990], ["M9", 78.646, 321.990], ["M9", 82.646, 21.990], ["M9", 82.646, 71.990],
+  ["M9", 82.646, 121.990], ["M9", 82.646, 171.990], ["M9", 82.646, 221.990], ["M9", 82.646, 271.990],
+  ["M9", 82.646, 321.990], ["M9", 86.646, 21.990], ["M9", 86.646, 71.990], ["M9", 86.646, 121.990],
+  ["M9", 86.646, 171.990], ["M9", 86.646, 221.990], ["M9", 86.646, 271.990], ["M9", 86.646, 321.990],
+  ["M9", 174.646, 21.990], ["M9", 174.646, 71.990], ["M9", 174.646, 121.990], ["M9", 174.646, 171.990],
+  ["M9", 174.646, 221.990], ["M9", 174.646, 271.990], ["M9", 174.646, 321.990], ["M9", 178.646, 21.990],
+  ["M9", 178.646, 71.990], ["M9", 178.646, 121.990], ["M9", 178.646, 171.990], ["M9", 178.646, 221.990],
+  ["M9", 178.646, 271.990], ["M9", 178.646, 321.990], ["M9", 182.646, 21.990], ["M9", 182.646, 71.990],
+  ["M9", 182.646, 121.990], ["M9", 182.646, 171.990], ["M9", 182.646, 221.990], ["M9", 182.646, 271.990],
+  ["M9", 182.646, 321.990], ["M9", 186.646, 21.990], ["M9", 186.646, 71.990], ["M9", 186.646, 121.990],
+  ["M9", 186.646, 171.990], ["M9", 186.646, 221.990], ["M9", 186.646, 271.990], ["M9", 186.646, 321.990],
+  ["M9", 274.646, 21.990], ["M9", 274.646, 71.990], ["M9", 274.646, 121.990], ["M9", 274.646, 171.990],
+  ["M9", 274.646, 221.990], ["M9", 274.646, 271.990], ["M9", 274.646, 321.990], ["M9", 278.646, 21.990],
+  ["M9", 278.646, 71.990], ["M9", 278.646, 121.990], ["M9", 278.646, 171.990], ["M9", 278.646, 221.990],
+  ["M9", 278.646, 271.990], ["M9", 278.646, 321.990], ["M9", 282.646, 21.990], ["M9", 282.646, 71.990],
+  ["M9", 282.646, 121.990], ["M9", 282.646, 171.990], ["M9", 282.646, 221.990], ["M9", 282.646, 271.990],
+  ["M9", 282.646, 321.990], ["M9", 286.646, 21.990], ["M9", 286.646, 71.990], ["M9", 286.646, 121.990],
+  ["M9", 286.646, 171.990], ["M9", 286.646, 221.990], ["M9", 286.646, 271.990], ["M9", 286.646, 321.990],
+  ["M9", 374.646, 21.990], ["M9", 374.646, 71.990], ["M9", 374.646, 121.990], ["M9", 374.646, 171.990],
+  ["M9", 374.646, 221.990], ["M9", 374.646, 271.990], ["M9", 374.646, 321.990], ["M9", 378.646, 21.990],
+  ["M9", 378.646, 71.990], ["M9", 378.646, 121.990], ["M9", 378.646, 171.990], ["M9", 378.646, 221.990],
+  ["M9", 378.646, 271.990], ["M9", 378.646, 321.990], ["M9", 382.646, 21.990], ["M9", 382.646, 71.990],
+  ["M9", 382.646, 121.990], ["M9", 382.646, 171.990], ["M9", 382.646, 221.990], ["M9", 382.646, 271.990],
+  ["M9", 382.646, 321.990], ["M9", 386.646, 21.990], ["M9", 386.646, 71.990], ["M9", 386.646, 121.990],
+  ["M9", 386.646, 171.990], ["M9", 386.646, 221.990], ["M9", 386.646, 271.990], ["M9", 386.646, 321.990],
+  ["M9", 474.646, 21.990], ["M9", 474.646, 71.990], ["M9", 474.646, 121.990], ["M9", 474.646, 171.990],
+  ["M9", 474.646, 221.990], ["M9", 474.646, 271.990], ["M9", 474.646, 321.990], ["M9", 478.646, 21.990],
+  ["M9", 478.646, 71.990], ["M9", 478.646, 121.990], ["M9", 478.646, 171.990], ["M9", 478.646, 221.990],
+  ["M9", 478.646, 271.990], ["M9", 478.646, 321.990], ["M9", 482.646, 21.990], ["M9", 482.646, 71.990],
+  ["M9", 482.646, 121.990], ["M9", 482.646, 171.990], ["M9", 482.646, 221.990], ["M9", 482.646, 271.990],
+  ["M9", 482.646, 321.990], ["M9", 486.646, 21.990], ["M9", 486.646, 71.990], ["M9", 486.646, 121.990],
+  ["M9", 486.646, 171.990], ["M9", 486.646, 221.990], ["M9", 486.646, 271.990], ["M9", 486.646, 321.990],
+  ["M9", 574.646, 21.990], ["M9", 574.646, 71.990], ["M9", 574.646, 121.990], ["M9", 574.646, 171.990],
+  ["M9", 574.646, 221.990], ["M9", 574.646, 271.990], ["M9", 574.646, 321.990], ["M9", 578.646, 21.990],
+  ["M9", 578.646, 71.990], ["M9", 578.646, 121.990], ["M9", 578.646, 171.990], ["M9", 578.646, 221.990],
+  ["M9", 578.646, 271.990], ["M9", 578.646, 321.990], ["M9", 582.646, 21.990], ["M9", 582.646, 71.990],
+  ["M9", 582.646, 121.990], ["M9", 582.646, 171.990], ["M9", 582.646, 221.990], ["M9", 582.646, 271.990],
+  ["M9", 582.646, 321.990], ["M9", 586.646, 21.990], ["M9", 586.646, 71.990], ["M9", 586.646, 121.990],
+  ["M9", 586.646, 171.990], ["M9", 586.646, 221.990], ["M9", 586.646, 271.990], ["M9", 586.646, 321.990],
+  ["M9", 674.646, 21.990], ["M9", 674.646, 71.990], ["M9", 674.646, 121.990], ["M9", 674.646, 171.990],
+  ["M9", 674.646, 221.990], ["M9", 674.646, 271.990], ["M9", 674.646, 321.990], ["M9", 678.646, 21.990],
+  ["M9", 678.646, 71.990], ["M9", 678.646, 121.990], ["M9", 678.646, 171.990], ["M9", 678.646, 221.990],
+  ["M9", 678.646, 271.990], ["M9", 678.646, 321.990], ["M9", 682.646, 21.990], ["M9", 682.646, 71.990],
+  ["M9", 682.646, 121.990], ["M9", 682.646, 171.990], ["M9", 682.646, 221.990], ["M9", 682.646, 271.990],
+  ["M9", 682.646, 321.990], ["M9", 686.646, 21.990], ["M9", 686.646, 71.990], ["M9", 686.646, 121.990],
+  ["M9", 686.646, 171.990], ["M9", 686.646, 221.990], ["M9", 686.646, 271.990], ["M9", 686.646, 321.990],
 ]

@@ -11,22 +11,40 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell and strap grid
-# M8 and M9 carry power only. M9 straps sit under the bump columns, 25 um
-# apart and alternating, so each supply has a bump every 50 um. The kit's
-# rules allow M9 at most 2.0 um wide, so each bump column has three straps
-# of 1.8 um, 2.2 um apart, 9.8 um across in all. M9 needs 1.0 um of space at
-# that width and length, but with gaps of 1.0 and 1.2 um pdngen dropped the
-# middle strap without a message.
+# M8 and M9 carry power only. The bumps form one array at 50 um pitch whose
+# columns alternate between VDD and VSS, so a supply's columns are 100 um
+# apart. Each column has four M9 straps of its supply, 4 um apart, under a
+# 16 um pad. Current spreads sideways from the columns in M8 and M9, so M8
+# pairs come every 6 um and eight more M9 straps of alternating supply fill
+# the space between the columns. The kit allows M8 and M9 at most 2.0 um
+# wide, with 1.0 um of space at that width, but pdngen dropped M9 straps at
+# 1.2 um of space.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-foreach offset {9.0 13.0 17.0} {
-  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 50.0 -offset $offset -nets VSS
-  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 50.0 -offset [expr {$offset + 25.0}] -nets VDD
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set bump_pitch 50.0
+set bump_columns [expr {int(floor(($core_width - 16.0) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($core_height - 16.0) / $bump_pitch)) + 1}]
+set first_column [expr {($core_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
+set first_row [expr {($core_height - $bump_pitch * ($bump_rows - 1)) / 2.0}]
+foreach offset {-6.0 -2.0 2.0 6.0} {
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$first_column + $offset}] -nets VDD
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$first_column + $bump_pitch + $offset}] -nets VSS
+}
+foreach {offset net} {11.0 VDD 15.0 VSS 19.0 VDD 23.0 VSS 27.0 VDD 31.0 VSS 35.0 VDD 39.0 VSS} {
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch $bump_pitch \
+    -offset [expr {$first_column + $offset}] -nets $net
 }
 
 # Via arrays at the kit's cut pitches: the default arrays between M6 and M7
@@ -59,32 +77,43 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
-# Bump sites for the drop analysis: every 50 um on the centre of each M9
-# strap, so a bump feeds the three straps of its column. The rows are
-# centred in the core with VSS 23 um above VDD, which keeps both outer rows
-# half a 16 um pad inside the core.
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set bumps [open $build/bumps.csv w]
-puts $bumps "net,layer,x_um,y_um"
+# Bump sites for the drop analysis
+# VDD in the even columns, counted from the west. Each site is written as a
+# point on each of the four straps of its supply under the pad.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set straps {}
 foreach supply {VDD VSS} {
-  set net [$block findNet $supply]
-  set columns {}
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $supply] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] $supply]
     }
   }
-  set core_bottom [expr {[$core yMin] / double($dbu)}]
-  set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-  set rows [expr {int(floor(($core_height - 16.0 - 23.0) / 50.0)) + 1}]
-  set first [expr {$core_bottom + ($core_height - 23.0 - 50.0 * ($rows - 1)) / 2.0}]
-  set start [expr {$supply eq "VDD" ? $first : $first + 23.0}]
-  foreach x [lsort -real -unique $columns] {
-    for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {$start + 50.0 * $row}]
-      puts $bumps [format "%s,M9,%.3f,%.3f" $supply $x $y]
+}
+set straps [lsort -unique -index 0 -real $straps]
+set bumps [open $build/bumps.csv w]
+puts $bumps "net,layer,x_um,y_um"
+for {set column 0} {$column < $bump_columns} {incr column} {
+  set x [expr {$core_left + $first_column + $bump_pitch * $column}]
+  set supply [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set under_pad {}
+  foreach strap $straps {
+    lassign $strap strap_x strap_net
+    if {abs($strap_x - $x) < 7.0} {
+      if {$strap_net ne $supply} {
+        error [format "%s strap at x = %.3f under a %s bump column" $strap_net $strap_x $supply]
+      }
+      lappend under_pad $strap_x
+    }
+  }
+  if {[llength $under_pad] != 4} {
+    error [format "%s bump column at x = %.3f has %d straps" $supply $x [llength $under_pad]]
+  }
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    set y [expr {$core_bottom + $first_row + $bump_pitch * $row}]
+    foreach strap_x $under_pad {
+      puts $bumps [format "%s,M9,%.3f,%.3f" $supply $strap_x $y]
     }
   }
 }
