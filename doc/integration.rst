@@ -10,7 +10,12 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-Both levels are signed off. The partition ends SIGNOFF PASS on its
+The partition is signed off. The top is not signed off on the present RTL
+and power grid: top E, with the APB bridge mended at a core reset and the
+top fed from one bump array at 50 um pitch shared by the two supplies, has
+reached detailed route (run record 20). The figures below are top D's
+unless they name top E, and top D was built from the RTL and grid before
+those changes. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so
 again in run record 15. Run record 13 found that the shift and capture
 constraints of record 12 hid the source latency of the generated clocks,
@@ -28,7 +33,7 @@ across both levels pass on it as well.
 Where a figure below names only top C (run record 15), run record 18 gives
 no figure for top D.
 
-The figures below come from run records 11 to 18. Where no later record
+The figures below come from run records 11 to 20. Where no later record
 has measured something, the older record (05, 07, 08 or 10) is named, and where
 no record has measured it at all, the text says so. The misses that matter
 to integration are named where they apply.
@@ -516,30 +521,33 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
 
    * - case
      - limit, partition and top
-     - partition (run records 11 and 12)
-     - top (top D, run record 18)
+     - partition (run records 11, 12 and 20)
+     - top (top E, run record 20)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
-     - 1.84%
+     - 1.500% (VSS), estimate
    * - shift, 1.25 times
      - 0.5% and 2.5%
-     - 0.133%
-     - 0.854% (VSS)
+     - 0.135%
+     - 0.702% (VSS)
 
 Both levels are within their shares, on estimated power (section
-`Estimates`_). On record 07's grid the top read 3.18% on VDD and 3.63% on
-VSS. Run record 08 found that the top's own cells saw at
-most 0.9% and that the drop lay at the partitions' nodes, because each M5 pin
-stripe took its current at its middle, about 5 um from the nearest M6 strap.
-Record 12's grid has the two changes that record 08 proposed, M6 straps at
-2.7 um over the partitions and bump rows half a pad inside the core. The
-top's figures above are those of top D's sign-off in run record 18, which
-counts each partition at the 40.45 mW of its own run (356.6 mW in all),
-and of the own shift script on the same database. Record 18 gives the
-functional drop of the worse rail only, as does record 14 for top A, which
-read the same 1.84% on VSS. Top C's sign-off counted no partition power
-(run record 15).
+`Estimates`_). The top's functional figure is not sign-off's. It was
+solved on the power-grid stage's database with the eight partitions at the
+40.45 mW of their own run and the top's own cells left out, by a solver
+that read 1.84% on top D's grid, as top D's sign-off did (run record 20).
+The shift figure is the own script's on top E's tree database. Top D's
+sign-off read 1.84% (functional) and its own script 0.854% (shift), fed
+from twice the bumps of one array at 50 um pitch (run record 18).
+
+On record 07's grid the top read 3.18% on VDD and 3.63% on VSS. Run record
+08 found that the top's own cells saw at most 0.9% and that the drop lay at
+the partitions' nodes, because each M5 pin stripe took its current at its
+middle, about 5 um from the nearest M6 strap. Record 12's grid has the two
+changes that record 08 proposed, M6 straps at 2.7 um over the partitions
+and bump rows half a pad inside the core. Record 20's grid has denser M8
+and M9 for the shared bump array.
 
 The partition's hand-off IR report (run record 13, on record 12's
 database) reads higher than sign-off, because it assumes a toggle rate of 0.2 on every input and

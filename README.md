@@ -20,20 +20,16 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-Both levels end SIGNOFF PASS. The partition (`group_bank`) passed in run
-record 15 on its database of record 12. The top (`gconv_engine`, top D)
-passed in run record 18, built by the flow of commit 212ba27: setup
-+8.4 ps (func, SS) and hold +5.0 ps (shift and capture, SS) in the worst
-mode and corner, no pin over its slew limit, IR drop 1.84%, and no drc
-violation in the 539 windows that its deck ran on. No sign-off item is
-pending: `signoff/pending` went with its last row (commit 0e13f4d). The
-project's own checks on top D pass as well: flat setup, hold and slew
-across both levels in every mode and corner (no pin over its limit, none
-inside the partitions), skew within each clock
-(worst 99.3 ps, scan_ph0 in shift at SS, against 100 ps), the scan-enable
-window, SLVT share, hold-buffer area, chain balance, IR drop in scan
-shift at 1.25 times (0.854%), the four-state reset simulation and the
-scan shift simulation through all 32 chains with SDF at SS and FF.
+The partition (`group_bank`) is signed off: it passed in run record 15 on
+its database of record 12, and the same database comes out of every build
+since (record 20). The top is not signed off on the present RTL and power
+grid. Top D passed in run record 18 (SIGNOFF PASS, with every own check)
+on the RTL and grid before commits c11ad01 and 827f501, which mend the APB
+bridge at a core reset and feed the top from one bump array at 50 um pitch
+shared by the two supplies. Its layout, top E, had reached detailed route
+when this was written (run record 20): global route ended with no overflow
+and setup -43.5 ps (func, SS) against top D's -17.6 ps. The top rows of the
+table below are top D's unless they name top E.
 
 Top D is top C's tree database with the data-slew fix at global route (a
 second repair of the long nets on an estimate with 1.5 times the wire
@@ -51,47 +47,52 @@ after the ECO now routes every such net (record 18).
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
-| top timing at global route (flow's own) | met | setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow | 16 (top D) | 89cb87d |
+| top timing at global route (flow's own) | met | top D: setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow. Top E: setup -43.5 ps, hold +15.0 ps, no overflow | 16 (top D), 20 (top E) | 89cb87d, 827f501 |
 | top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps | 16 and 18 (top D) | 89cb87d, 212ba27 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
-| top cells | 31,564 (specification, by unit) | 31,564 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
+| top cells | 31,496 (specification, by unit) | 31,496 at synthesis | synthesis (scripts/unit_cells.sh) | c11ad01 |
 | SLVT share | at most 28% a level | 27.3% partition (12), 19.7% top | 18 (top D) | 212ba27 |
 | skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels, worst clock of each mode: func 61.3 ps (SS) and 70.1 ps (FF), core_clk; shift 99.3 ps (SS) and 67.8 ps (FF), scan_ph0 | 18 (top D) | 212ba27 |
 | hold buffers | under 10% of cell area | 1.01% partition (12), 2.80% top | 18 (top D) | 212ba27 |
-| static IR drop, functional peak | 0.4% partition, 2.0% top | partition 0.121% (12), top 1.84% (sign-off) | 18 (top D) | 212ba27 |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.854% | 18 (top D) | 212ba27 |
+| static IR drop, functional peak | 0.4% partition, 2.0% top, fed from one bump array at 50 um pitch | partition 0.121% (12). Top E: 1.500% (VSS), an estimate on the power-grid stage's database with the partitions alone, not sign-off's. Top D's sign-off 1.84% was fed from twice the bumps of such an array | 20 (top E), 18 (top D) | 827f501, 212ba27 |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.135%, top E 0.702% on its tree database (own check). Top D 0.854% on twice the bumps | 20 (top E), 18 (top D) | 827f501, 212ba27 |
 | scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 18 (top D) | 212ba27 |
 | scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains (15), top 32 of 32 chains | 18 (top D) | 212ba27 |
 | four-state reset simulation, final netlists | no unknown control output | PASS at both levels (partition 15) | 18 (top D) | 212ba27 |
 | internal scan-enable settling | 2.0 ns at SS | 1,166 ps at SS, 768 ps at FF; column-3 hold +95.1 ps (SS) and +55.8 ps (FF) | 18 (top D) | 212ba27 |
 
 The planned cell counts of the specification now come from synthesis of the
-frozen RTL, with a table by unit (specification, section Cell counts, made
+RTL, with a table by unit (specification, section Cell counts, made
 by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-No sign-off item is pending. Still open:
+No sign-off item is pending, and `signoff/pending` has no row. The top is
+not signed off on the present RTL and grid. Still open:
 
-- Release 1.0 is not marked. `make signoff` from an empty build folder has
-  not run to its end. A clean checkout of commit d6d0237 on a new machine,
-  with an empty build folder, ran it for a session (run record 19): the
-  partition's `final.odb` and the top's `9_groute.odb` came out byte for
-  byte those that top D was built on, the partition's sign-off ended
-  SIGNOFF PASS (and so did `signoff run --release` on it), and the top's
-  route and the ECO's functional and shift passes repeated top D's. The
-  two capture passes (about two and a half hours), the stages after them,
-  the top's sign-off and the own checks have not run in it.
+- Top E (run record 20) has not run past detailed route: the ECO, the
+  threshold-voltage stage, finish and GDS, its sign-off, the views and the
+  own checks are still to run. It left global route at setup -43.5 ps
+  (func, SS), 26 ps worse than top D, on paths from weight_load_valid into
+  the weight-load port's credit counters. The cause of the difference is
+  not found. The functional IR figure of the new grid is an estimate from
+  the power-grid stage with the partitions alone until sign-off reads it.
+- Release 1.0 is not marked, because `make signoff` from an empty build
+  folder has not run to its end on the present commit. It takes longer than
+  a session (about 15 hours, run record 19).
+- Weaknesses of the bench run `core_reset_sweep`: its check that bank B
+  keeps its tile relies on a LAYER writing nothing to bank B within the 48
+  core cycles of the sweep, which the specification does not promise; it
+  offers weight beats but cuts no LOAD, so weight_load_ready cannot rise;
+  and it bounds the cut write's wait states only by the bench's general
+  limit of 200 cycles.
 - The ECO's test for a changed net misses a net that an incremental
   global route leaves without its wire (record 18, design review case R).
   The stage `10_eco_wires` after the ECO routes such nets; the test in
-  `flow/gconv_engine/eco.tcl` is not mended, so that the release run
-  repeats top D's ECO: mended, its capture pass at FF would route the net
-  itself.
-- Known faults in `flow/gconv_engine/eco.tcl`, left until after the
-  release run:
+  `flow/gconv_engine/eco.tcl` is not mended.
+- Known faults in `flow/gconv_engine/eco.tcl`:
   its comment on the skipped detailed route gives the shift pass at FF as
   a repair that changed no cell, which is wrong (record 17); its
   dont_touch loop around the slew repair repeats the one in
@@ -112,13 +113,17 @@ No sign-off item is pending. Still open:
 
 ## RTL freeze
 
-The RTL was frozen at commit 6d2d36c. Three changes have been made since, each
+The RTL was frozen at commit 6d2d36c. Four changes have been made since, each
 named in its commit with the report behind it: the APB block starts a
 transfer in the access phase (d60c5b0, structure check of record 07), the
 tile-in data register loads every cycle (d60c5b0, setup -7.1 ps in record
-07), and the weight-load port's credits and beat buffer take values worked
-out from registers (2ff9f8c, setup -62.8 ps at global route in record 11).
-The bench passes on each.
+07), the weight-load port's credits and beat buffer take values worked
+out from registers (2ff9f8c, setup -62.8 ps at global route in record 11),
+and the APB bridge's core side answers a request left over from a core
+reset with an error instead of performing it, with no copy of the core
+reset on the APB side (c11ad01, bench run `core_reset_sweep`, which fails
+at 40 of its 96 positions on the RTL before it, record 20). The bench
+passes on each.
 
 ## Tools
 
