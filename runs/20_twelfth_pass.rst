@@ -162,15 +162,30 @@ no overflow:
 
 Top D's rounds read -34.0 and -22.8 ps, and -17.6 ps after the guard
 (record 16). The worst paths of top E run from weight_load_valid into the
-weight-load port's credit counters (credit[2], credit[14], -43.5 and
--43.4 ps) and accept_remaining[7] (-40.8 ps): five gates after the input
-buffer. In top E's netlist the select by weight_load_valid is folded into
-the credit increment and decrement, although the RTL works out both counts
-from registers. Top D's netlist was not compared. The flow's report counts the input delay from a clock arrival of
-726.2 ps against 633.4 ps at the credit registers. A scratch session on
-the same database with the global-route estimate read 502.3 ps as the mean
-arrival over 5,815 core registers and 516.3 ps at credit[2], so the two
-disagree, and the cause of the gap in the flow's report was not found.
+weight-load port's credit counters (credit[2], credit[14], -43.5 and -43.4
+ps) and accept_remaining[7] (-40.8 ps): five gates after the input buffer.
+In top E's netlist the select by weight_load_valid is folded into the
+credit increment and decrement, although the RTL works out both counts from
+registers. Top D's netlist was not compared. A scratch session that reads
+the global-route database as the stage's guard does gives the same -43.8
+ps, and shows where the path loses its time:
+
+.. code-block:: text
+
+   726.6  reference clock pin (u_gather_crossbar/crossbar_in[259]), late delays
+   470.0  input external delay
+   243.2  weight_load_valid to credit[2]/D, port driver and five gates
+   633.4  capture clock at credit[2], early delays
+     0.0  clock reconvergence pessimism
+   -43.8  slack
+
+The credit register's own clock arrival is 728.2 ps against a mean of
+726.1 ps over 5,815 core registers, so the tree is balanced. The input
+delay counts from the reference register's clock pin, whose path shares
+the core tree's trunk down to core_clock_l1_0_2 (497 ps) with the capture
+path, but the timer gives no reconvergence credit between the two, so the
+capture side loses the full OCV spread of the trunk (about 90 ps). Whether
+top D's netlist had a shorter path here was not checked.
 
 A trial kept the two credit counts as nets in synthesis (a keep attribute
 on credit_kept_count and credit_taken_count), in a scratch tree. Its
