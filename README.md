@@ -76,8 +76,11 @@ not signed off on the present RTL and grid. Still open:
   threshold-voltage stage, finish and GDS, its sign-off, the views and the
   own checks are still to run. It left global route at setup -43.5 ps
   (func, SS), 26 ps worse than top D, on paths from weight_load_valid into
-  the weight-load port's credit counters. The cause of the difference is
-  not found. The functional IR figure of the new grid is an estimate from
+  the weight-load port's credit counters: five gates after the input
+  buffer, with the input delay counted from a reference register's clock
+  pin at late delays and the capture clock at early delays over the same
+  trunk, with no reconvergence credit (record 20). Whether top D's netlist
+  had a shorter path there was not checked. The functional IR figure of the new grid is an estimate from
   the power-grid stage with the partitions alone until sign-off reads it.
 - Release 1.0 is not marked, because `make signoff` from an empty build
   folder has not run to its end on the present commit. It takes longer than
