@@ -4,11 +4,21 @@ Twelfth pass: APB bridge mend and the shared bump array (top E), first part
 Run on 2026-12-26 at commits c11ad01 (RTL and bench) and 827f501 (power
 grid), on a new machine with an empty build cache. The partition was built
 again from the same files and came out byte for byte the database that
-records 15 to 19 signed off:
+records 15 and 19 signed off:
 
 .. code-block:: text
 
    group_bank/final.odb   155a5bfdddba60cefc0d821e9b5d639c
+
+Its sign-off run (``make signoff-run-group_bank`` at 6 cores, beside the
+top's flow) on the files of commit c11ad01, whose bench has the new run
+``core_reset_sweep``, ended as record 15's did:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 3932 s
+   figures: ... cell_area_um2=7711.6 ... power_mw=40.448 period_ns=0.943 setup_slack_ns=0.012446 hold_slack_ns=0.004073 ...
+   SIGNOFF PASS group_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The top changes in two ways, and is called top E here.
 
@@ -203,5 +213,4 @@ Not run yet
 At the time of writing the top's detailed route is running. The ECO, the
 threshold-voltage stage, finish and GDS, the top's sign-off, the views and
 the own checks have not run on top E, so the top is not signed off on the
-mended RTL and the new grid. The partition's sign-off run on the same
-database is running beside the top's flow.
+mended RTL and the new grid.

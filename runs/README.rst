@@ -41,6 +41,7 @@ run   record                                level         stage       WNS    TNS
 18    18_eleventh_pass (D, PASS)            gconv_engine  final       +8.4   0         +5.0    0         0      6,189       212ba27
 19    19_release_run (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       d6d0237
 19    19_release_run                        gconv_engine  route       -16.8  -24.0     -8.3    0         0      \-          d6d0237
+20    20_twelfth_pass (PASS)                group_bank    final       +12.4  0         +4.1    0         0      7,712       c11ad01
 20    20_twelfth_pass (E)                   gconv_engine  groute      -43.5  \-        +15.0   0         \-     \-          827f501
 ====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
 
@@ -83,7 +84,9 @@ row. Rows 19 are the release run from a clean checkout on a new machine:
 the partition's sign-off run beside the top's flow, on the partition
 database that record 15 signed off (the same MD5), and the top's detailed
 route, which repeated record 16's, with its figures from the ECO's extraction before the ECO
-as for row 16 (func, worst of SS and FF). Row 20 is top E, the top with
-the mended APB bridge and the shared bump array, at global route: the
-flow's own figures after the func guard (hold the worst of the three modes
-at FF).
+as for row 16 (func, worst of SS and FF). Rows 20 are the partition's
+sign-off run on the files of commit c11ad01 (the bench with the new run
+core_reset_sweep), on the database that record 15 signed off, and top E,
+the top with the mended APB bridge and the shared bump array, at global
+route: the flow's own figures after the func guard (hold the worst of the
+three modes at FF).
