@@ -13,7 +13,7 @@ operation in Grouped-convolution engine specification.
 The partition is signed off. The top is not signed off on the present RTL
 and power grid: top E, with the APB bridge mended at a core reset and the
 top fed from one bump array at 50 um pitch shared by the two supplies, has
-reached detailed route (run record 20). The figures below are top D's
+reached the ECO and still misses setup (run record 20). The figures below are top D's
 unless they name top E, and top D was built from the RTL and grid before
 those changes. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so

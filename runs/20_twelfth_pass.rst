@@ -207,10 +207,68 @@ against -0.03 ps for top E). It was dropped and is not in the flow.
    :width: 640
    :alt: Top E after global route
 
+Detailed route and the ECO's functional pass
+--------------------------------------------
+
+Detailed route at 12 threads ended clean:
+
+.. code-block:: text
+
+   violations after the first iteration 11,263, 0 at the end
+   Total wire length = 842346 um
+   cpu time = 09:02:16, elapsed time = 00:57:46, peak = 23002.00 (MB)
+
+The ECO's functional pass (``reports/eco.txt`` and its log):
+
+.. code-block:: text
+
+   routed: setup WNS -96.5 ps, TNS -536.3 ps, hold WNS -8.9 ps, 1 pins over 310 ps
+   column 0: partition pins plus view 57.2 ps from the core registers (620.3 ps), -3 delay cells of 19.3 ps
+   column 1: partition pins plus view 43.2 ps from the core registers (617.8 ps), -2 delay cells of 19.7 ps
+   column 2: partition pins plus view 35.0 ps from the core registers (594.7 ps), -2 delay cells of 20.3 ps
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   repair_timing: WNS -96.506 ps at the start, 11.137 ps at the end (5 resized, 1 cloned)
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   nets rerouted: 32
+   detailed route: 0 violations, elapsed 1 h 03 min
+
+The stage's own report (``flow/gconv_engine/report.tcl``) on the pass's
+database with the extraction that the next pass wrote:
+
+.. code-block:: text
+
+   10_eco_func, mode func, corner slow: setup WNS -105.1 ps, TNS -623.2 ps, hold WNS 24.5 ps
+   10_eco_func, mode func, corner fast: setup WNS 195.9 ps, hold WNS 4.0 ps
+
+The worst paths run from u_swap_control/running_phase[1] to the per-column
+layer_source_bank registers (-105.1, -103.9 and -102.5 ps), with the same
+cells before and after the pass:
+
+.. code-block:: text
+
+   609.8  launch clock at running_phase[1]
+    98.4  clock to output, then 52.9 in a wire buffer
+   207.1  OR4x2 (SLVT) driving 25.7 fF
+   171.6  OR3x2 (SLVT)
+   349.7  eight more stages, four of them wire buffers
+   509.9  capture clock at layer_source_bank[3], with 43.3 of reconvergence credit
+  -105.1  slack
+
+Two things make it: the capture clock of the column registers is 100 ps
+earlier than the launch, and the ECO's column balance took two or three
+delay cells of about 20 ps out of columns 0 to 2 for the partitions' pins.
+The pass's setup repair then worked on wire load models (EST-0027), not on
+the extraction, and read +11.1 ps where the database it left reads
+-105.1 ps. Top D's pass had a routed WNS of -16.8 ps to repair (record 17),
+so the same blind repair did not show there. The repair must work on
+parasitics that follow the routing before top E can close.
+
 Not run yet
 -----------
 
-At the time of writing the top's detailed route is running. The ECO, the
-threshold-voltage stage, finish and GDS, the top's sign-off, the views and
-the own checks have not run on top E, so the top is not signed off on the
-mended RTL and the new grid.
+The session ended in the ECO's shift pass at SS. The remaining ECO passes,
+the threshold-voltage stage, finish and GDS, the top's sign-off (with its
+crossing check on the mended bridge), the views, the scan shift and
+four-state simulations and the other own checks have not run on top E, so
+the top is not signed off on the mended RTL and the new grid. Its setup
+miss after the functional pass is open.

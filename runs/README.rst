@@ -7,43 +7,45 @@ and area is the standard-cell area. A dash means that the stage did not produce
 the figure. Each record beside this file gives the tool's lines and the
 decision taken.
 
-====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
-run   record                                level         stage       WNS    TNS       hold    overflow  DRC    area (um2)  commit
-====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
-01    01_partition_trial_synthesis          group_bank    synthesis   \-     \-        \-      \-        \-     7,020       6171158
-02    02_partition_placement                group_bank    placement   +0.3   0         0.0     \-        \-     8,380       6171158
-03    03_partition_booth_trial              group_bank    placement   +5.8   0         \-      \-        \-     \-          6171158
-04    04_top_trial_synthesis_and_placement  gconv_engine  placement   -0.87  -1.50     \-      \-        \-     \-          c2bec2a
-05    05_partition_first_full_pass          group_bank    final       +5.7   0         +4.2    0         0      7,832       38531a0
-06    06_top_first_full_pass                gconv_engine  final       -93.2  -404.3    -117.1  0         0      5,247       c17dbfd
-07    07_second_pass                        gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       5955bbc
-07    07_second_pass (repeated, OPEN)       gconv_engine  final       -7.1   -24.2     -11.7   0         0      5,309       80c4363
-08    08_third_pass (not in the flow)       gconv_engine  eco         +0.3   0         -5.8    0         242    \-          5fea267
-09    09_bench_cases                        both          RTL bench   \-     \-        \-      \-        \-     \-          8a0249f
-10    10_staggered_scan_simulation          both          final       \-     \-        \-      \-        \-     \-          82f51e6
-11    11_fourth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       97842eb
-11    11_fourth_pass                        gconv_engine  groute      -27.5  \-        +14.3   0         \-     6,261       7c67593
-11    11_fourth_pass                        gconv_engine  route       -33.3  -70.2     +6.5    0         0      \-          7c67593
-12    12_fifth_pass (PASS)                  group_bank    final       +12.4  0         +4.1    0         0      7,712       78c58ba
-12    12_fifth_pass                         gconv_engine  groute      -44.0  -4241.4   +14.3   0         \-     \-          fa41858
-12    12_fifth_pass (FAIL: ir, sdc)         gconv_engine  final       +9.4   0         +5.3    0         \-     5,727       65c6021
-13    13_sixth_pass                         gconv_engine  groute      -24.5  -219.3    +14.3   0         \-     \-          99aa720
-13    13_sixth_pass                         gconv_engine  route       0      0         +6.7    0         0      \-          99aa720
-14    14_seventh_pass (A, FAIL)             gconv_engine  final       +10.7  0         +4.8    0         \-     5,780       7d0ca57
-14    14_seventh_pass (B)                   gconv_engine  groute      -69.8  -398.0    +12.5   0         \-     \-          159d494
-14    14_seventh_pass (B)                   gconv_engine  route       -5.5   -8.7      +7.5    0         0      5,799       159d494
-15    15_eighth_pass (B, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       159d494
-15    15_eighth_pass (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       ed7bd4c
-15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3   0         +5.3    0         0      5,799       ed7bd4c
-16    16_ninth_pass (D)                     gconv_engine  groute      -17.6  \-        +14.9   0         \-     \-          89cb87d
-16    16_ninth_pass (D)                     gconv_engine  route       -16.8  \-        -8.3    0         0      \-          89cb87d
-17    17_tenth_pass (D)                     gconv_engine  eco         \-     \-        \-      \-        0      \-          932f033
-18    18_eleventh_pass (D, PASS)            gconv_engine  final       +8.4   0         +5.0    0         0      6,189       212ba27
-19    19_release_run (PASS)                 group_bank    final       +12.4  0         +4.1    0         0      7,712       d6d0237
-19    19_release_run                        gconv_engine  route       -16.8  -24.0     -8.3    0         0      \-          d6d0237
-20    20_twelfth_pass (PASS)                group_bank    final       +12.4  0         +4.1    0         0      7,712       c11ad01
-20    20_twelfth_pass (E)                   gconv_engine  groute      -43.5  \-        +15.0   0         \-     \-          827f501
-====  ====================================  ============  ==========  =====  ========  ======  ========  =====  ==========  =======
+====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
+run   record                                level         stage       WNS     TNS       hold    overflow  DRC    area (um2)  commit
+====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
+01    01_partition_trial_synthesis          group_bank    synthesis   \-      \-        \-      \-        \-     7,020       6171158
+02    02_partition_placement                group_bank    placement   +0.3    0         0.0     \-        \-     8,380       6171158
+03    03_partition_booth_trial              group_bank    placement   +5.8    0         \-      \-        \-     \-          6171158
+04    04_top_trial_synthesis_and_placement  gconv_engine  placement   -0.87   -1.50     \-      \-        \-     \-          c2bec2a
+05    05_partition_first_full_pass          group_bank    final       +5.7    0         +4.2    0         0      7,832       38531a0
+06    06_top_first_full_pass                gconv_engine  final       -93.2   -404.3    -117.1  0         0      5,247       c17dbfd
+07    07_second_pass                        gconv_engine  final       -7.1    -24.2     -11.7   0         0      5,309       5955bbc
+07    07_second_pass (repeated, OPEN)       gconv_engine  final       -7.1    -24.2     -11.7   0         0      5,309       80c4363
+08    08_third_pass (not in the flow)       gconv_engine  eco         +0.3    0         -5.8    0         242    \-          5fea267
+09    09_bench_cases                        both          RTL bench   \-      \-        \-      \-        \-     \-          8a0249f
+10    10_staggered_scan_simulation          both          final       \-      \-        \-      \-        \-     \-          82f51e6
+11    11_fourth_pass (PASS)                 group_bank    final       +12.4   0         +4.1    0         0      7,712       97842eb
+11    11_fourth_pass                        gconv_engine  groute      -27.5   \-        +14.3   0         \-     6,261       7c67593
+11    11_fourth_pass                        gconv_engine  route       -33.3   -70.2     +6.5    0         0      \-          7c67593
+12    12_fifth_pass (PASS)                  group_bank    final       +12.4   0         +4.1    0         0      7,712       78c58ba
+12    12_fifth_pass                         gconv_engine  groute      -44.0   -4241.4   +14.3   0         \-     \-          fa41858
+12    12_fifth_pass (FAIL: ir, sdc)         gconv_engine  final       +9.4    0         +5.3    0         \-     5,727       65c6021
+13    13_sixth_pass                         gconv_engine  groute      -24.5   -219.3    +14.3   0         \-     \-          99aa720
+13    13_sixth_pass                         gconv_engine  route       0       0         +6.7    0         0      \-          99aa720
+14    14_seventh_pass (A, FAIL)             gconv_engine  final       +10.7   0         +4.8    0         \-     5,780       7d0ca57
+14    14_seventh_pass (B)                   gconv_engine  groute      -69.8   -398.0    +12.5   0         \-     \-          159d494
+14    14_seventh_pass (B)                   gconv_engine  route       -5.5    -8.7      +7.5    0         0      5,799       159d494
+15    15_eighth_pass (B, FAIL: levels)      gconv_engine  final       +7.3    0         +5.3    0         0      5,799       159d494
+15    15_eighth_pass (PASS)                 group_bank    final       +12.4   0         +4.1    0         0      7,712       ed7bd4c
+15    15_eighth_pass (C, FAIL: levels)      gconv_engine  final       +7.3    0         +5.3    0         0      5,799       ed7bd4c
+16    16_ninth_pass (D)                     gconv_engine  groute      -17.6   \-        +14.9   0         \-     \-          89cb87d
+16    16_ninth_pass (D)                     gconv_engine  route       -16.8   \-        -8.3    0         0      \-          89cb87d
+17    17_tenth_pass (D)                     gconv_engine  eco         \-      \-        \-      \-        0      \-          932f033
+18    18_eleventh_pass (D, PASS)            gconv_engine  final       +8.4    0         +5.0    0         0      6,189       212ba27
+19    19_release_run (PASS)                 group_bank    final       +12.4   0         +4.1    0         0      7,712       d6d0237
+19    19_release_run                        gconv_engine  route       -16.8   -24.0     -8.3    0         0      \-          d6d0237
+20    20_twelfth_pass (PASS)                group_bank    final       +12.4   0         +4.1    0         0      7,712       c11ad01
+20    20_twelfth_pass (E)                   gconv_engine  groute      -43.5   \-        +15.0   0         \-     \-          827f501
+20    20_twelfth_pass (E)                   gconv_engine  route       -96.5   -536.3    -8.9    0         0      \-          827f501
+20    20_twelfth_pass (E)                   gconv_engine  eco         -105.1  -623.2    +4.0    0         0      \-          827f501
+====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
 figures come from a partial sign-off run on a database with routing
@@ -89,4 +91,7 @@ sign-off run on the files of commit c11ad01 (the bench with the new run
 core_reset_sweep), on the database that record 15 signed off, and top E,
 the top with the mended APB bridge and the shared bump array, at global
 route: the flow's own figures after the func guard (hold the worst of the
-three modes at FF).
+three modes at FF), after detailed route on the ECO stage's extraction
+before the ECO (func, worst of SS and FF), and after the ECO's functional
+pass on the next pass's extraction (func, setup at SS and hold at FF), with
+the route's violation count for both.

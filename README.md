@@ -26,10 +26,10 @@ since (record 20). The top is not signed off on the present RTL and power
 grid. Top D passed in run record 18 (SIGNOFF PASS, with every own check)
 on the RTL and grid before commits c11ad01 and 827f501, which mend the APB
 bridge at a core reset and feed the top from one bump array at 50 um pitch
-shared by the two supplies. Its layout, top E, had reached detailed route
-when this was written (run record 20): global route ended with no overflow
-and setup -43.5 ps (func, SS) against top D's -17.6 ps. The top rows of the
-table below are top D's unless they name top E.
+shared by the two supplies. Its layout, top E, reached the ECO's shift pass
+in run record 20: it routed with no violation, but after the ECO's
+functional pass it misses setup by 105.1 ps (func, SS, on extraction). The
+top rows of the table below are top D's unless they name top E.
 
 Top D is top C's tree database with the data-slew fix at global route (a
 second repair of the long nets on an estimate with 1.5 times the wire
@@ -48,7 +48,7 @@ after the ECO now routes every such net (record 18).
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
 | top timing at global route (flow's own) | met | top D: setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow. Top E: setup -43.5 ps, hold +15.0 ps, no overflow | 16 (top D), 20 (top E) | 89cb87d, 827f501 |
-| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps | 16 and 18 (top D) | 89cb87d, 212ba27 |
+| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup -96.5 ps before the ECO, -105.1 ps after its functional pass | 16 and 18 (top D), 20 (top E) | 89cb87d, 212ba27, 827f501 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -72,16 +72,21 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 No sign-off item is pending, and `signoff/pending` has no row. The top is
 not signed off on the present RTL and grid. Still open:
 
-- Top E (run record 20) has not run past detailed route: the ECO, the
-  threshold-voltage stage, finish and GDS, its sign-off, the views and the
-  own checks are still to run. It left global route at setup -43.5 ps
-  (func, SS), 26 ps worse than top D, on paths from weight_load_valid into
-  the weight-load port's credit counters: five gates after the input
-  buffer, with the input delay counted from a reference register's clock
-  pin at late delays and the capture clock at early delays over the same
-  trunk, with no reconvergence credit (record 20). Whether top D's netlist
-  had a shorter path there was not checked. The functional IR figure of the new grid is an estimate from
-  the power-grid stage with the partitions alone until sign-off reads it.
+- Top E (run record 20) has run to the ECO's shift pass. After the
+  functional pass it misses setup by 105.1 ps at SS on extraction, from
+  u_swap_control/running_phase[1] to the per-column layer_source_bank
+  registers, whose clocks come 100 ps earlier. The pass's setup repair ran
+  on wire load models (EST-0027) and read +11.1 ps, so it left the path
+  as it was; it must work on parasitics that follow the routing. At global
+  route top E read -43.5 ps, 26 ps worse than top D, on paths from
+  weight_load_valid into the weight-load port's credit counters, where the
+  input delay counts from a reference register's clock pin at late delays
+  and the capture clock takes early delays over the same trunk with no
+  reconvergence credit. The remaining ECO passes, the stages after them,
+  the top's sign-off (with its crossing check on the mended bridge) and
+  the own checks have not run on top E. Its functional IR figure is an
+  estimate from the power-grid stage with the partitions alone until
+  sign-off reads it.
 - Release 1.0 is not marked, because `make signoff` from an empty build
   folder has not run to its end on the present commit. It takes longer than
   a session (about 15 hours, run record 19).
