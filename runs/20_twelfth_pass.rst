@@ -262,7 +262,7 @@ the extraction, and read +11.1 ps where the database it left reads
 -105.1 ps. Top D's pass had a routed WNS of -16.8 ps to repair (record 17),
 so the same blind repair did not show there. The repair must work on
 parasitics that follow the routing before top E can close. A probe on the
-routed database gave a first lead: after ``global_route
+routed database shows where to start: after ``global_route
 -start_incremental``, the global-route estimate reads -82.1 ps against the
 extraction's -96.5 ps, but ``repair_timing`` on that estimate stopped with
 GRT-0228 (edge usage 65535 against a limit of 3300 at one edge).

@@ -69,7 +69,7 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-No sign-off item is pending, and `signoff/pending` has no row. The top is
+No sign-off item is pending, and there is no `signoff/pending`. The top is
 not signed off on the present RTL and grid. Still open:
 
 - Top E (run record 20) has run to the ECO's shift pass. After the
