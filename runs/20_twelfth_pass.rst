@@ -261,11 +261,16 @@ The pass's setup repair then worked on wire load models (EST-0027), not on
 the extraction, and read +11.1 ps where the database it left reads
 -105.1 ps. Top D's pass had a routed WNS of -16.8 ps to repair (record 17),
 so the same blind repair did not show there. The repair must work on
-parasitics that follow the routing before top E can close. A probe on the
+parasitics that follow the routing before top E can close. The miss stands
+in ``signoff/pending`` until a sign-off run reads it. A probe on the
 routed database shows where to start: after ``global_route
 -start_incremental``, the global-route estimate reads -82.1 ps against the
 extraction's -96.5 ps, but ``repair_timing`` on that estimate stopped with
 GRT-0228 (edge usage 65535 against a limit of 3300 at one edge).
+
+.. image:: gconv_engine/20_eco_func.png
+   :width: 640
+   :alt: Top E after the ECO's functional pass
 
 Not run yet
 -----------

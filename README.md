@@ -69,8 +69,9 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-No sign-off item is pending, and there is no `signoff/pending`. The top is
-not signed off on the present RTL and grid. Still open:
+One sign-off item is pending in `signoff/pending`: top E's functional
+setup, the first item below. The top is not signed off on the present RTL
+and grid. Still open:
 
 - Top E (run record 20) has run to the ECO's shift pass. After the
   functional pass it misses setup by 105.1 ps at SS on extraction, from
