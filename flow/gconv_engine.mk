@@ -101,7 +101,8 @@ $(GCONV_STAMPS)/groute: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/global_route.tcl $(GCONV_FLOW)/north_inputs.tcl \
 		$(GCONV_FLOW)/mode_repair.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC)
 $(GCONV_STAMPS)/route: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl $(GCONV_FLOW)/north_inputs.tcl
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl $(GCONV_FLOW)/north_inputs.tcl $(GCONV_SDC) \
+		$(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/eco: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl \

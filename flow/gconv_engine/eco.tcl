@@ -34,7 +34,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Parasitics
 # The stage's own extraction, written by a session of its own so that this
-# database keeps the router's patches.
+# database keeps the router's patches. The repairs below estimate the nets
+# that they change at placement and keep the extraction on the rest: with no
+# estimate made first, repair_timing fell back to wire load models (EST-0027)
+# for the whole design, read +11.1 ps where the extraction read -96.5 ps, and
+# changed nothing (run record 20). The global-route estimate cannot serve: in
+# an incremental session the setup repair stopped with GRT-0228, and a full
+# global route of a routed database routes none of its nets. That global
+# route is still made first: without the router set up, the setup repair's
+# rebuffering stopped with a segmentation fault (in makeBufferedNetGroute).
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -121,7 +132,6 @@ if {$north_rule ne "NULL"} {
 }
 
 # Repair
-global_route -start_incremental
 if {$unbalanced} {
     column_rebalance $offsets 12.0 $report
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
@@ -131,6 +141,13 @@ if {$repair_nets || !$timing_met} {
     # Repairs add cells, so the fillers come out and the new and resized
     # cells are legalized; every other cell is locked meanwhile.
     remove_fillers
+    # Taking the fillers out leaves the estimate inconsistent: the repairs
+    # then stopped with EST-0104 until it was made again. The extraction is
+    # read once more over it, for the nets that it has.
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
 if {$repair_nets} {
     # Slew, in the functional pass (ECO_SLEW)
@@ -223,7 +240,13 @@ foreach name $north_ruled {
         $net setNonDefaultRule $north_rule
     }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_$prefix.rpt
+# The global route takes only the nets without wires, so it routes the changed
+# nets alone and leaves every routed net as it is (31 nets of 31 in a trial of
+# this pass on top E's routed database, run record 21). It replaces an
+# incremental session, in which a placement estimate is refused (EST-0104).
+# Layers go by resistance, as at the route stage.
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_$prefix.rpt \
+    -resistance_aware -verbose
 
 # Decap and fill back ahead of routing, as in the route stage
 # The placer matches each gap's threshold implant, so every flavour is offered.
@@ -247,9 +270,11 @@ if {[dict size $touched]} {
     puts $report "no net changed, so the detailed route is skipped"
 }
 
-estimate_parasitics -global_routing
-puts $report [format "after the ECO (global-route estimate): setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
-    [slack_ps max] [slack_ps min] [sta::max_slew_violation_count]]
+# The pass's result is read on the next extraction: an estimate here mixes
+# extracted and estimated nets (top E's first pass read hold -148.7 ps on it,
+# where its extraction read +4.0 ps at FF, run record 20).
+puts $report [format "after the repairs (placement estimate on the changed nets): setup WNS %.1f ps, hold WNS %.1f ps" \
+    [slack_ps max] [slack_ps min]]
 close $report
 puts [exec cat $reports/$prefix.txt]
 
