@@ -124,7 +124,7 @@ set north_ruled {}
 if {$north_rule ne "NULL"} {
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "north_input_spacing"} {
+        if {$rule ne "NULL" && [$rule getId] == [$north_rule getId]} {
             lappend north_ruled [$net getName]
             $net setNonDefaultRule NULL
         }
@@ -259,9 +259,8 @@ foreach flavor $vt_tags {
 filler_placement $fill_masters
 global_connect
 
-# A repair that changed no cell (the hold repair of top D's shift pass at FF
-# found 4 endpoints within its margin and left them) needs no detailed
-# route, which takes about an hour a pass here (run record 17).
+# A pass that changed no net needs no detailed route, which takes about an
+# hour a pass here (run record 17).
 if {[dict size $touched]} {
     set_thread_count $::env(ECO_ROUTE_THREADS)
     eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
