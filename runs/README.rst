@@ -45,6 +45,8 @@ run   record                                level         stage       WNS     TN
 20    20_twelfth_pass (E)                   gconv_engine  groute      -43.5   \-        +15.0   0         \-     \-          827f501
 20    20_twelfth_pass (E)                   gconv_engine  route       -96.5   -536.3    -8.9    0         0      \-          827f501
 20    20_twelfth_pass (E)                   gconv_engine  eco         -105.1  -623.2    +4.0    0         0      \-          827f501
+21    21_thirteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          3d2ca56
+21    21_thirteenth_pass (E)                gconv_engine  eco         +10.9   0         +5.7    0         0      \-          9a53d40
 ====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -94,4 +96,10 @@ route: the flow's own figures after the func guard (hold the worst of the
 three modes at FF), after detailed route on the ECO stage's extraction
 before the ECO (func, worst of SS and FF), and after the ECO's functional
 pass on the next pass's extraction (func, setup at SS and hold at FF), with
-the route's violation count for both.
+the route's violation count for both. Rows 21 are top E again, from the same
+global-route database, with the route stage's global route made with the
+functional constraints loaded and layers chosen by resistance: after
+detailed route on the ECO stage's extraction before the ECO (func, worst of
+SS and FF), and after the ECO's functional pass, whose repairs now work on
+the extraction, on the next pass's extraction (func, setup at SS and hold
+at FF). Neither has a sign-off run.

@@ -26,10 +26,15 @@ since (record 20). The top is not signed off on the present RTL and power
 grid. Top D passed in run record 18 (SIGNOFF PASS, with every own check)
 on the RTL and grid before commits c11ad01 and 827f501, which mend the APB
 bridge at a core reset and feed the top from one bump array at 50 um pitch
-shared by the two supplies. Its layout, top E, reached the ECO's shift pass
-in run record 20: it routed with no violation, but after the ECO's
-functional pass it misses setup by 105.1 ps (func, SS, on extraction). The
-top rows of the table below are top D's unless they name top E.
+shared by the two supplies. Its layout, top E, missed setup by 105.1 ps
+after the ECO's functional pass in run record 20. Run record 21 found the
+cause at the route stage, whose global route ran without a timer and put
+long nets of the critical paths on M2, and mended it together with the
+ECO's repairs, which had worked on wire load models. From the same
+global-route database top E then routed with setup +6.2 ps (SS) and, after
+the ECO's functional pass, +10.9 ps (SS) with hold +5.7 ps (FF), on the
+flow's extraction. Its remaining ECO passes, finish and sign-off have not
+run. The top rows of the table below are top D's unless they name top E.
 
 Top D is top C's tree database with the data-slew fix at global route (a
 second repair of the long nets on an estimate with 1.5 times the wire
@@ -48,7 +53,7 @@ after the ECO now routes every such net (record 18).
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
 | top timing at global route (flow's own) | met | top D: setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow. Top E: setup -43.5 ps, hold +15.0 ps, no overflow | 16 (top D), 20 (top E) | 89cb87d, 827f501 |
-| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup -96.5 ps before the ECO, -105.1 ps after its functional pass | 16 and 18 (top D), 20 (top E) | 89cb87d, 212ba27, 827f501 |
+| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup +6.2 ps and hold -3.9 ps (SS) before the ECO; after its functional pass setup +10.9 ps (SS) and hold +5.7 ps (FF), func | 16 and 18 (top D), 21 (top E) | 89cb87d, 212ba27, 9a53d40 |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
@@ -69,25 +74,27 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-One sign-off item is pending in `signoff/pending`: top E's functional
-setup, the first item below. The top is not signed off on the present RTL
+No sign-off item is pending in `signoff/pending`: the row for top E's
+functional setup miss of record 20 was taken out once the flow's extraction
+read the path met (record 21). The top is not signed off on the present RTL
 and grid. Still open:
 
-- Top E (run record 20) has run to the ECO's shift pass. After the
-  functional pass it misses setup by 105.1 ps at SS on extraction, from
-  u_swap_control/running_phase[1] to the per-column layer_source_bank
-  registers, whose clocks come 100 ps earlier. The pass's setup repair ran
-  on wire load models (EST-0027) and read +11.1 ps, so it left the path
-  as it was; it must work on parasitics that follow the routing. At global
-  route top E read -43.5 ps, 26 ps worse than top D, on paths from
-  weight_load_valid into the weight-load port's credit counters, where the
-  input delay counts from a reference register's clock pin at late delays
-  and the capture clock takes early delays over the same trunk with no
-  reconvergence credit. The remaining ECO passes, the stages after them,
-  the top's sign-off (with its crossing check on the mended bridge) and
-  the own checks have not run on top E. Its functional IR figure is an
-  estimate from the power-grid stage with the partitions alone until
-  sign-off reads it.
+- Top E (run record 21) has run to the ECO's shift pass at SS again. After
+  the functional pass it meets setup and hold on the flow's extraction
+  (+10.9 ps at SS, +5.7 ps at FF, func). The remaining ECO passes, the
+  stages after them, the top's sign-off (with its crossing check on the
+  mended bridge) and the own checks have not run on top E. Its functional
+  IR figure is an estimate from the power-grid stage with the partitions
+  alone until sign-off reads it.
+- At global route top E read -43.5 ps, 26 ps worse than top D, on paths
+  from weight_load_valid into the weight-load port's credit counters, where
+  the input delay counts from a reference register's clock pin at late
+  delays and the capture clock takes early delays over the same trunk with
+  no reconvergence credit (record 20). The route stage's new global route
+  (record 21) read -14.8 ps on its estimate, and the routed design +6.2 ps
+  on extraction. The global-route stage itself still routes without
+  `-resistance_aware`, so its estimate reads long nets on lower layers than
+  the route stage gives them.
 - Release 1.0 is not marked, because `make signoff` from an empty build
   folder has not run to its end on the present commit. It takes longer than
   a session (about 15 hours, run record 19).
@@ -97,23 +104,26 @@ and grid. Still open:
   offers weight beats but cuts no LOAD, so weight_load_ready cannot rise;
   and it bounds the cut write's wait states only by the bench's general
   limit of 200 cycles.
-- The ECO's test for a changed net misses a net that an incremental
-  global route leaves without its wire (record 18, design review case R).
-  The stage `10_eco_wires` after the ECO routes such nets; the test in
-  `flow/gconv_engine/eco.tcl` is not mended.
-- Known faults in `flow/gconv_engine/eco.tcl`:
-  its comment on the skipped detailed route gives the shift pass at FF as
-  a repair that changed no cell, which is wrong (record 17); its
-  dont_touch loop around the slew repair repeats the one in
-  `global_route.tcl`; and it names the north-edge spacing rule again where
-  it could use the rule it has looked up.
+- The ECO's test for a changed net missed a net that an incremental
+  global route left without its wire (record 18, design review case R).
+  The ECO no longer routes incrementally: a full global route of the nets
+  without wires follows its repairs (record 21). The stage `10_eco_wires`
+  after the ECO still routes any net left without wires; whether any is
+  left has not been read on top E yet.
+- Known faults in `flow/gconv_engine/eco.tcl`: its dont_touch loop around
+  the slew repair repeats the one in `global_route.tcl`, and the last line
+  of its report, labelled as a placement estimate on the changed nets, is
+  read after the detailed route on an estimate of the whole design and
+  means nothing (record 21). Each is left until the file next changes,
+  since an edit redoes every ECO pass.
 - Four pins stay over 320 ps on the global-route estimate of top D,
   because their nets come over the limit after the stage's last long-net
   repair; one more repair at the end of the stage mended them in a probe
   (record 17), but is not in the flow. The ECO's slew repair takes them
   after routing.
 - Each ECO pass with a change routes the whole block again: 1 h 12 min to
-  1 h 16 min a pass on top D at 8 threads (record 18).
+  1 h 16 min a pass on top D at 8 threads (record 18), 1 h 06 min for
+  top E's functional pass with 11 nets changed (record 21).
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
   At the release bars, which count the top's bench alone, partition
