@@ -155,3 +155,60 @@ detailed route's first two iterations over the whole die, for 11 nets.
 .. image:: gconv_engine/21_eco_func.png
    :width: 640
    :alt: Top E after the route stage's new global route and the ECO's functional pass
+
+ECO, shift passes
+-----------------
+
+Shift pass at SS (``reports/eco_shift_slow.txt`` and its log):
+
+.. code-block:: text
+
+   routed: setup WNS 855.3 ps, TNS 0.0 ps, hold WNS -23.1 ps, 0 pins over 310 ps
+   repair_timing -hold: 77 endpoints, WNS -23.141 ps, 1 hold buffer, after which its table read +5.2 ps on the mixed estimate
+   legalization: 80 cells moved, 19.0 um in all
+   global route: 165 nets routed; nets rerouted: 160
+   detailed route: 42 violations after its first iteration, 0 at the end, cpu 8:26:44, elapsed 1 h 07 min
+
+The global route found five nets without wires besides the 160 that the
+pass changed, left by the functional pass, and routed them with the rest.
+The stage's report on the pass's database, with the extraction that the
+next pass wrote:
+
+.. code-block:: text
+
+   10_eco_shift_slow, mode shift, corner slow: setup WNS 855.3 ps, hold WNS 3.5 ps, TNS 0.0 ps
+
+The shift pass at FF found 16 endpoints under its hold margin (worst
+-5.9 ps on its extraction), inserted 17 hold buffers and routed 34 nets
+globally, as many as it changed.
+
+The shift pass at FF (``reports/eco_shift_fast.txt``):
+
+.. code-block:: text
+
+   routed: setup WNS 985.8 ps, TNS 0.0 ps, hold WNS -5.9 ps, 0 pins over 310 ps
+   nets rerouted: 34
+   detailed route: 37 violations after its first iteration, 0 at the end, cpu 7:42:15, elapsed 1 h 01 min
+
+and the stage's report on its database, with the extraction that the next
+pass wrote:
+
+.. code-block:: text
+
+   10_eco_shift, mode shift, corner fast: setup WNS 985.8 ps, hold WNS 5.4 ps, TNS 0.0 ps
+
+Where the run stands
+--------------------
+
+The capture pass at SS read hold +3.3 ps at its worst (setup met), under
+its margin of 5 ps, and inserted 2 hold buffers; the run was stopped in
+that pass before its detailed route, to end the session between runs. Its
+database was not written, so the next run starts at that pass. The capture
+pass at FF, the stage for nets without wires, the threshold-voltage stage,
+finish, GDS, the views, the top's sign-off (with its crossing check on the
+mended bridge), the scan shift and four-state simulations and the other own
+checks have not run on top E. The top is not signed off.
+
+The functional figures above are the flow's own, on the extraction of the
+routed database that each pass writes (``flow/gconv_engine/extract.tcl``);
+sign-off's extraction read setup 7 ps worse than this one in record 07.

@@ -79,11 +79,12 @@ functional setup miss of record 20 was taken out once the flow's extraction
 read the path met (record 21). The top is not signed off on the present RTL
 and grid. Still open:
 
-- Top E (run record 21) has run to the ECO's shift pass at SS again. After
-  the functional pass it meets setup and hold on the flow's extraction
-  (+10.9 ps at SS, +5.7 ps at FF, func). The remaining ECO passes, the
-  stages after them, the top's sign-off (with its crossing check on the
-  mended bridge) and the own checks have not run on top E. Its functional
+- Top E (run record 21) has run to the ECO's capture pass at SS, which
+  was stopped before its detailed route. On the flow's extraction, after
+  each pass: func setup +10.9 ps (SS) and hold +5.7 ps (FF), shift hold
+  +3.5 ps (SS) and +5.4 ps (FF). The capture passes, the stages after them,
+  the top's sign-off (with its crossing check on the mended bridge) and
+  the own checks have not run on top E. Its functional
   IR figure is an estimate from the power-grid stage with the partitions
   alone until sign-off reads it.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
