@@ -53,7 +53,7 @@ after the ECO now routes every such net (record 18).
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
 | top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
 | top timing at global route (flow's own) | met | top D: setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow. Top E: setup -43.5 ps, hold +15.0 ps, no overflow | 16 (top D), 20 (top E) | 89cb87d, 827f501 |
-| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup +6.2 ps and hold -3.9 ps (SS) before the ECO; after its functional pass setup +10.9 ps (SS) and hold +5.7 ps (FF), func | 16 and 18 (top D), 21 (top E) | 89cb87d, 212ba27, 9a53d40 |
+| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup +6.2 ps and hold -3.9 ps (SS) before the ECO; after its functional pass setup +10.9 ps (SS) and hold +5.7 ps (FF), func | 16 and 18 (top D), 21 (top E) | 89cb87d, 212ba27, 3d2ca56 (route), 9a53d40 (ECO) |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
