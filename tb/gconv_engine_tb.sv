@@ -1085,7 +1085,12 @@ module gconv_engine_tb;
 
   // Core reset sweep: a COMMAND write meets a core reset of three core edges at each core cycle of
   // its access in turn. With or without PSLVERR, the reset must leave no trace of the write
-  // (Interface specification, sections APB access and Resets).
+  // (Interface specification, sections APB access and Resets): STATUS reads 0 at every read from
+  // the end of the write until a whole uncut run of the same command has had time to end after the
+  // reset, no handshake rises, the write and the next access end after the usual wait states, and
+  // bank B keeps its tile where the write ended with PSLVERR. Where the core answered before the
+  // reset, the command may have started and been cut, and the words that it writes are not valid
+  // (section Resets, partitions), so bank B is only read back there.
   localparam int SWEEP_POSITIONS = 48;
   localparam int SWEEP_RESET_EDGES = 3;
   localparam int SWEEP_WATCH_CYCLES = 120;
@@ -1102,6 +1107,11 @@ module gconv_engine_tb;
   int sweep_moved = 0;
   int sweep_errors = 0;
   int sweep_failed = 0;
+  int sweep_waits_max = 0;
+  int sweep_reads = 0;
+  int sweep_bank_changed = 0;
+  // Core cycles from the end of an uncut write of each command until STATUS reads 0
+  int sweep_run_cycles [string];
 
   always @(posedge core_clk)
     core_edge_time = $realtime;
@@ -1234,29 +1244,38 @@ module gconv_engine_tb;
     waits = last_apb_waits;
     if (error)
       sweep_errors++;
-    repeat (SWEEP_WATCH_CYCLES)
-      @(posedge core_clk);
+    if (waits > sweep_waits_max)
+      sweep_waits_max = waits;
 
-    // Next access and STATUS
-    apb_access(1'b0, ADDRESS_ID, 32'd0, value, id_error, 1'b0, {label, ", next access"});
-    read_status(status);
-    sweep_watch = 1'b0;
-
+    // Next access, then STATUS at every read until an uncut run of the command would have ended
+    // after the reset, and a while longer
     seen = "";
-    if (sweep_seen != "")
-      seen = {seen, "; ", sweep_seen, $sformatf(", %0d tile-in and %0d weight beats taken", tile_sent, weight_sent)};
+    apb_access(1'b0, ADDRESS_ID, 32'd0, value, id_error, 1'b0, {label, ", next access"});
     if (id_error || value != ID_VALUE)
       seen = {seen, $sformatf("; next access read ID %h with PSLVERR %0b", value, id_error)};
-    if (status != 32'd0) begin
-      seen = {seen, $sformatf("; STATUS %h", status)};
-      wait_idle(1'b0, label);
-    end
+    do begin
+      read_status(status);
+      sweep_reads++;
+      if (status != 32'd0) begin
+        seen = {seen, $sformatf("; STATUS %h %0d core cycles after the reset", status, core_cycles - sweep_release_cycle)};
+        wait_idle(1'b0, label);
+        break;
+      end
+    end while (core_cycles - sweep_release_cycle < sweep_run_cycles[kind] + SWEEP_WATCH_CYCLES);
+    sweep_watch = 1'b0;
+    if (sweep_seen != "")
+      seen = {seen, "; ", sweep_seen, $sformatf(", %0d tile-in and %0d weight beats taken", tile_sent, weight_sent)};
 
-    // Bank B after every LAYER position
+    // Bank B after every LAYER position, judged where the write ended with PSLVERR
     if (kind == "LAYER") begin
       sweep_check_bank(label, bank_seen);
       if (bank_seen != "") begin
-        seen = {seen, "; ", bank_seen};
+        if (error)
+          seen = {seen, "; ", bank_seen};
+        else begin
+          sweep_bank_changed++;
+          $display("%s: answered before the reset, so the cut layer's words are not valid: %s", label, bank_seen);
+        end
         sweep_load_bank({label, ", bank B reloaded"});
       end
     end
@@ -1270,10 +1289,35 @@ module gconv_engine_tb;
     end
   endtask
 
-  // TILE_IN (bank A, P = 4) and LAYER (g = 16, identity, source A, W = 0, P = 64) take turns at
-  // each position. The layer would write pixels 0 to 63 of bank B, which holds a known tile.
+  // Uncut run of a command: core cycles from the end of its write until STATUS reads 0, with
+  // every beat that it takes offered
+  task automatic sweep_uncut_run(input string kind, input logic [31:0] command, input int beats);
+    bit error;
+    longint written;
+    stream_clear();
+    for (int i = 0; i < beats; i++) begin
+      tile_beats[i] = random_word();
+      weight_beats[i] = 64'(random_word());
+    end
+    tile_total = kind == "TILE_IN" ? beats : 0;
+    weight_total = kind == "LOAD" ? beats : 0;
+    push_command(command, error);
+    written = core_cycles;
+    if (error)
+      fail($sformatf("core reset sweep: uncut %s ended with PSLVERR", kind));
+    wait_idle(1'b1, {"core reset sweep, uncut ", kind});
+    sweep_run_cycles[kind] = int'(idle_cycle - written);
+    $display("core reset sweep: uncut %s busy for %0d core cycles after its write", kind, sweep_run_cycles[kind]);
+  endtask
+
+  // TILE_IN (bank A, P = 4), LAYER (g = 16, identity, source A, W = 0, P = 64) and LOAD
+  // (partition 0, 8 words) take turns at each position, with tile-in and weight beats offered from
+  // the end of the reset. The layer would write pixels 0 to 63 of bank B, which holds a known tile.
   task automatic core_reset_sweep_run();
     string seen;
+    sweep_uncut_run("TILE_IN", tile_in_command(0, 4), 32);
+    sweep_uncut_run("LAYER", layer_command(3, 0, 0, 0, 64), 0);
+    sweep_uncut_run("LOAD", load_command(0, 0, 8), 8);
     sweep_load_bank("core reset sweep, bank B");
     sweep_check_bank("core reset sweep, bank B", seen);
     if (seen != "")
@@ -1281,9 +1325,18 @@ module gconv_engine_tb;
     for (int position = 0; position < SWEEP_POSITIONS; position++) begin
       sweep_position("TILE_IN", tile_in_command(0, 4), position);
       sweep_position("LAYER", layer_command(3, 0, 0, 0, 64), position);
+      sweep_position("LOAD", load_command(0, 0, 8), position);
     end
-    $display("core reset sweep: %0d positions of each command, %0d moved after an apb_clk edge, %0d writes ended with PSLVERR, %0d positions failed",
-             SWEEP_POSITIONS, sweep_moved, sweep_errors, sweep_failed);
+    // Every write cut by a reset ends after the usual wait states: no more than any access
+    // without a reset took in this run
+    if (sweep_waits_max > answer_waits_max) begin
+      sweep_failed++;
+      fail($sformatf("core reset sweep: a cut write took %0d wait states, an access without a reset at most %0d",
+                     sweep_waits_max, answer_waits_max));
+    end
+    $display("core reset sweep: %0d positions of each command, %0d moved after an apb_clk edge, %0d writes ended with PSLVERR, at most %0d wait states (%0d without a reset), %0d STATUS reads after the resets, bank B changed after %0d layers answered before the reset, %0d failures",
+             SWEEP_POSITIONS, sweep_moved, sweep_errors, sweep_waits_max, answer_waits_max, sweep_reads,
+             sweep_bank_changed, sweep_failed);
   endtask
 
   // APB reset cut into an access before pready, with an access started as the reset ends
