@@ -99,17 +99,18 @@ $(GCONV_STAMPS)/cts: FORCE
 
 $(GCONV_STAMPS)/groute: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/global_route.tcl $(GCONV_FLOW)/north_inputs.tcl \
-		$(GCONV_FLOW)/mode_repair.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC)
+		$(GCONV_FLOW)/eco_nets.tcl $(GCONV_FLOW)/mode_repair.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC)
 $(GCONV_STAMPS)/route: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/route.tcl $(GCONV_FLOW)/north_inputs.tcl $(GCONV_SDC) \
 		$(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/eco: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl \
+		$(GCONV_FLOW)/eco_nets.tcl $(GCONV_FLOW)/spef_without_nets.py \
 		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/eco_wires: FORCE
-	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_wires.tcl flow/eco_slew.tcl
+	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_wires.tcl flow/eco_slew.tcl $(GCONV_FLOW)/eco_nets.tcl
 
 $(GCONV_STAMPS)/vt: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_vt.tcl flow/eco_slew.tcl $(GCONV_FLOW)/apply_swaps.py $(GCONV_FLOW)/clock_report.tcl $(GCONV_FLOW)/extract.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
@@ -183,42 +184,64 @@ $(GCONV_BUILD)/9_groute.odb: $(GCONV_BUILD)/8_cts.odb $(GCONV_STAMPS)/groute
 $(GCONV_BUILD)/9_route.odb: $(GCONV_BUILD)/9_groute.odb $(GCONV_STAMPS)/route
 	$(GCONV_OPENROAD) $(GCONV_FLOW)/route.tcl > $(GCONV_BUILD)/logs/9_route.log 2>&1
 
-# Timing ECO on the routed database, one pass a mode, each from its own
-# extraction of the pass before. A pass without a violation passes the
-# database on unchanged. Slew is repaired in the functional pass only, by
-# repair_design on the nets of the pins over the limit alone (see eco.tcl):
-# on all 102 long spine nets of top B that repair left the detailed route at
-# 5,311 violations after its first pass (run record 15), and on top D's
-# routed database only one net (394.9 ps) and four pins at 320 to 324 ps
-# were left over 310 ps (run record 17). The threshold-voltage stage below
-# takes what is left.
+# Timing ECO on the routed database, in two rounds of one pass a mode. The
+# passes of a round work one after another on the extraction of the round's
+# first input, and only its last pass routes the nets that they changed, so
+# that a round costs one detailed route: each took about an hour however few
+# nets changed (run records 17 and 21), and top E's four passes with a
+# change took over four hours. The second round reads the first's result on
+# a new extraction and routes again only if it changes a net. A pass without
+# a violation passes the database on unchanged. Slew is repaired in the
+# functional passes only, by repair_design on the nets of the pins over the
+# limit alone (see eco.tcl): on all 102 long spine nets of top B that repair
+# left the detailed route at 5,311 violations after its first pass (run
+# record 15), and on top D's routed database only one net (394.9 ps) and
+# four pins at 320 to 324 ps were left over 310 ps (run record 17). The
+# threshold-voltage stage below takes what is left.
 GCONV_ECO_SLEW ?= 1
 GCONV_ECO_SLEW_LIMIT ?= 310
+# Extraction of a routed database for the round that starts from it
+define gconv_eco_extract
+	EXTRACT_DB=$(GCONV_BUILD)/$(1).odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/$(1).spef \
+		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(1).log 2>&1
+endef
 # The test modes take one corner a pass (see mode_repair.tcl): mode, input,
-# output, slew repair, corners, log name.
+# output, slew repair, corners, log name, the round's first input (whose
+# extraction the pass reads), routing (0 or 1), round.
 define gconv_eco
-	EXTRACT_DB=$(GCONV_BUILD)/$(2).odb EXTRACT_SPEF=$(GCONV_BUILD)/eco/$(2).spef \
-		$(GCONV_OPENROAD) $(GCONV_FLOW)/extract.tcl > $(GCONV_BUILD)/logs/10_extract_$(6).log 2>&1
 	ECO_MODE=$(1) ECO_INPUT=$(GCONV_BUILD)/$(2).odb ECO_OUTPUT=$(GCONV_BUILD)/$(3).odb \
-		ECO_SPEF=$(GCONV_BUILD)/eco/$(2).spef ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
+		ECO_SPEF=$(GCONV_BUILD)/eco/$(7).spef ECO_ROUTE=$(8) ECO_ROUND=$(9) ECO_LOG=$(GCONV_BUILD)/logs/10_eco_$(6).log \
 		ECO_SLEW=$(4) ECO_SLEW_LIMIT=$(GCONV_ECO_SLEW_LIMIT) ECO_CORNERS="$(5)" ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 		$(GCONV_OPENROAD) $(GCONV_FLOW)/eco.tcl > $(GCONV_BUILD)/logs/10_eco_$(6).log 2>&1
 endef
 
 # Each pass is a target of its own, so that a stopped run resumes at the
-# pass that it stopped in: each detailed route of top D's ECO took about an
-# hour (run record 17). A pass is redone when the pass before it or the
+# pass that it stopped in. A pass is redone when the pass before it or the
 # stage's inputs change.
+# First round, on the route stage's extraction
 $(GCONV_BUILD)/10_eco_func.odb: $(GCONV_BUILD)/9_route.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW),slow fast,func)
+	$(call gconv_eco_extract,9_route)
+	$(call gconv_eco,func,9_route,10_eco_func,$(GCONV_ECO_SLEW),slow fast,func,9_route,0,)
 $(GCONV_BUILD)/10_eco_shift_slow.odb: $(GCONV_BUILD)/10_eco_func.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,shift,10_eco_func,10_eco_shift_slow,0,slow,shift_slow)
+	$(call gconv_eco,shift,10_eco_func,10_eco_shift_slow,0,slow,shift_slow,9_route,0,)
 $(GCONV_BUILD)/10_eco_shift.odb: $(GCONV_BUILD)/10_eco_shift_slow.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,shift,10_eco_shift_slow,10_eco_shift,0,fast,shift_fast)
+	$(call gconv_eco,shift,10_eco_shift_slow,10_eco_shift,0,fast,shift_fast,9_route,0,)
 $(GCONV_BUILD)/10_eco_capture_slow.odb: $(GCONV_BUILD)/10_eco_shift.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow)
-$(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/10_eco_capture_slow.odb $(GCONV_STAMPS)/eco
-	$(call gconv_eco,capture,10_eco_capture_slow,10_eco,0,fast,capture_fast)
+	$(call gconv_eco,capture,10_eco_shift,10_eco_capture_slow,0,slow,capture_slow,9_route,0,)
+$(GCONV_BUILD)/10_eco_a.odb: $(GCONV_BUILD)/10_eco_capture_slow.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco,capture,10_eco_capture_slow,10_eco_a,0,fast,capture_fast,9_route,1,)
+# Second round, on the first round's extraction
+$(GCONV_BUILD)/10_eco_b_func.odb: $(GCONV_BUILD)/10_eco_a.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco_extract,10_eco_a)
+	$(call gconv_eco,func,10_eco_a,10_eco_b_func,$(GCONV_ECO_SLEW),slow fast,func_b,10_eco_a,0,b)
+$(GCONV_BUILD)/10_eco_b_shift_slow.odb: $(GCONV_BUILD)/10_eco_b_func.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco,shift,10_eco_b_func,10_eco_b_shift_slow,0,slow,shift_slow_b,10_eco_a,0,b)
+$(GCONV_BUILD)/10_eco_b_shift.odb: $(GCONV_BUILD)/10_eco_b_shift_slow.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco,shift,10_eco_b_shift_slow,10_eco_b_shift,0,fast,shift_fast_b,10_eco_a,0,b)
+$(GCONV_BUILD)/10_eco_b_capture_slow.odb: $(GCONV_BUILD)/10_eco_b_shift.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco,capture,10_eco_b_shift,10_eco_b_capture_slow,0,slow,capture_slow_b,10_eco_a,0,b)
+$(GCONV_BUILD)/10_eco.odb: $(GCONV_BUILD)/10_eco_b_capture_slow.odb $(GCONV_STAMPS)/eco
+	$(call gconv_eco,capture,10_eco_b_capture_slow,10_eco,0,fast,capture_fast_b,10_eco_a,1,b)
 # Nets that the passes left without wires are routed again (see
 # eco_wires.tcl), at the route stage's thread count, since nothing else runs
 # beside it.

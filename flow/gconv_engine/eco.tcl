@@ -4,11 +4,17 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/column_balance.tcl
+source [file dirname [info script]]/eco_nets.tcl
 set reports $build/reports
 
 # One pass a mode: ECO_MODE names the SDC, ECO_INPUT and ECO_OUTPUT the
-# databases, ECO_SPEF the input's own extraction.
+# databases, ECO_SPEF the extraction of the round's first input, ECO_ROUND
+# the round (empty for the first, which keeps the reports' plain names).
+# The passes of a round run one after another on one extraction, and only
+# the last (ECO_ROUTE 1) routes: the nets that the passes before it changed
+# have no wires, and are timed on placement estimates until then.
 set mode $::env(ECO_MODE)
+set route_pass [expr {$::env(ECO_ROUTE) ? 1 : 0}]
 # One corner a session in the test modes, whose clocks are generated at the
 # divider (see mode_repair.tcl); ECO_CORNERS names the corners.
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
@@ -16,7 +22,13 @@ set prefix [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
 if {[llength $corners] == 1} {
     append prefix _$corners
 }
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+    append prefix _$::env(ECO_ROUND)
+}
 read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+# Nets that earlier passes of the round changed
+set unwired [nets_without_wires $block]
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [set ${corner}_libs] {
@@ -43,11 +55,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global route of a routed database routes none of its nets. That global
 # route is still made first: without the router set up, the setup repair's
 # rebuffering stopped with a segmentation fault (in makeBufferedNetGroute).
+# Nets that an earlier pass of the round changed are left out of the
+# extraction, which holds them as they were before it, and keep their
+# estimate.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50
 estimate_parasitics -placement
+set spef $::env(ECO_SPEF)
+if {[llength $unwired]} {
+    set spef $build/eco/${prefix}_input.spef
+    spef_without_nets $::env(ECO_SPEF) $unwired $spef
+}
 foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
+    read_spef -corner $corner $spef
 }
 
 proc slack_ps {min_max} {
@@ -62,6 +82,7 @@ set slew_pins [eco_slew_pins]
 set repair_slew [expr {$::env(ECO_SLEW) ? 1 : 0}]
 
 set report [open $reports/$prefix.txt w]
+puts $report "nets without wires from earlier passes of the round: [llength $unwired]"
 puts $report [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over %s ps" \
     [slack_ps max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack_ps min] [llength $slew_pins] $::env(ECO_SLEW_LIMIT)]
 report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 5 -digits 1 > $reports/${prefix}_setup_before.txt
@@ -85,15 +106,14 @@ if {$mode eq "func"} {
         }
     }
 }
-if {$timing_met && !$unbalanced && !($repair_slew && [llength $slew_pins])} {
-    puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the routed database passes unchanged"
+if {$timing_met && !$unbalanced && !($repair_slew && [llength $slew_pins]) && !($route_pass && [llength $unwired])} {
+    puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the database passes unchanged"
     close $report
     write_db $::env(ECO_OUTPUT)
     exit
 }
 
 # Snapshot of placement and connectivity
-set block [ord::get_db_block]
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -146,7 +166,7 @@ if {$repair_nets || !$timing_met} {
     # read once more over it, for the nets that it has.
     estimate_parasitics -placement
     foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF)
+        read_spef -corner $corner $spef
     }
 }
 if {$repair_nets} {
@@ -166,17 +186,7 @@ if {$repair_nets} {
             dict set slew_nets [$net getName] $net
         }
     }
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $slew_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held $net
-        }
-    }
-    repair_design
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
+    repair_design_on_nets $slew_nets
     puts $report [format "slew: repair_design on the %d nets of those pins, %d pins over %s ps after it" \
         [dict size $slew_nets] [llength [eco_slew_pins]] $::env(ECO_SLEW_LIMIT)]
 }
@@ -203,6 +213,10 @@ if {$repair_nets || !$timing_met} {
     }
 }
 check_placement
+if {$repair_nets || !$timing_met || $unbalanced} {
+    puts $report [format "after the repairs, on the extraction with placement estimates of the nets that the round changed: setup WNS %.1f ps, hold WNS %.1f ps" \
+        [slack_ps max] [slack_ps min]]
+}
 
 # Wires of every net whose pins changed or moved are removed and routed anew
 set touched {}
@@ -233,20 +247,24 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $report "nets rerouted: [dict size $touched]"
+puts $report "nets changed, their wires removed: [dict size $touched]"
 foreach name $north_ruled {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         $net setNonDefaultRule $north_rule
     }
 }
-# The global route takes only the nets without wires, so it routes the changed
-# nets alone and leaves every routed net as it is (31 nets of 31 in a trial of
-# this pass on top E's routed database, run record 21). It replaces an
-# incremental session, in which a placement estimate is refused (EST-0104).
-# Layers go by resistance, as at the route stage.
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_$prefix.rpt \
-    -resistance_aware -verbose
+# In the round's last pass, the global route takes only the nets without
+# wires, so it routes the changed nets of every pass alone and leaves every
+# routed net as it is (31 nets of 31 in a trial of a functional pass on top
+# E's routed database, run record 21). It replaces an incremental session,
+# in which a placement estimate is refused (EST-0104). Layers go by
+# resistance, as at the route stage.
+set unrouted [nets_without_wires $block]
+if {$route_pass} {
+    global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_$prefix.rpt \
+        -resistance_aware -verbose
+}
 
 # Decap and fill back ahead of routing, as in the route stage
 # The placer matches each gap's threshold implant, so every flavour is offered.
@@ -259,21 +277,24 @@ foreach flavor $vt_tags {
 filler_placement $fill_masters
 global_connect
 
-# A pass that changed no net needs no detailed route, which takes about an
-# hour a pass here (run record 17).
-if {[dict size $touched]} {
+# The detailed route, which takes about an hour here however few nets
+# changed (run record 17), runs once a round, in its last pass, and only
+# when a net is without its wire. The round's result is read on the next
+# extraction: an estimate that mixes extracted and estimated nets can be far
+# from it (top E's first pass read hold -148.7 ps on one, where its
+# extraction read +4.0 ps at FF, run record 20).
+if {!$route_pass} {
+    puts $report "nets without wires, left to the round's last pass: [llength $unrouted]"
+} elseif {[llength $unrouted]} {
+    puts $report "nets without wires, routed: [llength $unrouted]"
     set_thread_count $::env(ECO_ROUTE_THREADS)
     eco_detailed_route $reports/${prefix}_drc.rpt $::env(ECO_LOG) $report
     set_thread_count $::env(GCONV_THREADS)
+    set left [nets_without_wires $block]
+    puts $report "after the detailed route: [llength $left] nets without wires"
 } else {
-    puts $report "no net changed, so the detailed route is skipped"
+    puts $report "no net without its wire, so the detailed route is skipped"
 }
-
-# The pass's result is read on the next extraction: an estimate here mixes
-# extracted and estimated nets (top E's first pass read hold -148.7 ps on it,
-# where its extraction read +4.0 ps at FF, run record 20).
-puts $report [format "after the repairs (placement estimate on the changed nets): setup WNS %.1f ps, hold WNS %.1f ps" \
-    [slack_ps max] [slack_ps min]]
 close $report
 puts [exec cat $reports/$prefix.txt]
 

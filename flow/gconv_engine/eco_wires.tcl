@@ -17,23 +17,11 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
+source [file dirname [info script]]/eco_nets.tcl
 set reports $build/reports
 
 read_db $::env(WIRES_INPUT)
 set block [ord::get_db_block]
-
-# Nets of two pins or more without a wire
-proc nets_without_wires {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} continue
-        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-        if {[$net getWire] eq "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 
 set report [open $reports/eco_wires.txt w]
 set missing [nets_without_wires $block]

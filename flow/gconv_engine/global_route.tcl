@@ -25,6 +25,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # it (run record 16). The repairs here leave these nets alone where their
 # wire is long (see below).
 source [file dirname [info script]]/north_inputs.tcl
+source [file dirname [info script]]/eco_nets.tcl
 set north_nets [north_input_nets $block]
 
 # Global route
@@ -154,22 +155,12 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -congestion_iterations 50 -congestion_report_file $reports/9_route_congestion_design.rpt -verbose
   estimate_parasitics -global_routing
   set long_nets [long_slow_nets $slew_floor $long_net $reports/9_route_long_nets_$round.rpt]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
   set_estimate_rc $slew_coupling
   puts [format "repair round %d: %d long nets, %d pins over the slew limit on the coupling estimate" \
     $round [dict size $long_nets] [sta::max_slew_violation_count]]
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design_on_nets $long_nets -slew_margin 15 -cap_margin 10
   puts [format "repair round %d: %d pins over the slew limit on the coupling estimate after its repair" \
     $round [sta::max_slew_violation_count]]
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
   foreach name $north_nets {
     [$block findNet $name] setDoNotTouch 0
   }

@@ -8,8 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Timing for the global route below
 # Without a timer the router warned "Timing is not available" (GRT-0300) and
 # put long nets on the paths that then missed on M2: on top E the net from
-# u_swap_control/_0875_ ran 110 um on M2 (3.26 kOhm against 1.2 kOhm on the
-# M6 that the global-route stage had given it), and setup fell from -43.5 ps
+# u_swap_control/_0875_ ran 110 um on M2 (3.26 kOhm against about 1.2 kOhm
+# on the M6 that the global-route stage had given it), and setup fell from -43.5 ps
 # at global route to -96.5 ps on this stage's extraction (run record 21).
 read_both_corners
 set ::clock_tree_built 1
