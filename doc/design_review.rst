@@ -377,3 +377,34 @@ A second review of the revised plan found the cases below.
      - threshold-voltage stage's hold check, run record 18
      - covered on top D (one net routed, 0 markers, sign-off lvs passes);
        the pass's own test for a changed net is not mended
+   * - S
+     - high
+     - A COMMAND write cut by a core reset of three core edges between two
+       apb_clk edges was performed after the reset, with or without
+       apb_pslverr: the request synchronizer, cleared by the core reset,
+       read the request low for two edges after the release and armed the
+       core side for the request left over from before it. The core-reset
+       flag also reached the APB side's flops without a synchronizer.
+     - The request synchronizer and the acknowledge keep running through a
+       core reset. The core side performs a request only once it has seen
+       the request low since its reset and answers any other with an error.
+       The APB side keeps no copy of the core reset, and every access ends
+       through the handshake (interface specification, APB access and
+       Resets).
+     - bench run core_reset_sweep; sign-off crossings at the top
+     - covered in the bench: the run fails on the RTL before the fix and
+       passes on it (run record 22); sign-off has not yet run on a top
+       built from it
+   * - T
+     - high
+     - The top's drop analysis fed each supply from a 50 um grid of bump
+       sites of its own, offset from the other supply's, so the two grids
+       held about twice the bumps of one array at 50 um pitch.
+     - One bump array at 50 um pitch whose sites the two supplies share,
+       by columns, with M9 straps under each column (power-grid stage).
+       Sign-off's sources and the shift-mode drop script read the sites
+       that the stage writes, and the stage fails if they differ.
+     - sign-off ir; own check ir-shift-gconv_engine
+     - planned: the top's shift drop on the shared array is 0.702% (own
+       check on top E's tree database, run record 20); sign-off has not
+       read the functional drop on it

@@ -13,9 +13,10 @@ operation in Grouped-convolution engine specification.
 The partition is signed off. The top is not signed off on the present RTL
 and power grid: top E, with the APB bridge mended at a core reset and the
 top fed from one bump array at 50 um pitch shared by the two supplies, has
-reached the ECO (run record 21). On the flow's extraction it meets setup
-and hold in the functional mode after the ECO's first pass; its other
-passes, finish and sign-off have not run. The figures below are top D's
+reached the ECO (run records 21 and 22). On the flow's extraction it met
+setup and hold in the functional mode after the ECO's first pass in run
+record 21; the ECO now runs in two rounds (run record 22), and its rounds,
+finish and sign-off have not run to their end. The figures below are top D's
 unless they name top E, and top D was built from the RTL and grid before
 those changes. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so

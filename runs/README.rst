@@ -47,6 +47,9 @@ run   record                                level         stage       WNS     TN
 20    20_twelfth_pass (E)                   gconv_engine  eco         -105.1  -623.2    +4.0    0         0      \-          827f501
 21    21_thirteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          3d2ca56
 21    21_thirteenth_pass (E)                gconv_engine  eco         +10.9   0         +5.7    0         0      \-          9a53d40
+22    22_fourteenth_pass (PASS)             group_bank    final       +12.4   0         +4.1    0         0      7,712       4f0ea7d
+22    22_fourteenth_pass (E)                gconv_engine  groute      -43.5   \-        +15.0   0         \-     \-          8da07fe
+22    22_fourteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          8da07fe
 ====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -102,4 +105,11 @@ functional constraints loaded and layers chosen by resistance: after
 detailed route on the ECO stage's extraction before the ECO (func, worst of
 SS and FF), and after the ECO's functional pass, whose repairs now work on
 the extraction, on the next pass's extraction (func, setup at SS and hold
-at FF). Neither has a sign-off run.
+at FF). Neither has a sign-off run. Rows 22 are both levels built again
+from an empty build folder on a new machine: the partition's sign-off run
+on the files of commit 4f0ea7d (the bench with the stronger core-reset
+sweep), on the database that record 15 signed off, and top E's
+global-route stage (the flow's own figures after the func guard, hold the
+worst of the three modes at FF) and detailed route (on the ECO stage's
+extraction before the ECO, func, worst of SS and FF), which repeat rows 20
+and 21. The top has no sign-off run.

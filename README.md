@@ -21,8 +21,9 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 ## Targets and results
 
 The partition (`group_bank`) is signed off: it passed in run record 15 on
-its database of record 12, and the same database comes out of every build
-since (record 20). The top is not signed off on the present RTL and power
+its database of record 12, the same database comes out of every build
+since (records 20 and 22), and it passed again in record 22 with the
+present bench. The top is not signed off on the present RTL and power
 grid. Top D passed in run record 18 (SIGNOFF PASS, with every own check)
 on the RTL and grid before commits c11ad01 and 827f501, which mend the APB
 bridge at a core reset and feed the top from one bump array at 50 um pitch
@@ -33,7 +34,11 @@ long nets of the critical paths on M2, and mended it together with the
 ECO's repairs, which had worked on wire load models. From the same
 global-route database top E then routed with setup +6.2 ps (SS) and, after
 the ECO's functional pass, +10.9 ps (SS) with hold +5.7 ps (FF), on the
-flow's extraction. Its remaining ECO passes, finish and sign-off have not
+flow's extraction. Run record 22 built both levels again on a new
+machine, to the same global-route and routed figures, and ran the ECO in
+two rounds with one detailed route a round: the first round's passes
+repaired on the route stage's extraction, and its detailed route had not
+ended when the run stopped. The second round, finish and sign-off have not
 run. The top rows of the table below are top D's unless they name top E.
 
 Top D is top C's tree database with the data-slew fix at global route (a
@@ -79,14 +84,13 @@ functional setup miss of record 20 was taken out once the flow's extraction
 read the path met (record 21). The top is not signed off on the present RTL
 and grid. Still open:
 
-- Top E (run record 21) has run to the ECO's capture pass at SS, which
-  was stopped before its detailed route. On the flow's extraction, after
-  each pass: func setup +10.9 ps (SS) and hold +5.7 ps (FF), shift hold
-  +3.5 ps (SS) and +5.4 ps (FF). The capture passes, the stages after them,
-  the top's sign-off (with its crossing check on the mended bridge) and
-  the own checks have not run on top E. Its functional
-  IR figure is an estimate from the power-grid stage with the partitions
-  alone until sign-off reads it.
+- Top E (run record 22) has run to the detailed route of the ECO's first
+  round, which its passes reached with hold met on their own estimates
+  (+5.0 to +6.0 ps) and which had not ended when the run stopped. The
+  second round, the stages after it, the top's sign-off (with its crossing
+  check on the mended bridge) and the own checks have not run on top E.
+  Its functional IR figure is an estimate from the power-grid stage with
+  the partitions alone until sign-off reads it.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
@@ -99,32 +103,33 @@ and grid. Still open:
 - Release 1.0 is not marked, because `make signoff` from an empty build
   folder has not run to its end on the present commit. It takes longer than
   a session (about 15 hours, run record 19).
-- Weaknesses of the bench run `core_reset_sweep`: its check that bank B
-  keeps its tile relies on a LAYER writing nothing to bank B within the 48
-  core cycles of the sweep, which the specification does not promise; it
-  offers weight beats but cuts no LOAD, so weight_load_ready cannot rise;
-  and it bounds the cut write's wait states only by the bench's general
-  limit of 200 cycles.
+- The bench run `core_reset_sweep` judges bank B only where the cut write
+  ended with PSLVERR, which at the rated clocks is its first position
+  alone: from its second position on the core has answered before the
+  reset, the command may have started and been cut, and the words it
+  writes are not valid (interface specification, Resets). There a LAYER
+  performed again after the reset shows only in STATUS, which the run
+  reads from about 166 core cycles after the reset until an uncut LAYER's
+  1,114 core cycles have passed (run record 22). Its bound on a cut
+  write's wait states is the most that any access without a reset took in
+  the same run, which the specification states only as the usual number.
 - The ECO's test for a changed net missed a net that an incremental
   global route left without its wire (record 18, design review case R).
-  The ECO no longer routes incrementally: a full global route of the nets
-  without wires follows its repairs (record 21). The stage `10_eco_wires`
-  after the ECO still routes any net left without wires; whether any is
-  left has not been read on top E yet.
-- Known faults in `flow/gconv_engine/eco.tcl`: its dont_touch loop around
-  the slew repair repeats the one in `global_route.tcl`, and the last line
-  of its report, labelled as a placement estimate on the changed nets, is
-  read after the detailed route on an estimate of the whole design and
-  means nothing (record 21). Each is left until the file next changes,
-  since an edit redoes every ECO pass.
+  The ECO no longer routes incrementally: in the last pass of each round a
+  full global route takes every net without wires (records 21 and 22). The
+  stage `10_eco_wires` after the ECO still routes any net left without
+  wires.
 - Four pins stay over 320 ps on the global-route estimate of top D,
   because their nets come over the limit after the stage's last long-net
   repair; one more repair at the end of the stage mended them in a probe
   (record 17), but is not in the flow. The ECO's slew repair takes them
   after routing.
-- Each ECO pass with a change routes the whole block again: 1 h 12 min to
-  1 h 16 min a pass on top D at 8 threads (record 18), 1 h 06 min for
-  top E's functional pass with 11 nets changed (record 21).
+- Each detailed route of the ECO still routes the whole block again,
+  about an hour at 8 threads however few nets changed (1 h 06 min for top
+  E's functional pass with 11 nets, record 21). The ECO now runs in two
+  rounds of one pass a mode with one detailed route a round (record 22);
+  within a round, the nets that earlier passes changed are timed on
+  placement estimates until the round's route.
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
   At the release bars, which count the top's bench alone, partition
@@ -142,7 +147,7 @@ out from registers (2ff9f8c, setup -62.8 ps at global route in record 11),
 and the APB bridge's core side answers a request left over from a core
 reset with an error instead of performing it, with no copy of the core
 reset on the APB side (c11ad01, bench run `core_reset_sweep`, which fails
-at 40 of its 96 positions on the RTL before it, record 20). The bench
+at 60 of its 144 positions on the RTL before it, record 22). The bench
 passes on each.
 
 ## Tools
