@@ -107,9 +107,9 @@ The top
 -------
 
 The top's stages up to the global route have the inputs of records 20 and
-21, but for a shared helper file (``flow/gconv_engine/eco_nets.tcl``) that
-the global-route stage now sources for its long-net repair, with the same
-commands. They took, from the partition's final views (22:58) on:
+21, but for a file of net procedures that the global-route stage now
+shares with the ECO (``flow/gconv_engine/eco_nets.tcl``) for its long-net
+repair, with the same commands. They took, from the partition's final views (22:58) on:
 
 .. code-block:: text
 
