@@ -180,8 +180,10 @@ Where the run stands
 --------------------
 
 The first round's detailed route (8 threads) had not ended when the run
-was stopped, at the end of the session; it runs again from the start of
-the round's last pass. Not run yet: that route, the second round, the stage
+was stopped at 03:45, at the end of the session: its first iteration left
+121 violations after about 54 minutes, and its second had reached 20% of
+the die after 13 minutes. It runs again from the start of the round's last
+pass. Not run yet: that route, the second round, the stage
 ``10_eco_wires``, the threshold-voltage stage, finish and GDS, the views,
 the top's sign-off, the scan shift simulation and the own checks. No
 layout picture was made: the databases that this run finished give the figures of
