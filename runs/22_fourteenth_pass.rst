@@ -130,8 +130,9 @@ picosecond (``reports/9_groute_guard.txt``):
    func after repair: slow setup -43.5 hold 34.3, fast setup 143.3 hold 15.0,
 
 The route stage (12 threads, beside the top's bench check below at
-``-j 3``) repeated record 21's route: 12,409, 1,424, 751, 8 and 0
-violations after its passes, 841,136 um of wire, setup -14.85 ps and hold
+``-j 3``) ended as record 21's did, with 0 violations and 841,136 um of
+wire (12,409, 1,424, 751, 8 and 0 violations after its passes; record 21
+does not give its passes' counts), setup -14.85 ps and hold
 +0.80 ps on its global-route estimate (``reports/9_route_spacing_timing.rpt``),
 in 1 h 20 min (50 min in record 21, with nothing beside it).
 
@@ -140,7 +141,8 @@ The ECO's first round
 
 On the route stage's extraction (``reports/eco*.txt``; each pass's hold
 repair from its log, whose count of inserted buffers is lower than the
-nets that the pass adds):
+nets that the pass adds; the last pass was stopped before it wrote its
+report, so its row comes from the repair's table in its log):
 
 .. code-block:: text
 
@@ -151,8 +153,10 @@ nets that the pass adds):
    capture, SS         201          hold -5.7 ps, 12 endpoints          hold +6.0                        10        2 min
    capture, FF         206          hold -32.1 ps, 14 endpoints         hold +5.4                        --        --
 
-The functional pass is record 21's, line for line (the column delay cells,
-one threshold-voltage swap and two hold buffers, 11 nets). The shift pass
+The functional pass began from record 21's figures (setup +6.2 ps, hold
+-3.9 ps) and changed as many nets (11: the column delay cells, one
+threshold-voltage swap and two hold buffers, from its log); its report was
+not compared with record 21's line by line, since that database is gone. The shift pass
 at SS read -23.1 ps in record 21 on a fresh extraction, and -23.5 ps here
 with the functional pass's 11 nets on their estimate. Of the 206 nets
 without wires before the last pass, 104 were left out of the extraction's
