@@ -622,9 +622,9 @@ output. These gates act at once, and their paths are bounded with
 A core reset alone clears the core domain. That includes the command queue,
 the stream engines, the counters and the partitions' control (sequencer, FIFO
 pointers, valid bits, layer_done set and layer_ready cleared). Data paths carry
-no reset, so the banks keep their contents, which are not valid after a reset
-in the middle of a layer. Stream beats in flight are lost, and APB accesses end
-with PSLVERR while the core is in reset.
+no reset, so the banks keep their contents, except the words that a layer, a
+tile-in or a load cut by the reset writes, which are not valid. Stream beats in
+flight are lost, and APB accesses end with PSLVERR while the core is in reset.
 
 An APB reset alone clears the APB side. Core state and queued commands are
 kept. An access cut by the reset may or may not take effect, and a command that
