@@ -50,6 +50,7 @@ run   record                                level         stage       WNS     TN
 22    22_fourteenth_pass (PASS)             group_bank    final       +12.4   0         +4.1    0         0      7,712       4f0ea7d
 22    22_fourteenth_pass (E)                gconv_engine  groute      -43.5   \-        +15.0   0         \-     \-          8da07fe
 22    22_fourteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          8da07fe
+23    23_fifteenth_pass (E, PASS)           gconv_engine  final       +8.3    0         +6.7    0         0      6,108       8da07fe
 ====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -112,4 +113,10 @@ sweep), on the database that record 15 signed off, and top E's
 global-route stage (the flow's own figures after the func guard, hold the
 worst of the three modes at FF) and detailed route (on the ECO stage's
 extraction before the ECO, func, worst of SS and FF), which repeat rows 20
-and 21. The top has no sign-off run.
+and 21; the top has no sign-off run in record 22. Row 23 is top E's sign-off run, on
+the database that the ECO's two rounds, finish and GDS made from row 22's
+routed database with the flow of commit 8da07fe (sign-off on the files
+of commit 3582cf9, which change documents alone); its hold is the worst
+of all modes and corners (shift and capture at SS), and its figures are
+sign-off's. The project's own skew check fails on it (scan_ph0 at SS,
+146.0 ps against 100 ps; record 23).
