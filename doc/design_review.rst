@@ -392,9 +392,9 @@ A second review of the revised plan found the cases below.
        through the handshake (interface specification, APB access and
        Resets).
      - bench run core_reset_sweep; sign-off crossings at the top
-     - covered in the bench: the run fails on the RTL before the fix and
-       passes on it (run record 22); sign-off has not yet run on a top
-       built from it
+     - covered: the bench run fails on the RTL before the fix and passes
+       on it (run record 22), and sign-off's crossings check passes on
+       top E, built from it (run record 23)
    * - T
      - high
      - The top's drop analysis fed each supply from a 50 um grid of bump
@@ -405,6 +405,6 @@ A second review of the revised plan found the cases below.
        Sign-off's sources and the shift-mode drop script read the sites
        that the stage writes, and the stage fails if they differ.
      - sign-off ir; own check ir-shift-gconv_engine
-     - planned: the top's shift drop on the shared array is 0.702% (own
-       check on top E's tree database, run record 20); sign-off has not
-       read the functional drop on it
+     - covered on top E (run record 23): sign-off's functional drop on
+       the shared array is 1.52% against 2.0%, and the own check's shift
+       drop 0.702% against 2.5%

@@ -10,36 +10,27 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-The partition is signed off. The top is not signed off on the present RTL
-and power grid: top E, with the APB bridge mended at a core reset and the
-top fed from one bump array at 50 um pitch shared by the two supplies, has
-reached the ECO (run records 21 and 22). On the flow's extraction it met
-setup and hold in the functional mode after the ECO's first pass in run
-record 21; the ECO now runs in two rounds (run record 22), and its rounds,
-finish and sign-off have not run to their end. The figures below are top D's
-unless they name top E, and top D was built from the RTL and grid before
-those changes. The partition ends SIGNOFF PASS on its
+Both levels are signed off. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so
-again in run record 15. Run record 13 found that the shift and capture
-constraints of record 12 hid the source latency of the generated clocks,
-so record 12's test-mode timing was read under wrong constraints (section
-`Test`_), and corrected them. The top (top D, run record 18, built by the
-flow of commit 212ba27) is top C's tree database with the data-slew fix at
-global route, a spacing rule for the north-edge inputs (run record 16) and
-the ECO's slew repair after routing (run record 17). It ends SIGNOFF PASS:
-setup +8.4 ps (func, SS) and hold +5.0 ps (shift and capture, SS) at
-worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.84%
-(an estimate, section `Estimates`_), and no drc violation in the 539
-windows that the deck ran on (run record 18). The project's flat checks
-across both levels pass on it as well.
+again in run records 15 and 22. The top, top E (run record 23, built by
+the flow of commit 8da07fe), has the APB bridge mended at a core reset and
+is fed from one bump array at 50 um pitch shared by the two supplies. It
+ends SIGNOFF PASS: setup +8.3 ps (func, SS) and hold +6.7 ps (shift and
+capture, SS) at worst, 63 of 63 slack items, no pin over its slew limit,
+IR drop 1.52% (an estimate, section `Estimates`_), and no drc violation in
+the 539 windows that the deck ran on. One of the project's own checks
+fails on it: the skew of scan_ph0 in scan shift at SS (section `Clocks`_).
+Run record 13 found that the shift and capture constraints of record 12
+hid the source latency of the generated clocks, so record 12's test-mode
+timing was read under wrong constraints (section `Test`_), and corrected
+them.
 
-Where a figure below names only top C (run record 15), run record 18 gives
-no figure for top D.
-
-The figures below come from run records 11 to 20. Where no later record
-has measured something, the older record (05, 07, 08 or 10) is named, and where
-no record has measured it at all, the text says so. The misses that matter
-to integration are named where they apply.
+The figures below are top E's (run record 23) where they name it. Others
+name the top they were read on: top D (run record 18), the top before the
+mended bridge and the shared bump array, or top C (run record 15). Where
+no later record has measured something, the older record (05, 07, 08 or
+10) is named, and where no record has measured it at all, the text says
+so. The misses that matter to integration are named where they apply.
 
 
 Outline and pins
@@ -145,14 +136,18 @@ delay cells out of those columns' partition clocks, which arrived 42.9 and
 52.7 ps later (view included, run record 17). The record gives no such
 figure for columns 2 and 3, and no record gives it on the final database.
 
-Skew is within the specification's 100 ps at both levels. The partition
-alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
-the levels on top D, core_clk reads 61.3 ps at SS and 70.1 ps at FF, and
-scan_ph0 99.3 ps at SS and 67.8 ps at FF (run record 18; top C's read 57.7,
-64.4, 96.3 and 63.0 ps, run record 15), where record 07's read 175.3 ps.
-scan_ph0 at SS is 0.7 ps inside the limit on top D. On top C its latest
-register was the phase-0 marker, which the tree pads to the core mux (run
-records 14 and 15); top D's latest register was not read.
+Skew is within the specification's 100 ps in the partition, which alone
+reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across the
+levels on top E, core_clk reads 71.5 ps at SS and 49.9 ps at FF, and
+scan_ph0 in scan shift 55.3 ps at FF but 146.0 ps at SS, which misses the
+limit (run record 23). There the core tree's registers arrive 673.8 to
+739.6 ps after the test_clk pin, the APB block's up to 778.0 ps and the
+phase-0 marker register of the scan clock divider at 819.8 ps: the tree
+pads the marker and the APB tree to the core tree's depth on placement
+estimates, and both come out late at SS. Every setup and hold check of
+shift and capture passes in sign-off at every corner, so the miss costs
+no timing that sign-off judges. Top D read 99.3 ps for scan_ph0 at SS
+(run record 18).
 
 Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
 TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on
@@ -239,9 +234,9 @@ driven by a BUFx2_ASAP7_75t_R cell and outputs loaded with 5 fF.
        no pin is over its limit in its sign-off.
      - 15, 16, 18
 
-Over the whole top and every mode and corner, top D's sign-off read
-setup +8.4 ps and hold +5.0 ps at worst (run record 18; top C's, +7.3 ps
-and +5.3 ps, run record 15). The misses that record 07 left at the
+Over the whole top and every mode and corner, top E's sign-off read
+setup +8.3 ps and hold +6.7 ps at worst (run record 23; top D's, +8.4 ps
+and +5.0 ps, run record 18). The misses that record 07 left at the
 ports (tile_in_valid setup -7.1 ps in func, scan_in[7] hold -43.8 ps and
 apb_prdata output hold -0.8 ps in the test modes) did not recur there.
 
@@ -376,25 +371,26 @@ buffer behind each phase gate and a run of buffers to the APB mux, and
 matches each mux's phase input to its functional input. Top C, which has
 this tree, meets setup and hold in shift and capture at every corner in
 sign-off, and its flat timing reads capture hold at +5 ps at SS and +7 ps
-at FF (run record 15). Top D meets them too, with flat capture hold at +5
-ps at SS and +4 ps at FF (run record 18).
+at FF (run record 15). Top E meets them too, with flat capture hold at
++11 ps at SS and +7 ps at FF (run record 23; top D's, +5 ps and +4 ps,
+run record 18).
 
 The internal scan enable changes just after a phase-3 edge and must settle at
 every scan flop before the next phase-0 edge, one test_clk period later. The
 specification's budget for it is 2.0 ns at the slow corner. Both levels now
-build a tree for it. On top D it settles in 1,166 ps at SS and 768 ps at
-FF, with hold at column 3 met by 95.1 ps at SS and 55.8 ps at FF (run
-record 18); on top C, 1,196 ps and 794 ps, with 124.6 ps and 79.2 ps (run
-record 15). Record 12's netlists,
+build a tree for it. On top E it settles in 1,346 ps at SS and 883 ps at
+FF, with hold at column 3 met by 225.2 ps at SS and 158.9 ps at FF (run
+record 23); on top D, 1,166 ps and 768 ps, with 95.1 ps and 55.8 ps (run
+record 18). Record 12's netlists,
 read under the old constraints, took 1,237 ps at SS, and record 07's took
 4,222 ps.
 
 The scan shift simulation takes its delays from the extracted layout (SDF)
 rather than from the constraints. It finds phase 0 from scan_phase0, as a
 tester would, and shifts every chain through its whole length, captures once
-and shifts again. On top D's final netlists it passed all 32 chains at SS
-and at FF (run record 18), as it did on top C's, and the partition's 4
-chains passed at both corners (run record 15). On record 07's netlists
+and shifts again. On top E's final netlists it passed all 32 chains at SS
+and at FF, and the partition's 4 chains at both corners (run record 23),
+as on top D's (run record 18). On record 07's netlists
 partitions 5 to 7 had shifted instead of capturing at SS (run record 10).
 The simulator makes no timing checks, so this shows that the delays leave
 the logic intact, not how much margin remains.
@@ -412,8 +408,9 @@ setup miss (-70.6 ps on record 13's top once finished, +12 ps on the
 rebuild, run record 14). Top C keeps the tree and passes flat setup and
 hold in every mode and corner (run record 15); the flat slew check added in
 run record 16 fails on it at the partitions' inputs (section `Partition
-abstract`_). Top D passes flat setup, hold and slew in every mode and
-corner, with no pin over its limit on either level (run record 18).
+abstract`_). Top E passes flat setup, hold and slew in every mode and
+corner, with no pin over its limit on either level (run record 23), as
+top D did (run record 18).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
 scan neither tests nor disturbs them. Even so, bank contents are not kept
@@ -495,9 +492,9 @@ Each partition's supply pins are M5 stripes over its full height, 0.12 um
 wide at 2.976 um pitch for each supply. The top's M6 straps cross them
 and join them with vias at every crossing.
 
-Power at the functional peak is 356.6 mW for the whole block (top D's
-sign-off, run record 18, which counts each partition at its own run's
-figure; top A's read 355.1 mW, run record 14) and 40.45 mW for one
+Power at the functional peak is 357.2 mW for the whole block (top E's
+sign-off, run record 23, which counts each partition at its own run's
+figure; top D's read 356.6 mW, run record 18) and 40.45 mW for one
 partition (the sign-off figures that run record 11 recorded), so the eight
 partitions take 323.6 mW of the block's power. Top C's sign-off in run
 record 15 counted no partition power, so its 31.5 mW is not the block's.
@@ -525,24 +522,24 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - case
      - limit, partition and top
      - partition (run records 11, 12 and 20)
-     - top (top E, run record 20)
+     - top (top E, run record 23)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
-     - 1.500% (VSS), estimate
+     - 1.52% (VSS, 10.6 mV), 1.42% (VDD), sign-off
    * - shift, 1.25 times
      - 0.5% and 2.5%
      - 0.135%
-     - 0.702% (VSS)
+     - 0.702% (VSS, 4.9 mV)
 
 Both levels are within their shares, on estimated power (section
-`Estimates`_). The top's functional figure is not sign-off's. It was
-solved on the power-grid stage's database with the eight partitions at the
-40.45 mW of their own run and the top's own cells left out, by a solver
-that read 1.84% on top D's grid, as top D's sign-off did (run record 20).
-The shift figure is the own script's on top E's tree database. Top D's
-sign-off read 1.84% (functional) and its own script 0.854% (shift), fed
-from twice the bumps of one array at 50 um pitch (run record 18).
+`Estimates`_). The top's functional figure is sign-off's on the final
+database, fed at the bump sites of one array at 50 um pitch that the two
+supplies share, with each partition at the 40.45 mW of its own run; the
+worst node lies in partition 1. The shift figure is the own script's on
+the same database. Top D's sign-off read 1.84% (functional) and its own
+script 0.854% (shift), fed from twice the bumps of such an array (run
+record 18).
 
 On record 07's grid the top read 3.18% on VDD and 3.63% on VSS. Run record
 08 found that the top's own cells saw at most 0.9% and that the drop lay at
@@ -578,13 +575,12 @@ the partition's 0.4% share only under that assumption.
      - 0.09%
      - 0.11%
 
-The top's hand-off IR report on top D (run record 18) makes the same
-assumption and reads 3.43% on VDD and 3.56% on VSS in func, and 0.66% and
-0.68% in shift (toggle rate 0.5 at scan_ph0). Record 18 gives no power for
-these reports. Top C's read the same percentages at 650.3 mW in func and
-125.1 mW in shift (run record 15). The functional figure is not the
-sign-off figure either. Its map puts the drop on the row where each
-partition's current enters its M5 pins.
+The top's hand-off IR report on top E (run record 23) makes the same
+assumption and reads 2.74% on VDD and 2.93% on VSS in func at 651.0 mW, and
+0.53% and 0.56% in shift at 125.3 mW (toggle rate 0.5 at scan_ph0), fed at
+the shared bump sites. The functional figure is not the sign-off figure
+either, and it exceeds the top's 2.0% share only under that assumption. Its
+map puts the drop in partition 1, the worst node of sign-off's run as well.
 
 
 Partition abstract
@@ -626,8 +622,8 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
        within the kit's 320 ps itself. On top C, read flat, 61 cells behind
        partition inputs were over 320 ps, up to 3.0 ns behind a scan input
        (run record 16). The top's global-route stage now repairs against a
-       design-wide 320 ps limit, which covers those pins, and on top D, read
-       flat, none is over it (run record 18).
+       design-wide 320 ps limit, which covers those pins, and on top E, read
+       flat, none is over it (run record 23).
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
 so lane l of each partition lies at the same offset in its column.
@@ -727,9 +723,8 @@ own extraction, find no endpoint below zero (estimates, section
      - 4.1 ps
      - 16,165
 
-Run record 18 wrote the 11 views of each level from the final databases,
-the top's from top D. The top's hold reports find no endpoint below zero,
-with a worst slack of 5.2 ps in func at FF (14,430 endpoints) and 5.0 ps in
-shift at SS (20,303 endpoints); on top C (run record 15) they were 6.1 ps
-and 5.3 ps. Its IR reports are given in section
-`IR drop`_.
+Run record 23 wrote the 11 views of each level from the final databases,
+the top's from top E. The top's hold reports find no endpoint below zero,
+with a worst slack of 7.7 ps in func at FF (14,425 endpoints) and 6.7 ps in
+shift at SS (20,298 endpoints); on top D (run record 18) they were 5.2 ps
+and 5.0 ps. Its IR reports are given in section `IR drop`_.

@@ -20,35 +20,29 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The partition (`group_bank`) is signed off: it passed in run record 15 on
-its database of record 12, the same database comes out of every build
-since (records 20 and 22), and it passed again in record 22 with the
-present bench. The top is not signed off on the present RTL and power
-grid. Top D passed in run record 18 (SIGNOFF PASS, with every own check)
-on the RTL and grid before commits c11ad01 and 827f501, which mend the APB
-bridge at a core reset and feed the top from one bump array at 50 um pitch
-shared by the two supplies. Its layout, top E, missed setup by 105.1 ps
-after the ECO's functional pass in run record 20. Run record 21 found the
-cause at the route stage, whose global route ran without a timer and put
-long nets of the critical paths on M2, and mended it together with the
-ECO's repairs, which had worked on wire load models. From the same
-global-route database top E then routed with setup +6.2 ps (SS) and, after
-the ECO's functional pass, +10.9 ps (SS) with hold +5.7 ps (FF), on the
-flow's extraction. Run record 22 built both levels again on a new
-machine, to the same global-route and routed figures, and ran the ECO in
-two rounds with one detailed route a round: the first round's passes
-repaired on the route stage's extraction, and its detailed route had not
-ended when the run stopped. The second round, finish and sign-off have not
-run. The top rows of the table below are top D's unless they name top E.
+Both levels are signed off. The partition (`group_bank`) passed in run
+record 15 on its database of record 12; the same database comes out of
+every build since (records 20 and 22), and it passed again in record 22
+with the present bench. The top (`gconv_engine`), top E, passed in run
+record 23 (SIGNOFF PASS, 29 checks) on the present RTL and power grid,
+with the APB bridge mended at a core reset (commit c11ad01) and fed from
+one bump array at 50 um pitch shared by the two supplies (commit
+827f501): setup +8.3 ps (func, SS), hold +6.7 ps (shift and capture,
+SS), IR drop 1.52% against the top's share of 2.0%. One of the project's
+own checks fails on top E: the skew of scan_ph0 in scan shift at SS is
+146.0 ps against the specification's 100 ps (Open items). Top E's route
+stage routes globally with the functional constraints loaded and layers
+chosen by resistance (record 21), and its ECO runs in two rounds with one
+detailed route a round (records 22 and 23). Top D, the top before commits
+c11ad01 and 827f501, passed in run record 18 with every own check.
 
-Top D is top C's tree database with the data-slew fix at global route (a
-second repair of the long nets on an estimate with 1.5 times the wire
-capacitance, and a design-wide 320 ps limit that covers the partitions'
-input pins), a spacing rule for the north-edge inputs at the route stage
-(record 16), and the ECO's slew repair of the nets still over the limit
-after routing (record 17). Its last ECO pass skipped its detailed route
-with no net changed, yet left one input net without its wire; a stage
-after the ECO now routes every such net (record 18).
+Top E's flow has, besides, a second repair of the long nets at global
+route on an estimate with 1.5 times the wire capacitance and a design-wide
+320 ps slew limit that covers the partitions' input pins (record 16), a
+spacing rule for the north-edge inputs at the route stage (record 16),
+the ECO's slew repair of the nets still over the limit after routing
+(record 17), and a stage after the ECO that routes any net left without
+its wire (record 18).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -56,22 +50,22 @@ after the ECO now routes every such net (record 18).
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | setup +8.4 ps (func, SS), hold +5.0 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 18 (top D) | 212ba27 |
-| top timing at global route (flow's own) | met | top D: setup -17.6 ps (func, SS) after the test-mode repairs' guard (top B: -29.5 ps); hold +14.9 ps (worst of the three modes, FF), no overflow. Top E: setup -43.5 ps, hold +15.0 ps, no overflow | 16 (top D), 20 (top E) | 89cb87d, 827f501 |
-| top timing after detailed route (flow's own extraction) | met | top D: setup -16.8 ps and hold -8.3 ps before the ECO; after the ECO and the threshold-voltage swaps setup +8.3 ps (SS) and hold +5.2 ps (FF), no pin over 310 ps. Top E: setup +6.2 ps and hold -3.9 ps (SS) before the ECO; after its functional pass setup +10.9 ps (SS) and hold +5.7 ps (FF), func | 16 and 18 (top D), 21 (top E) | 89cb87d, 212ba27, 3d2ca56 (route), 9a53d40 (ECO) |
+| top setup and hold, signed off | met in three modes | top E: setup +8.3 ps (func, SS), hold +6.7 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 23 (top E) | 8da07fe |
+| top timing at global route (flow's own) | met | top E: setup -43.5 ps (func, SS) after the test-mode repairs' guard, hold +15.0 ps (worst of the three modes, FF), no overflow; the routed design meets it (next row) | 20, 22 (top E) | 827f501, 8da07fe |
+| top timing after detailed route (flow's own extraction) | met | top E: setup +6.2 ps and hold -3.9 ps (func, SS) before the ECO; after its two rounds setup +10.9 ps (SS) and hold +7.7 ps (FF) in func, and hold +5.2 ps in shift and capture (FF), no pin over 310 ps | 22 and 23 (top E) | 8da07fe |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,496 (specification, by unit) | 31,496 at synthesis | synthesis (scripts/unit_cells.sh) | c11ad01 |
-| SLVT share | at most 28% a level | 27.3% partition (12), 19.7% top | 18 (top D) | 212ba27 |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels, worst clock of each mode: func 61.3 ps (SS) and 70.1 ps (FF), core_clk; shift 99.3 ps (SS) and 67.8 ps (FF), scan_ph0 | 18 (top D) | 212ba27 |
-| hold buffers | under 10% of cell area | 1.01% partition (12), 2.80% top | 18 (top D) | 212ba27 |
-| static IR drop, functional peak | 0.4% partition, 2.0% top, fed from one bump array at 50 um pitch | partition 0.121% (12). Top E: 1.500% (VSS), an estimate on the power-grid stage's database with the partitions alone, not sign-off's. Top D's sign-off 1.84% was fed from twice the bumps of such an array | 20 (top E), 18 (top D) | 827f501, 212ba27 |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.135%, top E 0.702% on its tree database (own check). Top D 0.854% on twice the bumps | 20 (top E), 18 (top D) | 827f501, 212ba27 |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 18 (top D) | 212ba27 |
-| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains (15), top 32 of 32 chains | 18 (top D) | 212ba27 |
-| four-state reset simulation, final netlists | no unknown control output | PASS at both levels (partition 15) | 18 (top D) | 212ba27 |
-| internal scan-enable settling | 2.0 ns at SS | 1,166 ps at SS, 768 ps at FF; column-3 hold +95.1 ps (SS) and +55.8 ps (FF) | 18 (top D) | 212ba27 |
+| SLVT share | at most 28% a level | 27.3% partition (12), 20.1% top | 23 (top E) | 8da07fe |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels, worst clock of each mode: func 71.5 ps (SS) and 49.9 ps (FF), core_clk; shift **146.0 ps (SS), missed**, and 55.3 ps (FF), scan_ph0 | 23 (top E) | 8da07fe |
+| hold buffers | under 10% of cell area | 1.01% partition (12), 3.10% top | 23 (top E) | 8da07fe |
+| static IR drop, functional peak | 0.4% partition, 2.0% top, fed from one bump array at 50 um pitch | partition 0.121% (12), top 1.52% (10.63 mV, sign-off) | 23 (top E) | 8da07fe |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.702% (own check) | 23 (top E) | 8da07fe |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 23 (top E) | 8da07fe |
+| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 23 (top E) | 8da07fe |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 23 (top E) | 8da07fe |
+| internal scan-enable settling | 2.0 ns at SS | 1,346 ps at SS, 883 ps at FF; column-3 hold +225.2 ps (SS) and +158.9 ps (FF) | 23 (top E) | 8da07fe |
 
 The planned cell counts of the specification now come from synthesis of the
 RTL, with a table by unit (specification, section Cell counts, made
@@ -79,18 +73,19 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-No sign-off item is pending in `signoff/pending`: the row for top E's
-functional setup miss of record 20 was taken out once the flow's extraction
-read the path met (record 21). The top is not signed off on the present RTL
-and grid. Still open:
+No sign-off item is pending in `signoff/pending`: both levels end SIGNOFF
+PASS. Still open:
 
-- Top E (run record 22) has run to the detailed route of the ECO's first
-  round, which its passes reached with hold met on their own estimates
-  (+5.0 to +6.0 ps) and which had not ended when the run stopped. The
-  second round, the stages after it, the top's sign-off (with its crossing
-  check on the mended bridge) and the own checks have not run on top E.
-  Its functional IR figure is an estimate from the power-grid stage with
-  the partitions alone until sign-off reads it.
+- Missed: the skew of scan_ph0 in scan shift at SS, 146.0 ps on top E
+  against the specification's 100 ps (own check `check-skew-gconv_engine`,
+  run record 23). The core tree's registers arrive from 673.8 to 739.6 ps,
+  the APB block's up to 778.0 ps, and the phase-0 marker register of the
+  scan clock divider at 819.8 ps. The tree stage pads the marker's clock
+  (34 BUFx2) and the APB tree to the core tree's depth on placement
+  estimates, and after routing both land late at SS; at FF the spread is
+  55.3 ps. Sign-off's slack check passes in shift and capture at every
+  corner. Not mended: the fix is a scripted ECO that shortens both paddings
+  on the routed database, with a new detailed route and sign-off run.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
@@ -100,9 +95,9 @@ and grid. Still open:
   on extraction. The global-route stage itself still routes without
   `-resistance_aware`, so its estimate reads long nets on lower layers than
   the route stage gives them.
-- Release 1.0 is not marked, because `make signoff` from an empty build
-  folder has not run to its end on the present commit. It takes longer than
-  a session (about 15 hours, run record 19).
+- Release 1.0 is not marked: `make signoff` from an empty build folder has
+  not run to its end on the present commit (about 15 hours, run record
+  19), and the skew miss above is open.
 - The bench run `core_reset_sweep` judges bank B only where the cut write
   ended with PSLVERR, which at the rated clocks is its first position
   alone: from its second position on the core has answered before the
@@ -124,12 +119,13 @@ and grid. Still open:
   repair; one more repair at the end of the stage mended them in a probe
   (record 17), but is not in the flow. The ECO's slew repair takes them
   after routing.
-- Each detailed route of the ECO still routes the whole block again,
-  about an hour at 8 threads however few nets changed (1 h 06 min for top
-  E's functional pass with 11 nets, record 21). The ECO now runs in two
-  rounds of one pass a mode with one detailed route a round (record 22);
-  within a round, the nets that earlier passes changed are timed on
-  placement estimates until the round's route.
+- Each detailed route of the ECO still goes over the whole block in its
+  first two iterations, however few nets changed: 1 h 50 min at 8 threads
+  for the 207 nets of top E's first round (record 23). The ECO runs in two
+  rounds of one pass a mode with one detailed route a round (records 22
+  and 23); within a round, the nets that earlier passes changed are timed
+  on placement estimates until the round's route, and a round whose
+  passes change no net does not route.
 - Top mutants 22 and 91 are not visible at any top port, and partition
   mutants 4 and 8 are equivalent at the partition's ports (run record 09).
   At the release bars, which count the top's bench alone, partition
