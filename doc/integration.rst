@@ -580,7 +580,7 @@ assumption and reads 2.74% on VDD and 2.93% on VSS in func at 651.0 mW, and
 0.53% and 0.56% in shift at 125.3 mW (toggle rate 0.5 at scan_ph0), fed at
 the shared bump sites. The functional figure is not the sign-off figure
 either, and it exceeds the top's 2.0% share only under that assumption. Its
-map puts the drop in partition 1, the worst node of sign-off's run as well.
+worst node lies in partition 1 (u_bank1), as in sign-off's run.
 
 
 Partition abstract

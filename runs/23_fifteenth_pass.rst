@@ -180,7 +180,7 @@ which the project's own check holds.
 Not mended here: a change of the tree stage reruns every later stage
 (about six hours), and a scripted ECO that shortens the marker's chain and
 the APB tree's padding on the routed database needs a detailed route (about
-two hours, as above) and a new sign-off run (about two and a half hours).
+two hours, as above) and a new sign-off run (2 h 14 min here).
 
 Hand-off views
 --------------
@@ -210,8 +210,9 @@ hand-off's ``routed.png``), and the IR maps at VSS are
 What was not run
 ----------------
 
-- The partition's sign-off and own simulations were not run again: its
-  database is that of records 12 to 22.
+- The partition's sign-off was not run again: its database is that of
+  records 12 to 22. Its own checks, scan shift and four-state simulations
+  ran (above).
 - ``make ci`` was not run here; the commits of this record change
   documents and run records alone.
 - ``make signoff`` from an empty build folder did not run; its parts ran
