@@ -10,7 +10,7 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-Both levels are signed off. The partition ends SIGNOFF PASS on its
+The partition is signed off and the top is not. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so
 again in run records 15 and 22. The top, top E (run record 23, built by
 the flow of commit 8da07fe), has the APB bridge mended at a core reset and
@@ -19,7 +19,8 @@ ends SIGNOFF PASS: setup +8.3 ps (func, SS) and hold +6.7 ps (shift and
 capture, SS) at worst, 63 of 63 slack items, no pin over its slew limit,
 IR drop 1.52% (an estimate, section `Estimates`_), and no drc violation in
 the 539 windows that the deck ran on. One of the project's own checks
-fails on it: the skew of scan_ph0 in scan shift at SS (section `Clocks`_).
+fails on it, so it is not signed off: the skew of scan_ph0 in scan shift at
+SS (section `Clocks`_).
 Run record 13 found that the shift and capture constraints of record 12
 hid the source latency of the generated clocks, so record 12's test-mode
 timing was read under wrong constraints (section `Test`_), and corrected

@@ -20,7 +20,7 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-Both levels are signed off. The partition (`group_bank`) passed in run
+The partition is signed off and the top is not. The partition (`group_bank`) passed in run
 record 15 on its database of record 12; the same database comes out of
 every build since (records 20 and 22), and it passed again in record 22
 with the present bench. The top (`gconv_engine`), top E, passed in run
@@ -29,8 +29,9 @@ with the APB bridge mended at a core reset (commit c11ad01) and fed from
 one bump array at 50 um pitch shared by the two supplies (commit
 827f501): setup +8.3 ps (func, SS), hold +6.7 ps (shift and capture,
 SS), IR drop 1.52% against the top's share of 2.0%. One of the project's
-own checks fails on top E: the skew of scan_ph0 in scan shift at SS is
-146.0 ps against the specification's 100 ps (Open items). Top E's route
+own checks fails on top E, so the top is not signed off: the skew of
+scan_ph0 in scan shift at SS is 146.0 ps against the specification's
+100 ps (Open items, and its row in `signoff/pending`). Top E's route
 stage routes globally with the functional constraints loaded and layers
 chosen by resistance (record 21), and its ECO runs in two rounds with one
 detailed route a round (records 22 and 23). Top D, the top before commits
@@ -73,8 +74,8 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-No sign-off item is pending in `signoff/pending`: both levels end SIGNOFF
-PASS. Still open:
+Both levels end SIGNOFF PASS. `signoff/pending` lists the one own check
+that fails, under its key `check-skew-gconv_engine`. Still open:
 
 - Missed: the skew of scan_ph0 in scan shift at SS, 146.0 ps on top E
   against the specification's 100 ps (own check `check-skew-gconv_engine`,
