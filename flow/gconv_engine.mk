@@ -107,7 +107,8 @@ $(GCONV_STAMPS)/route: FORCE
 $(GCONV_STAMPS)/eco: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco.tcl flow/eco_slew.tcl $(GCONV_FLOW)/extract.tcl \
 		$(GCONV_FLOW)/eco_nets.tcl $(GCONV_FLOW)/spef_without_nets.py \
-		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/clock_report.tcl $(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
+		$(GCONV_FLOW)/column_balance.tcl $(GCONV_FLOW)/phase0_balance.tcl $(GCONV_FLOW)/clock_report.tcl \
+		$(GCONV_SDC) $(GCONV_PARTITION_VIEWS)
 
 $(GCONV_STAMPS)/eco_wires: FORCE
 	@scripts/stamp $@ $(GCONV_COMMON) $(GCONV_FLOW)/eco_wires.tcl flow/eco_slew.tcl $(GCONV_FLOW)/eco_nets.tcl

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../eco_slew.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/column_balance.tcl
+source [file dirname [info script]]/phase0_balance.tcl
 source [file dirname [info script]]/eco_nets.tcl
 set reports $build/reports
 
@@ -106,7 +107,22 @@ if {$mode eq "func"} {
         }
     }
 }
-if {$timing_met && !$unbalanced && !($repair_slew && [llength $slew_pins]) && !($route_pass && [llength $unwired])} {
+# Phase-0 branches, moved in the first round's functional pass and
+# reported in every functional and shift pass (see phase0_balance.tcl)
+set branches {}
+set branches_off 0
+if {$mode eq "func" || $mode eq "shift"} {
+    set branches [phase0_branches $report [expr {$mode eq "func"}]]
+    set first_round [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) eq ""}]
+    if {$first_round && $mode eq "func"} {
+        foreach branch $branches {
+            if {abs([lindex $branch 6]) > 20.0} {
+                set branches_off 1
+            }
+        }
+    }
+}
+if {$timing_met && !$unbalanced && !$branches_off && !($repair_slew && [llength $slew_pins]) && !($route_pass && [llength $unwired])} {
     puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the database passes unchanged"
     close $report
     write_db $::env(ECO_OUTPUT)
@@ -152,12 +168,33 @@ if {$north_rule ne "NULL"} {
 }
 
 # Repair
+# The nets that the delay cells change lose their wires at once and are
+# timed on their estimate from here on, as the changed nets of earlier
+# passes are.
+if {$branches_off} {
+    set moved [phase0_rebalance $branches 20.0 $report]
+    foreach name $moved {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set spef $build/eco/${prefix}_phase0.spef
+    spef_without_nets $::env(ECO_SPEF) [nets_without_wires $block] $spef
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    set timing_met [expr {[slack_ps max] >= 10.0 && [slack_ps min] >= 5.0}]
+    puts $report [format "after the phase-0 delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+}
 if {$unbalanced} {
     column_rebalance $offsets 12.0 $report
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
 set repair_nets [expr {$repair_slew && [llength $slew_pins]}]
-if {$repair_nets || !$timing_met} {
+set new_cells [expr {$repair_nets || !$timing_met || $branches_off || $unbalanced}]
+if {$new_cells} {
     # Repairs add cells, so the fillers come out and the new and resized
     # cells are legalized; every other cell is locked meanwhile.
     remove_fillers
@@ -197,7 +234,7 @@ if {!$timing_met} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
     repair_timing -hold -hold_margin 5
 }
-if {$repair_nets || !$timing_met} {
+if {$new_cells} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -213,7 +250,7 @@ if {$repair_nets || !$timing_met} {
     }
 }
 check_placement
-if {$repair_nets || !$timing_met || $unbalanced} {
+if {$new_cells} {
     puts $report [format "after the repairs, on the extraction with placement estimates of the nets that the round changed: setup WNS %.1f ps, hold WNS %.1f ps" \
         [slack_ps max] [slack_ps min]]
 }
