@@ -42,8 +42,9 @@ if {$level eq "gconv_engine"} {
 set_propagated_clock [all_clocks]
 
 # Spread
-# Late rise arrival of each register's clock pin, macros left out. Every pin
-# sees the same derate, so the spread is the tree's own. The first slack
+# Late rise arrival of each register's clock pin, flops and the lockup
+# latches alike, macros left out. Every pin sees the same derate, so the
+# spread is the tree's own. The first slack
 # query builds the timing graph, which get_property needs.
 sta::worst_slack_cmd max
 set failures {}
@@ -51,7 +52,7 @@ set worst_skew 0.0
 set worst_clock ""
 foreach clock $clocks {
     set pins {}
-    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend pins $pin
         }
