@@ -186,5 +186,9 @@ proc phase0_rebalance {branches tolerance report} {
     }
     puts $report [format "scan_ph0 %s: %+d delay cells of %.1f ps" $name $count $step]
   }
-  return [lsort -unique $changed]
+  # A removed cell's input net is the output of the next one removed.
+  return [lmap name [lsort -unique $changed] {
+    if {[$block findNet $name] eq "NULL"} continue
+    set name
+  }]
 }
