@@ -51,6 +51,7 @@ run   record                                level         stage       WNS     TN
 22    22_fourteenth_pass (E)                gconv_engine  groute      -43.5   \-        +15.0   0         \-     \-          8da07fe
 22    22_fourteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          8da07fe
 23    23_fifteenth_pass (E, PASS)           gconv_engine  final       +8.3    0         +6.7    0         0      6,108       8da07fe
+24    24_sixteenth_pass (E2, PASS)          gconv_engine  final       +8.3    0         +4.9    0         0      6,100       038d10f
 ====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -119,4 +120,8 @@ routed database with the flow of commit 8da07fe (sign-off on the files
 of commit 3582cf9, which change documents alone); its hold is the worst
 of all modes and corners (shift and capture at SS), and its figures are
 sign-off's. The project's own skew check fails on it (scan_ph0 at SS,
-146.0 ps against 100 ps; record 23).
+146.0 ps against 100 ps; record 23). Row 24 is top E2's sign-off run: row 22's routed database
+taken through the ECO of commit 038d10f, whose first functional pass sets
+the phase-0 marker's clock and the APB tree on the extraction, then finish
+and GDS; its hold is the worst of all modes and corners (func at FF), and
+every own check passes on it (record 24).

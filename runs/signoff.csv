@@ -2,19 +2,19 @@ name,figure,value
 gconv_engine,bench_cycles,15777
 gconv_engine,bench_gather_rate_pct,100
 gconv_engine,bench_swap_bubble_cycles,40
-gconv_engine,cell_area_um2,6107.72
+gconv_engine,cell_area_um2,6099.7
 gconv_engine,core_area_um2,257113
 gconv_engine,die_area_um2,261869
 gconv_engine,excepted_endpoints,2437
 gconv_engine,exceptions,19
-gconv_engine,hold_slack_ns,0.006706
+gconv_engine,hold_slack_ns,0.00488
 gconv_engine,max_delays_ns,12.829
 gconv_engine,period_ns,0.943
-gconv_engine,power_mw,357.163
-gconv_engine,setup_slack_ns,0.008255
+gconv_engine,power_mw,357.155
+gconv_engine,setup_slack_ns,0.008252
 gconv_engine,synth_cells,31496
 gconv_engine,timed_endpoints,54954
-gconv_engine,wire_length_um,841169
+gconv_engine,wire_length_um,841114
 group_bank,bench_cycles,15777
 group_bank,bench_gather_rate_pct,100
 group_bank,bench_swap_bubble_cycles,40
