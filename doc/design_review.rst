@@ -408,3 +408,18 @@ A second review of the revised plan found the cases below.
      - covered on top E (run record 23): sign-off's functional drop on
        the shared array is 1.52% against 2.0%, and the own check's shift
        drop 0.702% against 2.5%
+   * - U
+     - medium
+     - The tree stage padded the phase-0 marker register's clock and the
+       APB tree to the core tree's depth on placement estimates. Routed,
+       the core registers came 76 ps earlier than their estimate at SS and
+       the two branches far less, so on top E scan_ph0 spread 146.0 ps at
+       SS in scan shift: the marker 80 ps and the APB registers 38 ps after
+       the latest core register.
+     - The ECO's first functional pass measures both branches on the
+       route stage's extraction at SS and moves them onto the core
+       registers' mean with BUFx2 delay cells, as it does the column
+       clocks. The skew check counts the lockup latches as well.
+     - own check check-skew-gconv_engine
+     - covered on top E2 (run record 24): scan_ph0 spreads 65.8 ps at SS
+       and 58.7 ps at FF; the check failed on top E (run record 23)

@@ -10,25 +10,27 @@ partition (``group_bank``) sit in two rows around a gather spine. The ports,
 registers and commands are specified in Interface specification, and the
 operation in Grouped-convolution engine specification.
 
-The partition is signed off and the top is not. The partition ends SIGNOFF PASS on its
+Both levels are signed off. The partition ends SIGNOFF PASS on its
 database of run record 12, with the figures of run record 11, and does so
-again in run records 15 and 22. The top, top E (run record 23, built by
-the flow of commit 8da07fe), has the APB bridge mended at a core reset and
+again in run records 15 and 22. The top, top E2 (run record 24, built by
+the flow of commit 038d10f), has the APB bridge mended at a core reset and
 is fed from one bump array at 50 um pitch shared by the two supplies. It
-ends SIGNOFF PASS: setup +8.3 ps (func, SS) and hold +6.7 ps (shift and
-capture, SS) at worst, 63 of 63 slack items, no pin over its slew limit,
-IR drop 1.52% (an estimate, section `Estimates`_), and no drc violation in
-the 539 windows that the deck ran on. One of the project's own checks
-fails on it, so it is not signed off: the skew of scan_ph0 in scan shift at
-SS (section `Clocks`_).
+ends SIGNOFF PASS: setup +8.3 ps (func, SS) and hold +4.9 ps (func, FF)
+at worst, 63 of 63 slack items, no pin over its slew limit, IR drop 1.52%
+(an estimate, section `Estimates`_), and no drc violation in the 539
+windows that the deck ran on. Every one of the project's own checks
+passes on it.
 Run record 13 found that the shift and capture constraints of record 12
 hid the source latency of the generated clocks, so record 12's test-mode
 timing was read under wrong constraints (section `Test`_), and corrected
 them.
 
-The figures below are top E's (run record 23) where they name it. Others
-name the top they were read on: top D (run record 18), the top before the
-mended bridge and the shared bump array, or top C (run record 15). Where
+The figures below are top E2's (run record 24) where they name it. Top E2
+is top E's routed database (run record 22) taken through the present ECO,
+which sets the phase-0 marker's clock and the APB tree on the extraction.
+Others name the top they were read on: top E (run record 23), top D (run
+record 18), the top before the mended bridge and the shared bump array, or
+top C (run record 15). Where
 no later record has measured something, the older record (05, 07, 08 or
 10) is named, and where no record has measured it at all, the text says
 so. The misses that matter to integration are named where they apply.
@@ -137,18 +139,18 @@ delay cells out of those columns' partition clocks, which arrived 42.9 and
 52.7 ps later (view included, run record 17). The record gives no such
 figure for columns 2 and 3, and no record gives it on the final database.
 
-Skew is within the specification's 100 ps in the partition, which alone
-reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across the
-levels on top E, core_clk reads 71.5 ps at SS and 49.9 ps at FF, and
-scan_ph0 in scan shift 55.3 ps at FF but 146.0 ps at SS, which misses the
-limit (run record 23). There the core tree's registers arrive 673.8 to
-739.6 ps after the test_clk pin, the APB block's up to 778.0 ps and the
-phase-0 marker register of the scan clock divider at 819.8 ps: the tree
-pads the marker and the APB tree to the core tree's depth on placement
-estimates, and both come out late at SS. Every setup and hold check of
-shift and capture passes in sign-off at every corner, so the miss costs
-no timing that sign-off judges. Top D read 99.3 ps for scan_ph0 at SS
-(run record 18).
+Skew is within the specification's 100 ps at both levels. The partition
+alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
+the levels on top E2, with the lockup latches counted, core_clk reads
+86.8 ps at SS and 49.9 ps at FF, and scan_ph0, the worst phase in scan
+shift, 65.8 ps at SS and 58.7 ps at FF (run record 24). The tree stage
+pads the columns, the APB tree, the phase-0 marker register's clock and
+the lockup latches' runs to the core tree on placement estimates, on
+which the core registers come about 76 ps later at SS than once routed.
+The ECO's first functional pass therefore sets the columns, the APB tree
+and the marker again on the routed extraction at SS. The latch runs are
+not set again, and the latest core_clk pin at SS is a lockup latch
+(654.0 ps, 15.2 ps after the latest flop).
 
 Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
 TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on
@@ -235,8 +237,8 @@ driven by a BUFx2_ASAP7_75t_R cell and outputs loaded with 5 fF.
        no pin is over its limit in its sign-off.
      - 15, 16, 18
 
-Over the whole top and every mode and corner, top E's sign-off read
-setup +8.3 ps and hold +6.7 ps at worst (run record 23; top D's, +8.4 ps
+Over the whole top and every mode and corner, top E2's sign-off read
+setup +8.3 ps and hold +4.9 ps at worst (run record 24; top D's, +8.4 ps
 and +5.0 ps, run record 18). The misses that record 07 left at the
 ports (tile_in_valid setup -7.1 ps in func, scan_in[7] hold -43.8 ps and
 apb_prdata output hold -0.8 ps in the test modes) did not recur there.
@@ -372,16 +374,16 @@ buffer behind each phase gate and a run of buffers to the APB mux, and
 matches each mux's phase input to its functional input. Top C, which has
 this tree, meets setup and hold in shift and capture at every corner in
 sign-off, and its flat timing reads capture hold at +5 ps at SS and +7 ps
-at FF (run record 15). Top E meets them too, with flat capture hold at
-+11 ps at SS and +7 ps at FF (run record 23; top D's, +5 ps and +4 ps,
+at FF (run record 15). Top E2 meets them too, with flat capture hold at
++24 ps at SS and +7 ps at FF (run record 24; top D's, +5 ps and +4 ps,
 run record 18).
 
 The internal scan enable changes just after a phase-3 edge and must settle at
 every scan flop before the next phase-0 edge, one test_clk period later. The
 specification's budget for it is 2.0 ns at the slow corner. Both levels now
-build a tree for it. On top E it settles in 1,346 ps at SS and 883 ps at
+build a tree for it. On top E2 it settles in 1,346 ps at SS and 883 ps at
 FF, with hold at column 3 met by 225.2 ps at SS and 158.9 ps at FF (run
-record 23); on top D, 1,166 ps and 768 ps, with 95.1 ps and 55.8 ps (run
+record 24); on top D, 1,166 ps and 768 ps, with 95.1 ps and 55.8 ps (run
 record 18). Record 12's netlists,
 read under the old constraints, took 1,237 ps at SS, and record 07's took
 4,222 ps.
@@ -389,8 +391,8 @@ read under the old constraints, took 1,237 ps at SS, and record 07's took
 The scan shift simulation takes its delays from the extracted layout (SDF)
 rather than from the constraints. It finds phase 0 from scan_phase0, as a
 tester would, and shifts every chain through its whole length, captures once
-and shifts again. On top E's final netlists it passed all 32 chains at SS
-and at FF, and the partition's 4 chains at both corners (run record 23),
+and shifts again. On top E2's final netlists it passed all 32 chains at SS
+and at FF, and the partition's 4 chains at both corners (run record 24),
 as on top D's (run record 18). On record 07's netlists
 partitions 5 to 7 had shifted instead of capturing at SS (run record 10).
 The simulator makes no timing checks, so this shows that the delays leave
@@ -409,8 +411,8 @@ setup miss (-70.6 ps on record 13's top once finished, +12 ps on the
 rebuild, run record 14). Top C keeps the tree and passes flat setup and
 hold in every mode and corner (run record 15); the flat slew check added in
 run record 16 fails on it at the partitions' inputs (section `Partition
-abstract`_). Top E passes flat setup, hold and slew in every mode and
-corner, with no pin over its limit on either level (run record 23), as
+abstract`_). Top E2 passes flat setup, hold and slew in every mode and
+corner, with no pin over its limit on either level (run record 24), as
 top D did (run record 18).
 
 The SRAMs are not on a chain. Their ce_in is held low in shift and capture, so
@@ -493,8 +495,8 @@ Each partition's supply pins are M5 stripes over its full height, 0.12 um
 wide at 2.976 um pitch for each supply. The top's M6 straps cross them
 and join them with vias at every crossing.
 
-Power at the functional peak is 357.2 mW for the whole block (top E's
-sign-off, run record 23, which counts each partition at its own run's
+Power at the functional peak is 357.2 mW for the whole block (top E2's
+sign-off, run record 24, which counts each partition at its own run's
 figure; top D's read 356.6 mW, run record 18) and 40.45 mW for one
 partition (the sign-off figures that run record 11 recorded), so the eight
 partitions take 323.6 mW of the block's power. Top C's sign-off in run
@@ -523,7 +525,7 @@ at 1.25 times shift power, against 0.5% in the partition and 2.5% at the top.
    * - case
      - limit, partition and top
      - partition (run records 11, 12 and 20)
-     - top (top E, run record 23)
+     - top (top E2, run record 24)
    * - functional peak, 1.0 times
      - 0.4% and 2.0%
      - 0.121%
@@ -576,7 +578,7 @@ the partition's 0.4% share only under that assumption.
      - 0.09%
      - 0.11%
 
-The top's hand-off IR report on top E (run record 23) makes the same
+The top's hand-off IR report on top E2 (run record 24) makes the same
 assumption and reads 2.74% on VDD and 2.93% on VSS in func at 651.0 mW, and
 0.53% and 0.56% in shift at 125.3 mW (toggle rate 0.5 at scan_ph0), fed at
 the shared bump sites. The functional figure is not the sign-off figure
@@ -623,8 +625,8 @@ signed-off partition (run records 11 and 12) is a block of 180.252 x
        within the kit's 320 ps itself. On top C, read flat, 61 cells behind
        partition inputs were over 320 ps, up to 3.0 ns behind a scan input
        (run record 16). The top's global-route stage now repairs against a
-       design-wide 320 ps limit, which covers those pins, and on top E, read
-       flat, none is over it (run record 23).
+       design-wide 320 ps limit, which covers those pins, and on top E2,
+       read flat, none is over it (run record 24).
 
 Mirroring about the x axis keeps the west-to-east pin order in the lower row,
 so lane l of each partition lies at the same offset in its column.
@@ -724,8 +726,8 @@ own extraction, find no endpoint below zero (estimates, section
      - 4.1 ps
      - 16,165
 
-Run record 23 wrote the 11 views of each level from the final databases,
-the top's from top E. The top's hold reports find no endpoint below zero,
-with a worst slack of 7.7 ps in func at FF (14,425 endpoints) and 6.7 ps in
-shift at SS (20,298 endpoints); on top D (run record 18) they were 5.2 ps
+Run record 24 wrote the 11 views of each level from the final databases,
+the top's from top E2. The top's hold reports find no endpoint below zero,
+with a worst slack of 4.9 ps in func at FF (14,425 endpoints) and 5.3 ps in
+shift at FF (20,298 endpoints); on top D (run record 18) they were 5.2 ps
 and 5.0 ps. Its IR reports are given in section `IR drop`_.

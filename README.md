@@ -20,24 +20,23 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The partition is signed off and the top is not. The partition (`group_bank`) passed in run
+Both levels are signed off. The partition (`group_bank`) passed in run
 record 15 on its database of record 12; the same database comes out of
 every build since (records 20 and 22), and it passed again in record 22
-with the present bench. The top (`gconv_engine`), top E, passed in run
-record 23 (SIGNOFF PASS, 29 checks) on the present RTL and power grid,
-with the APB bridge mended at a core reset (commit c11ad01) and fed from
-one bump array at 50 um pitch shared by the two supplies (commit
-827f501): setup +8.3 ps (func, SS), hold +6.7 ps (shift and capture,
-SS), IR drop 1.52% against the top's share of 2.0%. One of the project's
-own checks fails on top E, so the top is not signed off: the skew of
-scan_ph0 in scan shift at SS is 146.0 ps against the specification's
-100 ps (Open items, and its row in `signoff/pending`). Top E's route
-stage routes globally with the functional constraints loaded and layers
-chosen by resistance (record 21), and its ECO runs in two rounds with one
-detailed route a round (records 22 and 23). Top D, the top before commits
-c11ad01 and 827f501, passed in run record 18 with every own check.
+with the present bench. The top (`gconv_engine`), top E2 (top E's routed
+database through the present ECO), passed in run record 24 (SIGNOFF PASS,
+29 checks) and every own check passes on it. It has the APB bridge mended
+at a core reset (commit c11ad01) and is fed from one bump array at 50 um
+pitch shared by the two supplies (commit 827f501): setup +8.3 ps (func,
+SS), hold +4.9 ps (func, FF), IR drop 1.52% against the top's share of
+2.0%, and flat skew at most 86.8 ps. Its route stage routes globally with
+the functional constraints loaded and layers chosen by resistance (record
+21). Its ECO runs in two rounds with one detailed route a round (records
+22 and 23), and its first functional pass sets the phase-0 marker's clock
+and the APB tree onto the core registers on the routed extraction (record
+24).
 
-Top E's flow has, besides, a second repair of the long nets at global
+The top's flow has, besides, a second repair of the long nets at global
 route on an estimate with 1.5 times the wire capacitance and a design-wide
 320 ps slew limit that covers the partitions' input pins (record 16), a
 spacing rule for the north-edge inputs at the route stage (record 16),
@@ -51,22 +50,22 @@ its wire (record 18).
 | bubbles per tile swap | at most 64 cycles | 40 | bench workload | 2ff9f8c |
 | gather latency, bank to staging | at most 6 cycles | 5 (RTL assertion, every run) | bench, all runs | 67c44bd |
 | partition setup and hold, signed off | met in three modes | setup +12.4 ps (func, SS), hold +4.1 ps (FF), SIGNOFF PASS | 11 | 97842eb |
-| top setup and hold, signed off | met in three modes | top E: setup +8.3 ps (func, SS), hold +6.7 ps (shift and capture, SS), worst mode and corner; SIGNOFF PASS | 23 (top E) | 8da07fe |
+| top setup and hold, signed off | met in three modes | top E2: setup +8.3 ps (func, SS), hold +4.9 ps (func, FF), worst mode and corner; SIGNOFF PASS | 24 (top E2) | 038d10f |
 | top timing at global route (flow's own) | met | top E: setup -43.5 ps (func, SS) after the test-mode repairs' guard, hold +15.0 ps (worst of the three modes, FF), no overflow; the routed design meets it (next row) | 20, 22 (top E) | 827f501, 8da07fe |
-| top timing after detailed route (flow's own extraction) | met | top E: setup +6.2 ps and hold -3.9 ps (func, SS) before the ECO; after its two rounds setup +10.9 ps (SS) and hold +7.7 ps (FF) in func, and hold +5.2 ps in shift and capture (FF), no pin over 310 ps | 22 and 23 (top E) | 8da07fe |
+| top timing after detailed route (flow's own extraction) | met | top E2: setup +6.2 ps and hold -3.9 ps (func, SS) before the ECO; after its two rounds setup +10.9 ps (SS) and hold +5.7 ps in func, and hold +7.7 ps in shift and capture (FF), no pin over 310 ps | 22 and 24 (top E2) | 038d10f |
 | partition die area | at most 21,700 um2 | 21,608.6 um2 | 11 | 97842eb |
 | partition utilization | 54% | 53.9% (sign-off) | 11 | 97842eb |
 | partition cells | 57,689 (specification, by unit) | 57,689 at synthesis | synthesis (scripts/unit_cells.sh) | 7a78053 |
 | top cells | 31,496 (specification, by unit) | 31,496 at synthesis | synthesis (scripts/unit_cells.sh) | c11ad01 |
-| SLVT share | at most 28% a level | 27.3% partition (12), 20.1% top | 23 (top E) | 8da07fe |
-| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels, worst clock of each mode: func 71.5 ps (SS) and 49.9 ps (FF), core_clk; shift **146.0 ps (SS), missed**, and 55.3 ps (FF), scan_ph0 | 23 (top E) | 8da07fe |
-| hold buffers | under 10% of cell area | 1.01% partition (12), 3.10% top | 23 (top E) | 8da07fe |
-| static IR drop, functional peak | 0.4% partition, 2.0% top, fed from one bump array at 50 um pitch | partition 0.121% (12), top 1.52% (10.63 mV, sign-off) | 23 (top E) | 8da07fe |
-| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.702% (own check) | 23 (top E) | 8da07fe |
-| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 23 (top E) | 8da07fe |
-| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 23 (top E) | 8da07fe |
-| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 23 (top E) | 8da07fe |
-| internal scan-enable settling | 2.0 ns at SS | 1,346 ps at SS, 883 ps at FF; column-3 hold +225.2 ps (SS) and +158.9 ps (FF) | 23 (top E) | 8da07fe |
+| SLVT share | at most 28% a level | 27.3% partition (12), 20.1% top | 24 (top E2) | 038d10f |
+| skew within core_clk and each phase | at most 100 ps | partition 22.6 to 29.4 ps (12); flat across the levels with the lockup latches, worst clock of each mode: func 86.8 ps (SS) and 49.9 ps (FF), core_clk; shift 65.8 ps (SS) and 58.7 ps (FF), scan_ph0 | 24 (top E2) | 038d10f |
+| hold buffers | under 10% of cell area | 1.01% partition (12), 2.98% top | 24 (top E2) | 038d10f |
+| static IR drop, functional peak | 0.4% partition, 2.0% top, fed from one bump array at 50 um pitch | partition 0.121% (12), top 1.52% (10.63 mV, sign-off) | 24 (top E2) | 038d10f |
+| static IR drop, 1.25x shift | 0.5% partition, 2.5% top | partition 0.133%, top 0.702% (own check) | 24 (top E2) | 038d10f |
+| scan chains | within 2%, under 1,500 cycles | partition 1,304 to 1,305 flops, 0.08% (12); top 1,487 to 1,488 cycles, 0.07% | 24 (top E2) | 038d10f |
+| scan shift simulation, final netlists | every chain | with SDF at SS and FF: partition 4 of 4 chains, top 32 of 32 chains | 24 (top E2) | 038d10f |
+| four-state reset simulation, final netlists | no unknown control output | PASS at both levels | 24 (top E2) | 038d10f |
+| internal scan-enable settling | 2.0 ns at SS | 1,346 ps at SS, 883 ps at FF; column-3 hold +225.2 ps (SS) and +158.9 ps (FF) | 24 (top E2) | 038d10f |
 
 The planned cell counts of the specification now come from synthesis of the
 RTL, with a table by unit (specification, section Cell counts, made
@@ -74,19 +73,16 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 
 ## Open items
 
-Both levels end SIGNOFF PASS. `signoff/pending` lists the one own check
-that fails, under its key `check-skew-gconv_engine`. Still open:
+No item is pending in `signoff/pending`: both levels end SIGNOFF PASS and
+every own check passes. Still open:
 
-- Missed: the skew of scan_ph0 in scan shift at SS, 146.0 ps on top E
-  against the specification's 100 ps (own check `check-skew-gconv_engine`,
-  run record 23). The core tree's registers arrive from 673.8 to 739.6 ps,
-  the APB block's up to 778.0 ps, and the phase-0 marker register of the
-  scan clock divider at 819.8 ps. The tree stage pads the marker's clock
-  (34 BUFx2) and the APB tree to the core tree's depth on placement
-  estimates, and after routing both land late at SS; at FF the spread is
-  55.3 ps. Sign-off's slack check passes in shift and capture at every
-  corner. Not mended: the fix is a scripted ECO that shortens both paddings
-  on the routed database, with a new detailed route and sign-off run.
+- The tree stage still pads the phase-0 marker's clock, the APB tree and
+  the lockup latches' runs on placement estimates, on which the core
+  tree's registers come about 76 ps later at SS than once routed (record
+  24). The ECO's first functional pass sets the marker and the APB tree
+  again on the routed extraction, as it does the column clocks, but not
+  the latch runs: the latest core_clk pin at SS is a lockup latch, 15.2 ps
+  after the latest flop, and core_clk spreads 86.8 ps there.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
@@ -98,7 +94,7 @@ that fails, under its key `check-skew-gconv_engine`. Still open:
   the route stage gives them.
 - Release 1.0 is not marked: `make signoff` from an empty build folder has
   not run to its end on the present commit (about 15 hours, run record
-  19), and the skew miss above is open.
+  19).
 - The bench run `core_reset_sweep` judges bank B only where the cut write
   ended with PSLVERR, which at the rated clocks is its first position
   alone: from its second position on the core has answered before the
@@ -121,8 +117,8 @@ that fails, under its key `check-skew-gconv_engine`. Still open:
   (record 17), but is not in the flow. The ECO's slew repair takes them
   after routing.
 - Each detailed route of the ECO still goes over the whole block in its
-  first two iterations, however few nets changed: 1 h 50 min at 8 threads
-  for the 207 nets of top E's first round (record 23). The ECO runs in two
+  first two iterations, however few nets changed: 1 h 35 min at 8 threads
+  for the 11 nets of top E2's first round (record 24). The ECO runs in two
   rounds of one pass a mode with one detailed route a round (records 22
   and 23); within a round, the nets that earlier passes changed are timed
   on placement estimates until the round's route, and a round whose
