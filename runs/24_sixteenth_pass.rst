@@ -220,6 +220,29 @@ hand-off's ``routed.png``), and the IR maps at VSS are
 .. image:: gconv_engine/24_final.png
    :width: 640
 
+A probe of the tree stage
+-------------------------
+
+The router puts 97.5% of the core trunk's wire (``core_clock_root`` and
+``core_clock_l*`` in ``9_route.odb``) on M6, while the tree stage
+estimates clock wires on M5 (11.9 against 19.3 ohm/um in the platform's
+layer values). A scratch run of the tree stage on record 22's
+``7_stitch.odb`` with clock wires estimated on M6 (4 threads, outside the
+flow, nothing committed) gave the core registers a mean of 647.0 ps and
+the APB registers 575.6 ps after padding (func, SS), against 614.6 ps and
+587.6 ps on top E's final database:
+
+.. code-block:: text
+
+   clock wire estimate     core registers    APB registers    core error - APB error
+   M5 (the flow)           690.2 (+75.6)     615.3 (+27.7)    47.9 ps
+   M6 (probe)              647.0 (+32.4)     575.6 (-12.0)    44.4 ps
+
+The core tree's error falls by 43 ps, but the APB tree's falls with it,
+so the gap that made the APB registers late stays at 44 ps. A change of
+the estimate's layer alone does not mend the tree stage, and the probe
+does not show where the rest of the gap comes from.
+
 What was not run
 ----------------
 
@@ -234,8 +257,9 @@ What was not run
 Next
 ----
 
-- Estimate the core tree's trunk in the tree stage on the layers that the
-  router gives it, so that the branches start nearer to their routed
-  place, and measure the latch runs after routing as well.
+- Find where the tree stage's estimate of the APB tree and the marker
+  chain differs from the routed one beyond the core trunk's layer (probe
+  above), mend it in the tree stage and lay the top out again from the
+  tree stage; measure the latch runs after routing as well.
 - Run ``make signoff`` from an empty build folder on the release commit
   and mark release 1.0.
