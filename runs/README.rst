@@ -120,8 +120,9 @@ routed database with the flow of commit 8da07fe (sign-off on the files
 of commit 3582cf9, which change documents alone); its hold is the worst
 of all modes and corners (shift and capture at SS), and its figures are
 sign-off's. The project's own skew check fails on it (scan_ph0 at SS,
-146.0 ps against 100 ps; record 23). Row 24 is top E2's sign-off run: row 22's routed database
-taken through the ECO of commit 038d10f, whose first functional pass sets
+146.0 ps against 100 ps; record 23). Row 24 is top E2's sign-off run:
+row 22's routed database taken through the ECO of commit 038d10f, whose
+first functional pass sets
 the phase-0 marker's clock and the APB tree on the extraction, then finish
 and GDS; its hold is the worst of all modes and corners (func at FF), and
 every own check passes on it (record 24).
