@@ -19,10 +19,22 @@ step() {
     cat "build/ci/$name.result"
 }
 
-# signoff's last line must be PASS, OPEN or PARTIAL
+# signoff's last line must be PASS, OPEN or PARTIAL. Each call keeps its
+# output in a file of its own: the two lanes run in subshells that share $$,
+# and a file named by it was written by two sign-off runs at once.
 verdict() {
-    "$@" > >(tee build/ci/verdict.$$.log)
-    tail -n 1 build/ci/verdict.$$.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    local log status
+    log=$(mktemp build/ci/verdict.XXXXXX)
+    "$@" > "$log"
+    status=$?
+    cat "$log"
+    if [ "$status" -ne 0 ]; then
+        echo "signoff exited with $status"
+    fi
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    status=$?
+    rm -f "$log"
+    return $status
 }
 
 function_lane() {
