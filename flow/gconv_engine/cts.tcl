@@ -6,9 +6,14 @@ read_db $build/7_stitch.odb
 read_both_corners
 read_sdc constraints/gconv_engine/func.sdc
 source $platform/setRC.tcl
-# Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
-# average of 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated at 17.0 ohm/um and 0.130 fF/um, the
+# length-weighted means of top E2's routed trunk and run nets of the core and
+# column clocks in sign-off's SS extraction (16.9 ohm/um and 0.132 fF/um,
+# mostly M6, vias included; run record 25). On M5's layer values
+# (19.3 ohm/um, 0.172 fF/um) the core registers were estimated 76 ps later
+# than routing gave, the APB registers, which hang mostly on delay cells,
+# 29 ps later.
+set_wire_rc -clock -resistance 0.0170 -capacitance 0.130
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
@@ -23,9 +28,12 @@ proc micron {value} {
   return [expr {round($value * $dbu)}]
 }
 
-proc lib_master {name} {
+proc lib_master {name {tag ""}} {
   global db primary_tag
-  return [$db findMaster ${name}_ASAP7_75t_$primary_tag]
+  if {$tag eq ""} {
+    set tag $primary_tag
+  }
+  return [$db findMaster ${name}_ASAP7_75t_$tag]
 }
 
 proc find_inst {name} {
@@ -46,9 +54,9 @@ proc inst_centre {inst} {
 # New buffer at a place in um; its input stays open. Its output net takes
 # the buffer's name with _net added: Yosys and Icarus refuse a netlist in
 # which a net and a cell share a name, and extraction then misses the net.
-proc add_buffer {cell name x y} {
+proc add_buffer {cell name x y {tag ""}} {
   global block
-  set buffer [odb::dbInst_create $block [lib_master $cell] $name]
+  set buffer [odb::dbInst_create $block [lib_master $cell $tag] $name]
   $buffer setLocation [micron $x] [micron $y]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
@@ -390,8 +398,14 @@ update_estimate
 report_clock_arrivals slow
 
 # Padding
-# Early branches get BUFx2 delay cells in front of one load until their
-# sinks reach the target, at the slow corner.
+# Early branches get delay cells in front of one load until their sinks
+# reach the target, at the slow corner. The cells are SLVT BUFx4: in a chain
+# each takes 22.1 ps at SS and 14.1 ps at FF (1.57 times), close to the core
+# tree's 1.61, whose wires take about the same time at both corners. LVT
+# BUFx2 take 19.5 and 10.8 ps (1.81 times): on top E2, padded with them and
+# set to the core registers' mean at SS, the branches came up to 41 ps
+# before that mean at FF, and with these cells they would come within
+# 12 ps of it (run record 25).
 proc clock_sinks_below {net} {
   set sinks {}
   foreach iterm [sink_iterms $net] {
@@ -417,13 +431,13 @@ proc pad_load {load sinks target offset name} {
     }
     set net [$load getNet]
     lassign [inst_centre [$load getInst]] x y
-    set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
+    set buffer [add_buffer BUFx4 ${name}_pad_$pad_index $x $y SL]
     incr pad_index
     $load disconnect
     [$buffer findITerm A] connect $net
     set tail [[$buffer findITerm Y] getNet]
     for {set index 1} {$index < $count} {incr index} {
-      set buffer [add_buffer BUFx2 ${name}_pad_$pad_index $x $y]
+      set buffer [add_buffer BUFx4 ${name}_pad_$pad_index $x $y SL]
       incr pad_index
       [$buffer findITerm A] connect $tail
       set tail [[$buffer findITerm Y] getNet]
