@@ -3,8 +3,9 @@
 # The tree stage pads each column's partition pins to the core registers of
 # the column on placement estimates, and the long column trunks came out up
 # to 80 ps faster once routed (run record 07). The ECO's functional pass
-# measures them again at the slow corner and adds or removes BUFx2 delay
-# cells in front of the column's split buffer.
+# measures them again at the slow corner and adds or removes delay cells in
+# front of the column's split buffer. It sets each lockup latch's run to the
+# same target by the delay cells in front of the run's first buffer.
 
 # Partition pins plus the view's late insertion, less the mean of the core
 # registers in the column's quarter of the core
@@ -55,7 +56,7 @@ proc column_pads {column} {
 # Cells added or removed in each column whose offset exceeds the tolerance
 proc column_rebalance {offsets tolerance report} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::primary_tag]
+  set master [eco_pad_master]
   set changed 0
   dict for {column entry} $offsets {
     lassign $entry offset target
@@ -81,7 +82,7 @@ proc column_rebalance {offsets tolerance report} {
       set net [$load getNet]
       $load disconnect
       for {set index 0} {$index < $count} {incr index} {
-        set name column_${column}_pad_eco_$index
+        set name [eco_pad_name column_${column}]
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -114,4 +115,49 @@ proc column_rebalance {offsets tolerance report} {
     incr changed
   }
   return $changed
+}
+
+# Lockup latches against the same targets as their column's partitions:
+# one branch a latch, in phase0_rebalance's form (name, load, delay-cell
+# prefix, mean, min, max, offset), the load being the input of the latch's
+# run, column_clock_C_latch_K_1, in front of which the tree stage put the
+# run's delay cells (latch_C_pad_*)
+proc latch_branches {offsets report} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match scan_lockup_* $name]} continue
+    set clock [$inst findITerm CLK]
+    set source [clock_source [$clock getNet]]
+    if {![regexp {^gen_column\[(\d+)\]\.u_clock_mux/u_mux$} $source -> column]} {
+      error "lockup latch $name is clocked from $source, not a column mux"
+    }
+    set load ""
+    set net [$clock getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {[regexp "^column_clock_${column}_latch_\\d+_1\$" [$buffer getName]]} {
+        set load [$buffer findITerm A]
+        break
+      }
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {$load eq ""} {
+      error "lockup latch $name has no run from column_clock_${column}_latch"
+    }
+    lassign [dict get $offsets $column] column_offset target
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set offset [expr {$arrival - $target}]
+    puts $report [format "column %d: %s %.1f ps, %+.1f ps from the core registers (%.1f ps), %d delay cells" \
+      $column $name $arrival $offset $target [llength [phase0_pads $load latch_$column]]]
+    lappend branches [list $name $load latch_$column $arrival $arrival $arrival $offset]
+  }
+  if {[llength $branches] == 0} {
+    error "no lockup latch on a column clock"
+  }
+  return $branches
 }

@@ -107,6 +107,18 @@ if {$mode eq "func"} {
         }
     }
 }
+# Lockup latches' runs, in the functional pass only, within 12 ps of their
+# column's target (see column_balance.tcl)
+set latches {}
+set latches_off 0
+if {$mode eq "func"} {
+    set latches [latch_branches $offsets $report]
+    foreach branch $latches {
+        if {abs([lindex $branch 6]) > 12.0} {
+            set latches_off 1
+        }
+    }
+}
 # Phase-0 branches, moved in the first round's functional pass and
 # reported in every functional and shift pass (see phase0_balance.tcl)
 set branches {}
@@ -122,7 +134,7 @@ if {$mode eq "func" || $mode eq "shift"} {
         }
     }
 }
-if {$timing_met && !$unbalanced && !$branches_off && !($repair_slew && [llength $slew_pins]) && !($route_pass && [llength $unwired])} {
+if {$timing_met && !$unbalanced && !$latches_off && !$branches_off && !($repair_slew && [llength $slew_pins]) && !($route_pass && [llength $unwired])} {
     puts $report "timing met[expr {[llength $slew_pins] ? ", slew left to sign-off" : ""}]: the database passes unchanged"
     close $report
     write_db $::env(ECO_OUTPUT)
@@ -171,11 +183,17 @@ if {$north_rule ne "NULL"} {
 # The nets that the delay cells change lose their wires at once and are
 # timed on their estimate from here on, as the changed nets of earlier
 # passes are.
-if {$branches_off} {
-    set moved [phase0_rebalance $branches 20.0 $report]
+if {$branches_off || $latches_off} {
+    set moved {}
+    if {$branches_off} {
+        lappend moved {*}[phase0_rebalance $branches 20.0 $report]
+    }
+    if {$latches_off} {
+        lappend moved {*}[phase0_rebalance $latches 12.0 $report]
+    }
     foreach name $moved {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -186,14 +204,14 @@ if {$branches_off} {
         read_spef -corner $corner $spef
     }
     set timing_met [expr {[slack_ps max] >= 10.0 && [slack_ps min] >= 5.0}]
-    puts $report [format "after the phase-0 delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
+    puts $report [format "after the phase-0 and latch delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
 if {$unbalanced} {
     column_rebalance $offsets 12.0 $report
     puts $report [format "after the column delay cells: setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 }
 set repair_nets [expr {$repair_slew && [llength $slew_pins]}]
-set new_cells [expr {$repair_nets || !$timing_met || $branches_off || $unbalanced}]
+set new_cells [expr {$repair_nets || !$timing_met || $branches_off || $latches_off || $unbalanced}]
 if {$new_cells} {
     # Repairs add cells, so the fillers come out and the new and resized
     # cells are legalized; every other cell is locked meanwhile.

@@ -9,7 +9,7 @@
 # chains of small buffers slow down more from FF to SS than the core tree
 # does. The ECO's first functional pass therefore measures them on the
 # extraction at SS and moves both onto the core registers' mean, by removing
-# or adding BUFx2 delay cells next to the branch's load. That pass repairs
+# or adding delay cells next to the branch's load. That pass repairs
 # the functional paths of the APB clock that move with them, and the test
 # modes' passes after it their hold.
 #
@@ -128,11 +128,28 @@ proc phase0_branches {report functional} {
   return $branches
 }
 
+# Delay cells that the ECO adds are SLVT BUFx4, as the tree stage's (see
+# cts.tcl), named PREFIX_pad_eco_N with the first N free in the design, so
+# that several branches under one prefix and a later round get names of
+# their own.
+proc eco_pad_master {} {
+  return [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+}
+
+proc eco_pad_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_pad_eco_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_pad_eco_$index
+}
+
 # Delay cells removed or added where a branch is off by more than the
 # tolerance; returns the nets whose loads changed
 proc phase0_rebalance {branches tolerance report} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::primary_tag]
+  set master [eco_pad_master]
   set changed {}
   foreach branch $branches {
     lassign $branch name load prefix mean low high offset
@@ -151,6 +168,10 @@ proc phase0_rebalance {branches tolerance report} {
 
     if {$offset > 0} {
       set count [expr {min($count, [llength $pads])}]
+      if {$count == 0} {
+        puts $report [format "%s: %+.1f ps late with no delay cell to remove" $name $offset]
+        continue
+      }
       for {set index 0} {$index < $count} {incr index} {
         set pad [lindex [phase0_pads $load $prefix] 0]
         set input [[$pad findITerm A] getNet]
@@ -163,8 +184,10 @@ proc phase0_rebalance {branches tolerance report} {
         }
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $output
-        lappend changed [$input getName]
       }
+      # Each removal moves the load up one net and destroys the one below,
+      # so only the net that the load ends on has changed.
+      lappend changed [[$load getNet] getName]
       set count [expr {-$count}]
     } else {
       set box [[$load getInst] getBBox]
@@ -172,7 +195,7 @@ proc phase0_rebalance {branches tolerance report} {
       lappend changed [$net getName]
       $load disconnect
       for {set index 0} {$index < $count} {incr index} {
-        set pad_name ${prefix}_pad_eco_$index
+        set pad_name [eco_pad_name $prefix]
         set buffer [odb::dbInst_create $block $master $pad_name]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
@@ -184,11 +207,7 @@ proc phase0_rebalance {branches tolerance report} {
       }
       $load connect $net
     }
-    puts $report [format "scan_ph0 %s: %+d delay cells of %.1f ps" $name $count $step]
+    puts $report [format "%s: %+d delay cells of %.1f ps" $name $count $step]
   }
-  # A removed cell's input net is the output of the next one removed.
-  return [lmap name [lsort -unique $changed] {
-    if {[$block findNet $name] eq "NULL"} continue
-    set name
-  }]
+  return [lsort -unique $changed]
 }
