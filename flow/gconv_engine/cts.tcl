@@ -6,10 +6,10 @@ read_db $build/7_stitch.odb
 read_both_corners
 read_sdc constraints/gconv_engine/func.sdc
 source $platform/setRC.tcl
-# Clock wires are estimated at 17.0 ohm/um and 0.130 fF/um, the
+# Clock wires are estimated at 17.0 ohm/um and 0.130 fF/um, about the
 # length-weighted means of top E2's routed trunk and run nets of the core and
-# column clocks in sign-off's SS extraction (16.9 ohm/um and 0.132 fF/um,
-# mostly M6, vias included; run record 25). On M5's layer values
+# column clocks in sign-off's SS extraction (17.1 ohm/um and 0.132 fF/um,
+# 97% on M6 and M7, vias and coupling included; run record 25). On M5's layer values
 # (19.3 ohm/um, 0.172 fF/um) the core registers were estimated 76 ps later
 # than routing gave, the APB registers, which hang mostly on delay cells,
 # 29 ps later.
