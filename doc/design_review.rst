@@ -418,8 +418,14 @@ A second review of the revised plan found the cases below.
        the latest core register.
      - The ECO's first functional pass measures both branches on the
        route stage's extraction at SS and moves them onto the core
-       registers' mean with BUFx2 delay cells, as it does the column
-       clocks. The skew check counts the lockup latches as well.
+       registers' mean with delay cells, as it does the column clocks
+       and, since run record 25, the lockup latches' runs. Since that
+       record the tree stage estimates clock wires at the routed trunks'
+       extracted values and pads with SLVT BUFx4 cells, whose delay grows
+       from FF to SS about as the core tree's does. The skew check counts
+       the lockup latches as well.
      - own check check-skew-gconv_engine
      - covered on top E2 (run record 24): scan_ph0 spreads 65.8 ps at SS
-       and 58.7 ps at FF; the check failed on top E (run record 23)
+       and 58.7 ps at FF; the check failed on top E (run record 23). The
+       changes of run record 25 are not yet covered: top F has not been
+       measured after routing

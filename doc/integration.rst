@@ -26,8 +26,10 @@ timing was read under wrong constraints (section `Test`_), and corrected
 them.
 
 The figures below are top E2's (run record 24) where they name it. Top E2
-is top E's routed database (run record 22) taken through the present ECO,
-which sets the phase-0 marker's clock and the APB tree on the extraction.
+is top E's routed database (run record 22) taken through the ECO of commit
+038d10f, which sets the phase-0 marker's clock and the APB tree on the
+extraction. The present flow changes the tree stage and the ECO (run
+record 25); the top laid out with it, top F, has no figures here yet.
 Others name the top they were read on: top E (run record 23), top D (run
 record 18), the top before the mended bridge and the shared bump array, or
 top C (run record 15). Where
@@ -143,14 +145,20 @@ Skew is within the specification's 100 ps at both levels. The partition
 alone reads 22.6 to 29.4 ps (run records 11, 12 and 15). Timed flat across
 the levels on top E2, with the lockup latches counted, core_clk reads
 86.8 ps at SS and 49.9 ps at FF, and scan_ph0, the worst phase in scan
-shift, 65.8 ps at SS and 58.7 ps at FF (run record 24). The tree stage
-pads the columns, the APB tree, the phase-0 marker register's clock and
-the lockup latches' runs to the core tree on placement estimates, on
-which the core registers come about 76 ps later at SS than once routed.
-The ECO's first functional pass therefore sets the columns, the APB tree
-and the marker again on the routed extraction at SS. The latch runs are
-not set again, and the latest core_clk pin at SS is a lockup latch
-(654.0 ps, 15.2 ps after the latest flop).
+shift, 65.8 ps at SS and 58.7 ps at FF (run record 24). Top E2's tree
+stage padded the columns, the APB tree, the phase-0 marker register's
+clock and the lockup latches' runs to the core tree with LVT BUFx2 delay
+cells on placement estimates, on which the core registers came about
+76 ps later at SS than once routed, and its ECO set the columns, the APB
+tree and the marker again on the routed extraction at SS, but not the
+latch runs. Its latest core_clk pin at SS is a lockup latch (654.0 ps,
+15.2 ps after the latest flop), and in scan shift at FF the marker, the
+APB registers and the earliest registers of column 0's partitions come
+up to 11.4 ps before the earliest core register (run record 25). The
+present tree stage estimates clock wires at the routed trunks' extracted
+values and pads with SLVT BUFx4 cells, whose delay grows from FF to SS
+about as the core tree's does, and the present ECO sets the latch runs
+too (run record 25).
 
 Record 12's sign-off left 3 of 5,898 clock pins over the 60 ps slew limit at
 TT. The worst is the scan-enable retiming register's clock pin (118.6 ps), on

@@ -20,6 +20,14 @@ integration in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
+The flow at the present commit is not the one that made the signed-off
+top. Its tree stage estimates clock wires at the values that sign-off's
+extraction gave the routed clock trunks and pads the clock branches with
+SLVT BUFx4 delay cells, and its ECO also sets the lockup latches' runs
+after routing (run record 25). Top F, laid out with it from the tree
+stage on, has not yet been through the ECO or sign-off, so the figures
+below are those of top E2, built at commit 038d10f.
+
 Both levels are signed off. The partition (`group_bank`) passed in run
 record 15 on its database of record 12; the same database comes out of
 every build since (records 20 and 22), and it passed again in record 22
@@ -76,13 +84,15 @@ by `scripts/unit_cells.sh`). The lanes stay at 16.
 No item is pending in `signoff/pending`: both levels end SIGNOFF PASS and
 every own check passes. Still open:
 
-- The tree stage still pads the phase-0 marker's clock, the APB tree and
-  the lockup latches' runs on placement estimates, on which the core
-  tree's registers come about 76 ps later at SS than once routed (record
-  24). The ECO's first functional pass sets the marker and the APB tree
-  again on the routed extraction, as it does the column clocks, but not
-  the latch runs: the latest core_clk pin at SS is a lockup latch, 15.2 ps
-  after the latest flop, and core_clk spreads 86.8 ps there.
+- On top E2, whose tree stage padded the branches on M5's wire values with
+  LVT BUFx2 delay cells, the latest core_clk pin at SS is a lockup latch,
+  15.2 ps after the latest flop, and in scan shift at FF the phase-0 marker
+  (399.4 ps), the APB registers (from 401.4 ps) and the earliest registers
+  of column 0's partitions (402.8 ps) come before the earliest core register
+  (410.8 ps; records 24 and 25). The present tree stage and ECO (record 25)
+  are meant to put every padded branch inside the core registers' range at
+  SS and FF; top F, laid out with them, has not yet been measured after
+  routing.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
