@@ -130,6 +130,57 @@ Column 3's partitions sit 10 ps before their core registers unpadded,
 less than half a delay cell, and column 0's phase input 9.9 ps short of
 the target for the same reason.
 
+Global route of top F
+---------------------
+
+The global-route stage (``logs/9_groute.log``, ``reports/9_groute_*.txt``)
+ended without overflow (917,063 um). Its repairs left, on the stage's own
+estimate:
+
+.. code-block:: text
+
+   mode      corner   setup     hold      (top E, record 22)
+   func      SS       -47.8     +34.4     -43.5, +34.3
+   func      FF       +139.3    +11.1     +143.3, +15.0
+   shift     FF       +1021.1   +1.3      +999.9, +14.1
+   capture   FF       +1020.8   +3.7      +1002.2, +14.7
+
+Setup at SS is 4.3 ps worse than top E's on the same estimate, and the
+routed top E met it by +6.2 ps before its ECO (record 22).
+
+Route and the ECO's first round on top F
+----------------------------------------
+
+The route stage took 57 minutes to 0 violations (841,426 um, 454,549
+vias). On its extraction the ECO's functional pass (``reports/eco.txt``)
+read setup -14.9 ps (TNS -45.2 ps) and hold -8.0 ps, against +6.2 ps and
+-3.9 ps on top E (record 22), and the padded branches at SS as follows:
+
+.. code-block:: text
+
+   branch                      top F, routed               top E, routed (record 24)
+   APB registers (scan_ph0)    -1.5 ps from the core mean  +52.0 ps
+   marker (scan_ph0)           +5.8 ps                     +96.9 ps
+   partitions, columns 0 to 3  -13.9, -30.5, -28.4, -41.3 ps from their core registers
+   lockup latches              -34.7 to -4.9 ps from their column's core registers
+
+The tree stage now lands the two phase-0 branches within 6 ps of the core
+registers. The column clocks and the latch runs came 5 to 41 ps early,
+as the probe above foresaw from their trunks' estimate (the core
+registers' error -7.9 ps, the partitions' +26.1 ps), so the pass added
+one or two delay cells to each column and to 21 of the 24 latch runs.
+The shift passes, on the same extraction with the changed nets
+estimated, read the phase-0 branches at both corners:
+
+.. code-block:: text
+
+   pass        core registers        APB registers                  marker
+   shift, SS   697.4 to 766.1 ps     740.2 to 749.6 ps (-1.6 ps)    753.8 ps (+8.0 ps)
+   shift, FF   431.5 to 475.7 ps     455.0 to 463.5 ps (-2.8 ps)    472.6 ps (+11.0 ps)
+
+Both lie inside the core registers' range at both corners, and the
+marker's +11.0 ps at FF is the +11.2 ps that the swap probe foretold.
+
 What was not run
 ----------------
 

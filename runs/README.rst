@@ -52,6 +52,8 @@ run   record                                level         stage       WNS     TN
 22    22_fourteenth_pass (E)                gconv_engine  route       +6.2    0         -3.9    0         0      \-          8da07fe
 23    23_fifteenth_pass (E, PASS)           gconv_engine  final       +8.3    0         +6.7    0         0      6,108       8da07fe
 24    24_sixteenth_pass (E2, PASS)          gconv_engine  final       +8.3    0         +4.9    0         0      6,100       038d10f
+25    25_seventeenth_pass (F)               gconv_engine  groute      -47.8   \-        +1.3    0         \-     \-          9fccb61
+25    25_seventeenth_pass (F)               gconv_engine  route       -14.9   -45.2     -8.0    0         0      \-          9fccb61
 ====  ====================================  ============  ==========  ======  ========  ======  ========  =====  ==========  =======
 
 WNS, TNS and hold are in ps. Placement figures use ideal clocks. Row 08's
@@ -125,4 +127,8 @@ row 22's routed database taken through the ECO of commit 038d10f, whose
 first functional pass sets
 the phase-0 marker's clock and the APB tree on the extraction, then finish
 and GDS; its hold is the worst of all modes and corners (func at FF), and
-every own check passes on it (record 24).
+every own check passes on it (record 24). Rows 25 are top F, laid out
+from the tree stage on with the flow of commit 9fccb61: the flow's own
+figures at global route (hold the worst of the three modes at FF) and on
+the ECO stage's extraction of the routed database before the ECO
+(record 25).
