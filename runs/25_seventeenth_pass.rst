@@ -181,14 +181,48 @@ estimated, read the phase-0 branches at both corners:
 Both lie inside the core registers' range at both corners, and the
 marker's +11.0 ps at FF is the +11.2 ps that the swap probe foretold.
 
+The first round's shift pass at FF and its capture passes repaired hold
+on 52 and 2 more nets, and its last pass routed the 165 nets without
+wires in 1 h 15 min (iterations 0 and 1 over the whole die, 37 and
+35 minutes; 435, 89, 77, 2, 2 and 0 violations; 841,452 um).
+
+The second round
+----------------
+
+On the first round's extraction (``reports/eco_b.txt``) the functional
+pass read setup +2.4 ps and hold +5.0 ps, and the branches at SS:
+
+.. code-block:: text
+
+   partitions, columns 0 to 3   +6.9, -8.6, -7.3, +3.9 ps from their core registers
+   lockup latches               -15.7 to +10.1 ps from their column's core registers
+   APB registers (scan_ph0)     -1.7 ps from the core mean
+   marker (scan_ph0)            +5.6 ps
+
+One latch (scan_lockup_24, -15.7 ps) got one more cell, and setup was
+repaired to +11.4 ps on the estimate, which changed 6 nets. The shift
+passes at SS and FF and the capture pass at SS found their modes met
+(shift hold +25.3 ps at SS and +5.4 ps at FF) and changed nothing, and
+the capture pass at FF, the round's last, routes the 6 nets. On this
+extraction in shift the APB registers read -1.7 and -3.1 ps and the
+marker +7.8 and +10.8 ps from the core mean at SS and FF, inside the core
+registers' 697.4 to 766.1 ps and 431.5 to 475.7 ps.
+
 What was not run
 ----------------
 
-- Everything after the tree stage is in progress (see below).
+- The second round's detailed route of its 6 changed nets had not ended
+  when the session closed, so top F has no final database, no sign-off
+  run and no own check, and its branches have not been read on sign-off's
+  extraction.
+- The lockup latches and the partitions were read only on the ECO's own
+  extraction at SS, in func. No figure above gives them at FF.
+- The tree stage still leaves the column clocks and the latch runs 5 to
+  41 ps early at SS after routing, and relies on the ECO to set them.
 
 Next
 ----
 
-- Take top F through global route, route and the ECO, then sign-off and
-  every own check, and compare every padded branch with the core
-  registers' range at SS and FF.
+- Finish top F (the second round's route, then finish and GDS), run
+  sign-off and every own check, and read every padded branch against the
+  core registers' range at SS and FF on sign-off's extraction.

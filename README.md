@@ -25,8 +25,9 @@ top. Its tree stage estimates clock wires at the values that sign-off's
 extraction gave the routed clock trunks and pads the clock branches with
 SLVT BUFx4 delay cells, and its ECO also sets the lockup latches' runs
 after routing (run record 25). Top F, laid out with it from the tree
-stage on, has not yet been through the ECO or sign-off, so the figures
-below are those of top E2, built at commit 038d10f.
+stage on, is routed and through its ECO's first round, but has no final
+database or sign-off run yet, so the figures below are those of top E2,
+built at commit 038d10f.
 
 Both levels are signed off. The partition (`group_bank`) passed in run
 record 15 on its database of record 12; the same database comes out of
@@ -89,10 +90,12 @@ every own check passes. Still open:
   15.2 ps after the latest flop, and in scan shift at FF the phase-0 marker
   (399.4 ps), the APB registers (from 401.4 ps) and the earliest registers
   of column 0's partitions (402.8 ps) come before the earliest core register
-  (410.8 ps; records 24 and 25). The present tree stage and ECO (record 25)
-  are meant to put every padded branch inside the core registers' range at
-  SS and FF; top F, laid out with them, has not yet been measured after
-  routing.
+  (410.8 ps; records 24 and 25). On top F, routed with the present tree
+  stage, the APB registers and the marker came within 6 ps of the core
+  registers' mean at SS and inside their range at SS and FF in scan shift,
+  but the column clocks and the latch runs came 5 to 41 ps early at SS
+  and are set by the ECO (record 25). Top F's branches have not yet been
+  read on sign-off's extraction.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
