@@ -219,6 +219,12 @@ What was not run
   extraction at SS, in func. No figure above gives them at FF.
 - The tree stage still leaves the column clocks and the latch runs 5 to
   41 ps early at SS after routing, and relies on the ECO to set them.
+- The partition was not laid out or signed off again: its database and
+  views are those of records 12 to 24.
+
+``.ci/run`` on a clean clone of commit 1b8e15b, with top F's ECO running
+beside it, ended "11 passed, 0 failed" in 65 minutes. The later commits
+of this record change documents alone.
 
 Next
 ----
