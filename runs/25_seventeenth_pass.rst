@@ -99,8 +99,9 @@ The core registers spread 47.3 ps at FF in func (352.8 to 400.1 ps) and
 47.3 ps in shift (410.8 to 458.1 ps), so with LVT BUFx2 the marker and
 the APB registers cannot lie inside the core tree's range at both
 corners. The tree stage's delay cells are now SLVT BUFx4 (commit
-55165ab), and so are the ECO's (commit 68707f1). The SLVT share rises by
-their count, about 250 cells of 43,000.
+55165ab), and so are the ECO's (commit 68707f1). Top F has 231 of them
+after its ECO's second round passes (``10_eco_b_capture_slow.odb``),
+against about 43,000 placed cells at the top.
 
 The ECO's latch pass
 --------------------
