@@ -95,7 +95,10 @@ every own check passes. Still open:
   registers' mean at SS and inside their range at SS and FF in scan shift,
   but the column clocks and the latch runs came 5 to 41 ps early at SS
   and are set by the ECO (record 25). Top F's branches have not yet been
-  read on sign-off's extraction.
+  read on sign-off's extraction. The tree stage pads only upward in steps
+  of about 22 ps, so a branch less than half a step early stays as it is
+  (column 3's partitions by 10 ps, column 0's phase input by 9.9 ps), and
+  the muxes' phase inputs are not set again after routing.
 - At global route top E read -43.5 ps, 26 ps worse than top D, on paths
   from weight_load_valid into the weight-load port's credit counters, where
   the input delay counts from a reference register's clock pin at late
