@@ -182,9 +182,9 @@ estimated, read the phase-0 branches at both corners:
 Both lie inside the core registers' range at both corners, and the
 marker's +11.0 ps at FF is the +11.2 ps that the swap probe foretold.
 
-The first round's shift pass at FF and its capture passes repaired hold
-on 52 and 2 more nets, and its last pass routed the 165 nets without
-wires in 1 h 15 min (iterations 0 and 1 over the whole die, 37 and
+The first round's shift passes at SS and FF repaired hold on 14 and 52
+nets and its capture pass at FF on 2 (the capture pass at SS changed
+none), and its last pass routed the 165 nets without wires in 1 h 15 min (iterations 0 and 1 over the whole die, 37 and
 35 minutes; 435, 89, 77, 2, 2 and 0 violations; 841,452 um).
 
 The second round
@@ -208,6 +208,12 @@ the capture pass at FF, the round's last, routes the 6 nets. On this
 extraction in shift the APB registers read -1.7 and -3.1 ps and the
 marker +7.8 and +10.8 ps from the core mean at SS and FF, inside the core
 registers' 697.4 to 766.1 ps and 431.5 to 475.7 ps.
+
+Top F after the second round's passes, ahead of that round's route
+(``10_eco_b_capture_slow.odb``, ``scripts/layout_png.tcl``):
+
+.. image:: gconv_engine/25_eco_b_capture_slow.png
+   :width: 640
 
 What was not run
 ----------------
